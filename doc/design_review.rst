@@ -1,0 +1,192 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by
+reviewers who had no part in it and worked concrete cases through it. A
+second set of cases came from a later reading of the plan. Each finding below
+gives the failing case, its severity, the fix taken (or the reason for none)
+and the test or run that covers it. The test names are the bench runs of
+``tb/chubut_fhbb_tb.sv`` and the model cases in ``tests/cases/``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The early-late correction moved only the hop timer, so the NCO changed
+       at the next hop boundary, about 4,090 cycles later with 16-symbol hops,
+       against the 8-cycle requirement.
+     - serious
+     - The gate's correction reaches the NCO phase register through a
+       registered path 2 cycles after its decision, and the hop position
+       skips or repeats one sample.
+     - RTL assertion on the latency (at most 8 cycles); ``workload`` run with a
+       hop-timing drift, hop command timing bit-exact against the model.
+   * - 2
+     - With a tracked lane above 0 the first and last windows of a hop sat
+       unevenly about the channel switch; lane 4 locked 64 samples off.
+     - serious
+     - At acquisition the hop timer is moved by the winning hypothesis's
+       offset, and the tracked lane's windows then use a stagger of 0.
+     - ``acquire_early`` run (acquisition on a lane other than 0, tracking
+       converges).
+   * - 3
+     - Every window wholly inside the signal's hop collects the same energy,
+       so the peak was a random word on a plateau.
+     - serious
+     - Acquisition takes the earliest hypothesis in hop time over the
+       threshold. The peak is kept as signal level and names the lane.
+     - ``workload`` and ``acquire_early`` runs with known hop offsets,
+       ``ACQ_FIRST`` and ``ACQ_MOVE`` read back against the model.
+   * - 4
+     - Nothing cleared the accumulators, so from all-ones memory every word
+       flagged at once, and from X the decision went unknown.
+     - serious
+     - A clear sweep writes zero to every word after each core reset and at
+       each acquire command or failed decision; flags and results wait for it.
+     - signoff gate-level simulation from random and all-ones memory; the
+       four-state simulation after reset; ``core_reset`` run.
+   * - 5
+     - The sweep paused for the energy cycles, so words were refreshed every
+       258 to 262 cycles, against 256.
+     - serious
+     - The refresh reads on port A in the two update read cycles, so the
+       pointer never pauses.
+     - RTL assertion that the pointer advances every cycle;
+       ``settings_midstream`` run with a threshold change during a dwell.
+   * - 6
+     - The hazard text named the write edges k + 2 and k + 3 in place of
+       k + 1 and k + 2, so a refresh right after a space update would see the
+       mark-only sum.
+     - minor
+     - Text corrected; ``sum_q`` wins over ``sum_qq``.
+     - RTL cover points for a refresh one and two cycles after an update of
+       its word; every run's bit-exact peak figures.
+   * - 7
+     - A core reset during a register transfer made the port acknowledge and
+       serve one request twice.
+     - serious
+     - The cfg side owns ``reg_ack`` and ``reg_rdata``. The core serves only a
+       request that it has seen low since its reset.
+     - ``resets`` run, which sweeps a core reset over every cycle of a read
+       and a write transfer.
+   * - 8
+     - Register writes acted at a core cycle, so a threshold or hop-length
+       change moved acquisition by up to 65 samples between runs with the
+       same samples.
+     - serious
+     - Settings go through shadow registers committed at a hop boundary at
+       least 16 samples after the write; decisions are taken at boundaries.
+     - ``settings_midstream`` run, bit-exact against the model.
+   * - 9
+     - The limits set 64,000 cells and no bar on clock insertion or skew, so a
+       3.2 ns tree could pass.
+     - serious
+     - No change to the limits: the cell figure is a ceiling at twice the
+       estimate. Insertion and skew are measured by the project's own script
+       over every sink, SRAM clock pins included.
+     - Clock insertion and skew script at every stage from the clock tree on,
+       failing above 2.7 ns or 0.6 ns (not yet run).
+   * - 10
+     - At six lanes a stagger of 8 k left window offsets 41 to 63 uncovered.
+     - minor
+     - Default stagger floor(64 k / ``NUM_LANES``).
+     - ``registers`` run (reset values of ``STAGGER_k``).
+   * - 11
+     - A hop length of one symbol made the early-late difference always zero.
+     - minor
+     - Hop length 2 to 256; a write of 0 or 1 stores 2.
+     - ``registers`` and ``settings_midstream`` runs.
+   * - 12
+     - Fixing SRAM input hold by running the SRAM clocks early needs about
+       0.7 ns of deliberate skew, over the 0.6 ns limit.
+     - serious
+     - SRAM clocks balanced with the lane registers; hold is repaired by
+       delay after each input register, about 1.2 ns of the loop's budget.
+     - Hold at both corners in the first full signoff run, and the skew
+       script (not yet run).
+   * - 13
+     - The outline was sized before scan replacement, giving 54.5% with scan
+       flops in, and 3:2 was applied to the core, not the die.
+     - serious
+     - The core is sized from the scan-replaced netlist at 52%, and 3:2 is
+       applied to the die.
+     - The floorplan check at the start of placement, in CI.
+   * - 14
+     - The SRAM pin map and enable timing were wrong.
+     - minor
+     - Corrected; pins are found by query and every address and enable pin is
+       driven from a register.
+     - Placed timing of the trial netlist.
+   * - 15
+     - The farthest clock sinks were put at 2.9 mm; the north end of the east
+       band is about 3.2 mm from the clock pin.
+     - minor
+     - Corrected; the trunk is budgeted to that corner.
+     - The insertion script (not yet run).
+   * - 16
+     - Samples closer than four cycles were flagged but processed, so dumps
+       came faster than the schedule allows.
+     - minor
+     - Such a sample is dropped and counted.
+     - ``drops`` run, ``DROPS`` and ``SAMPLES`` read back.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A signal whose hop starts before the receiver's passes slot 0 of lane
+       0, so the timer moved by 0 and the lead (660 samples in the case) was
+       left to the early-late gate, one sample a hop.
+     - serious
+     - When the earliest passing hypothesis is at 0, the lead is taken from
+       the last passing hypothesis and the hop length, and the current hop is
+       shortened by it. A delay lengthens the current hop, and the wrap that
+       ends the extension does not step the LFSR.
+     - ``acquire_early`` run.
+   * - S2
+     - A core reset during an access left the core waiting for the request to
+       fall and the host waiting for the acknowledge, so the port hung.
+     - serious
+     - A core-ready flag crosses to the cfg side, which drops its request when
+       the core leaves the ready state and issues it again after the reset.
+     - ``resets`` and ``core_reset`` runs.
+   * - S3
+     - The clear sweep and energy writes met on port A, so words were left
+       uncleared or new energies were lost.
+     - serious
+     - During the clear port A belongs to the clear alone. Updates are
+       discarded, and windows that started before the clear add nothing.
+     - ``clear_midstream`` run.
+   * - S4
+     - A 24-bit threshold or 32-bit NCO setting written as two halves could be
+       committed half written at a boundary between the writes.
+     - serious
+     - The low half goes to a staging register, and only the high half's write
+       moves the whole value into the shadow register.
+     - ``settings_midstream`` and ``registers`` runs.
+   * - S5
+     - Output FIFO overflow was undefined and could merge two packets or
+       change an offered byte.
+     - serious
+     - A 16-entry FIFO keeps one entry to end a started packet. A packet
+       without room for its first byte is dropped whole, and one that runs out
+       of room is cut short with ``tlast``; both are counted.
+     - ``backpressure`` and ``axi`` runs.

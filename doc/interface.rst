@@ -1,0 +1,458 @@
+Chubut-FHBB interface
+=====================
+
+This document gives what is seen at the ports and registers of
+``chubut_fhbb``, fully enough to verify the block from them. The function
+behind them is given in the specification.
+
+Ports
+-----
+
+Every input is driven by an ``sg13g2_buf_4`` and every output drives 20 fF.
+Budgets count from the mean clock arrival at the registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Budget
+     - Function
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - west, southwest corner
+     -
+     - core clock, 144 MHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - west
+     -
+     - core reset, active low, at least 100 ns
+   * - ``adc_valid``
+     - in
+     - 1
+     - core_clk
+     - west
+     - 2.8 ns in
+     - sample valid, one cycle per sample
+   * - ``adc_i``, ``adc_q``
+     - in
+     - 10 each
+     - core_clk
+     - west
+     - 2.8 ns in
+     - sample, two's complement
+   * - ``hop_channel``
+     - out
+     - 6
+     - core_clk
+     - west
+     - 3.1 ns out
+     - channel of the current hop
+   * - ``hop_strobe``
+     - out
+     - 1
+     - core_clk
+     - west
+     - 3.1 ns out
+     - one cycle at each hop command
+   * - ``m_axis_tdata``
+     - out
+     - 8
+     - core_clk
+     - east
+     - 3.5 ns out
+     - payload byte
+   * - ``m_axis_tvalid``, ``m_axis_tlast``
+     - out
+     - 1 each
+     - core_clk
+     - east
+     - 3.5 ns out
+     - AXI4-Stream valid and last
+   * - ``m_axis_tready``
+     - in
+     - 1
+     - core_clk
+     - east
+     - 3.5 ns in
+     - AXI4-Stream ready
+   * - ``cfg_clk``
+     - in
+     - 1
+     -
+     - north
+     -
+     - register port clock, 40 MHz
+   * - ``cfg_rst_n``
+     - in
+     - 1
+     - async
+     - north
+     -
+     - register port reset, active low, at least 100 ns
+   * - ``reg_req``, ``reg_we``
+     - in
+     - 1 each
+     - cfg_clk
+     - north
+     - 10 ns in
+     - request, write (1) or read (0)
+   * - ``reg_addr``
+     - in
+     - 8
+     - cfg_clk
+     - north
+     - 10 ns in
+     - register address
+   * - ``reg_wdata``
+     - in
+     - 16
+     - cfg_clk
+     - north
+     - 10 ns in
+     - write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - cfg_clk
+     - north
+     - 10 ns out
+     - acknowledge
+   * - ``reg_rdata``
+     - out
+     - 16
+     - cfg_clk
+     - north
+     - 10 ns out
+     - read data, valid while ``reg_ack`` is high after a read
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - 1 each
+     -
+     - south
+     - 25% of the period
+     - shift enable, test mode
+   * - ``scan_in``
+     - in
+     - 9
+     -
+     - south
+     - 25% of the period
+     - chain inputs, bit 8 on cfg_clk
+   * - ``scan_out``
+     - out
+     - 9
+     -
+     - south
+     - 25% of the period
+     - chain outputs, low in the RTL
+
+In functional operation ``scan_en`` and ``scan_mode`` are held low.
+
+Sample input
+~~~~~~~~~~~~
+
+A sample is taken at a rising edge of ``core_clk`` at which ``adc_valid`` is
+high (its capture edge). It is accepted when no sample was accepted at the
+three edges before, and is otherwise dropped and counted in ``DROPS``. No
+sample is accepted while the core is in reset. The first sample is accepted at
+the third rising edge after ``core_rst_n`` rises at the earliest.
+
+Hop command
+~~~~~~~~~~~
+
+For a boundary sample with capture edge e, ``hop_channel`` takes the new
+channel and ``hop_strobe`` is high from edge e + 3 for one cycle. Both are low
+in reset.
+
+Register port timing
+~~~~~~~~~~~~~~~~~~~~
+
+All register port signals are sampled and driven at rising edges of
+``cfg_clk``. The host holds ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable
+from the edge at which ``reg_req`` rises until ``reg_ack`` is seen high. An
+access takes about 3 ``cfg_clk`` cycles plus 4 ``core_clk`` cycles from
+``reg_req`` to ``reg_ack`` while the core runs. ``reg_ack`` falls at the edge
+after ``reg_req`` is seen low, and a new request is accepted once the core's
+acknowledge has fallen too.
+
+Registers
+---------
+
+Addresses are 8 bits and data 16 bits. Unused bits read 0 and ignore writes.
+Writes to read-only registers and all accesses to unlisted addresses are
+acknowledged and do nothing; such reads return 0. Reset values are taken at
+every core reset. Settings (S) go to shadow registers and are committed at a
+hop boundary as the specification's settings and commit section states; reads
+return the shadow value, which may not yet be in effect.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Addr
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0xF4B8
+     - block identifier
+   * - 0x01
+     - ``CTRL``
+     - RW, S
+     - 0x0001
+     - [0] ``elg_enable``
+   * - 0x02
+     - ``CMD``
+     - RW, S
+     - 0x0000
+     - [0] ``acquire``, [1] ``stop``, [2] ``load_seed``. Writing 1 makes the
+       command pending; writing 0 leaves it as it is. A read returns the
+       commands still pending. Each is cleared when it is committed.
+   * - 0x03
+     - ``HOP_LEN``
+     - RW, S
+     - 16
+     - [8:0] hop length ``L`` in symbols; a write below 2 stores 2, above 256
+       stores 256
+   * - 0x04
+     - ``DWELL``
+     - RW, S
+     - 8
+     - [7:0] dwell length in hops; a write of 0 stores 1
+   * - 0x05
+     - ``ESHIFT``
+     - RW, S
+     - 9
+     - [3:0] energy shift; a write above 10 stores 10
+   * - 0x06
+     - ``THRESH_LO``
+     - RW
+     - 0x0000
+     - [15:0] staging low half of the threshold
+   * - 0x07
+     - ``THRESH_HI``
+     - RW, S
+     - 0x0008
+     - [7:0] high half; the write moves {high, staging} into the shadow
+       threshold. Reset threshold 0x080000. A read returns the shadow's high
+       half.
+   * - 0x08
+     - ``BASE_LO``
+     - RW
+     - 0x0000
+     - staging low half of the NCO base increment
+   * - 0x09
+     - ``BASE_HI``
+     - RW, S
+     - 0x0000
+     - high half, moves {high, staging} into the shadow
+   * - 0x0A
+     - ``SPACING_LO``
+     - RW
+     - 0x0000
+     - staging low half of the channel spacing increment
+   * - 0x0B
+     - ``SPACING_HI``
+     - RW, S
+     - 0x0400
+     - high half, moves {high, staging} into the shadow; reset spacing
+       0x04000000
+   * - 0x0C
+     - ``SEED_LO``
+     - RW
+     - 0x0001
+     - staging low half of the LFSR seed
+   * - 0x0D
+     - ``SEED_HI``
+     - RW, S
+     - 0x0000
+     - [14:0] high half, moves {high, staging} into the shadow; reset seed 1
+   * - 0x0E
+     - ``DEVIATION``
+     - RW, S
+     - 0x1000
+     - [15:0] tone deviation increment
+   * - 0x0F
+     - ``ELG_THRESH``
+     - RW, S
+     - 0x0100
+     - [15:0] loop filter threshold, in units of 256
+   * - 0x10 + k
+     - ``OFFSET_k``
+     - RW, S
+     - 0x0000
+     - [15:0] carrier offset increment of lane k
+   * - 0x18 + k
+     - ``STAGGER_k``
+     - RW, S
+     - 64 k / ``NUM_LANES``
+     - [5:0] window stagger of lane k in samples (floor)
+   * - 0x20
+     - ``STATUS``
+     - RO
+     - 0x0000
+     - [2:0] state (0 ``IDLE``, 1 ``CLEAR``, 2 ``DWELL``, 3 ``EVAL``,
+       4 ``TRACK``), [3] clear sweep running, [6:4] tracked lane,
+       [15:8] ``hit`` bit per lane
+   * - 0x21
+     - ``SAMPLES_LO``
+     - RO
+     - 0
+     - accepted samples [15:0]; the read also latches [31:16] for
+       ``SAMPLES_HI``
+   * - 0x22
+     - ``SAMPLES_HI``
+     - RO
+     - 0
+     - accepted samples [31:16] as latched by the last ``SAMPLES_LO`` read
+   * - 0x23
+     - ``DROPS``
+     - RO
+     - 0
+     - dropped samples, wraps at 2^16
+   * - 0x24
+     - ``HOPS``
+     - RO
+     - 0
+     - hop boundaries, wraps at 2^16
+   * - 0x25
+     - ``ACQUIRED``
+     - RO
+     - 0
+     - decisions that entered ``TRACK``, wraps at 2^16
+   * - 0x26
+     - ``ACQ_FIRST``
+     - RO
+     - 0
+     - [15] a lane had a result, [13:0] ``h_first`` of the last decision
+   * - 0x27
+     - ``ACQ_LAST``
+     - RO
+     - 0
+     - [13:0] ``h_last`` of the last decision
+   * - 0x28
+     - ``ACQ_MOVE``
+     - RO
+     - 0
+     - [15] advance (1) or delay (0), [13:0] samples moved, at the last
+       decision that entered ``TRACK``
+   * - 0x29
+     - ``PEAK_LO``
+     - RO
+     - 0
+     - peak energy [15:0] of the last decision
+   * - 0x2A
+     - ``PEAK_HI``
+     - RO
+     - 0
+     - [7:0] peak energy [23:16], [15:8] its dwell count
+   * - 0x2B
+     - ``PEAK_WHERE``
+     - RO
+     - 0
+     - [10:8] lane, [7:0] slot of the peak
+   * - 0x2C
+     - ``ADVANCES``
+     - RO
+     - 0
+     - early-late advances, wraps at 2^16
+   * - 0x2D
+     - ``DELAYS``
+     - RO
+     - 0
+     - early-late delays, wraps at 2^16
+   * - 0x2E
+     - ``PACKETS``
+     - RO
+     - 0
+     - packets written to the FIFO (their ``tlast`` entries), wraps at 2^16
+   * - 0x2F
+     - ``PKT_DROPPED``
+     - RO
+     - 0
+     - packets dropped whole, wraps at 2^16
+   * - 0x30
+     - ``PKT_TRUNCATED``
+     - RO
+     - 0
+     - packets cut short, wraps at 2^16
+   * - 0x31
+     - ``SYNCS``
+     - RO
+     - 0
+     - Barker-13 matches, wraps at 2^16
+   * - 0x32
+     - ``FIFO_LEVEL``
+     - RO
+     - 0
+     - [4:0] entries in the output FIFO
+
+Registers of lanes at or above ``NUM_LANES`` read 0 and ignore writes.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - register write of a setting while a search or an energy update runs
+     - no effect until the commit at a boundary; a search in progress uses the
+       threshold committed before its start
+   * - two writes of one setting before a boundary
+     - the last one is committed; every pending value waits while the newest
+       write is less than 16 samples old
+   * - low half written twice, then the high half
+     - the last low half is used
+   * - high half written without a low half
+     - the staging value (the last low half written, or its reset value) is
+       used
+   * - ``acquire`` and ``stop`` pending at one commit
+     - ``stop`` wins and ``acquire`` is dropped
+   * - ``acquire`` committed while tracking or during a dwell
+     - tracking or the dwell ends, a clear sweep starts at that boundary and a
+       new dwell starts at the next one
+   * - clear sweep and energy updates
+     - the updates are discarded, and windows that started before the clear
+       add nothing
+   * - refresh and energy update of one word, one or two cycles apart
+     - the refresh sees the updated word (forwarding)
+   * - mark and space updates of one word in consecutive cycles
+     - the space update adds to the sum that includes the mark energy
+   * - a settings commit and an acquisition decision at one boundary
+     - the commit comes first; the decision uses the committed ``HOP_LEN``
+       and ``STAGGER_k``, and the search results found before
+   * - hop boundary and early-late correction
+     - cannot meet: corrections come only at ``p`` = 4
+   * - register access while the core is in reset
+     - no acknowledge until the core is out of reset; the access is then
+       performed once
+   * - core reset during an access that has not been acknowledged
+     - the access is issued again after the reset and completes once, on the
+       register values after the reset
+   * - core reset after ``reg_ack`` has risen
+     - ``reg_ack`` and ``reg_rdata`` stay until ``reg_req`` falls
+   * - cfg reset during an access
+     - ``reg_ack`` and ``reg_rdata`` go low; the access is performed at most
+       once and must be repeated by the host
+   * - ``SAMPLES_LO`` read and a sample accepted in the same cycle
+     - the order is free: the pair read is consistent (high half latched
+       with the low half)
+   * - energy compare of an update and a threshold commit in nearby cycles
+     - the order is free for the ``hit`` bits; the search and the decision
+       are exact in samples
+   * - output FIFO full
+     - see the specification's output FIFO rules; no byte offered with
+       ``m_axis_tvalid`` changes before it is taken
