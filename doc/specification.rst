@@ -232,8 +232,8 @@ one cycle before the space energy.
 With the default ``ESHIFT`` of 9, a full-scale tone (amplitude 1023 after the
 mixer) gives a correlation of at most 64 x 1023 x 127 = 8,314,944 in
 magnitude, ``ci^2 + cq^2`` of at most 16,240^2 = 2.637 x 10^8 and ``e`` of at
-most 64,386. Over the longest dwell of 255 hops a word then sums at most
-16,418,430, below
+most 64,389. Over the longest dwell of 255 hops a word then sums at most
+16,419,195, below
 the 24-bit limit of 16,777,215, so a full-scale signal does not saturate a word
 within one dwell. Smaller ``ESHIFT`` values raise the gain for weak signals and
 can saturate.
@@ -275,8 +275,11 @@ Search
 
 A search is started by the receiver control (sample ``p`` = 80 of the first
 hop after a dwell). It runs over the next 256 refreshes, which see every word
-once, whatever the pointer's start, and finds over the words with address below
-``L``:
+once, whatever the pointer's start. It covers only windows that lie wholly
+inside one hop: the addresses below ``L`` for a lane whose stagger is 0, and
+below ``L - 1`` for the others, whose last window runs into the next hop and
+would pass for an early signal that is already on the next channel. Over
+those words it finds:
 
 * ``first``: the lowest address whose energy is over the threshold (energy >
   ``THRESH``), and whether there is one;
@@ -396,9 +399,9 @@ Early-late gate
 While tracking with ``CTRL.elg_enable`` set, the gate keeps the symbol energy
 of the tracked lane's latest window of slot 0 (``E_first``) and of slot L - 1
 (``E_last``), each marked valid once such a window has started in ``TRACK``.
-At every sample with ``p`` = 4 at which both are valid, it updates its loop
-filter with a 24-bit saturating integrator ``I`` (cleared on entry to
-``TRACK``)::
+It acts once a hop, at the first sample with ``p`` = 4 after a wrap of ``p``.
+When both energies are valid there, it updates its loop filter with a 24-bit
+saturating integrator ``I`` (cleared on entry to ``TRACK``)::
 
     I = sat24(I + E_first - E_last)
     if I >  256 ELG_THRESH: advance, I = 0
@@ -407,7 +410,11 @@ filter with a 24-bit saturating integrator ``I`` (cleared on entry to
 An advance means the receiver is late: the next sample takes ``p`` = 6 and the
 NCO phase step after this sample is doubled. A delay means the receiver is
 early: the next sample keeps ``p`` = 4 and the phase step after this sample is
-zero. The correction leaves the gate through a registered path of fixed length
+zero. The repeated ``p`` = 4 does not act again. A correction puts a one-step
+phase jump inside the current slot-0 window, which lowers its energy and would
+bias the next update towards a delay. So a correction marks ``E_first``
+invalid, and the slot-0 window in progress does not make it valid again; the
+next update comes one hop later. The correction leaves the gate through a registered path of fixed length
 and reaches the NCO phase register 2 cycles after the gate's decision, well
 before the next sample, which comes at least 4 cycles later. An RTL assertion
 holds that latency to at most 8 cycles. The corrections are counted in

@@ -1,0 +1,171 @@
+import glob
+import os
+import sys
+from fractions import Fraction
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import fhbb_model as fm
+
+failures = []
+
+
+def check(name, got, expected):
+    if got != expected:
+        failures.append(f"{name}: got {got}, expected {expected}")
+
+
+def test_lfsr():
+    check("first hop channel", fm.lfsr_step(1) & 0x3F, 2)
+    check("zero state", fm.lfsr_step(0), 0)
+
+    # every new bit is the xor of the bits inserted 31 and 28 steps before
+    state = 0x2C5A1E37
+    inserted = []
+    for _ in range(200):
+        state = fm.lfsr_step(state)
+        inserted.append(state & 1)
+    bad = [n for n in range(31, 200) if inserted[n] != inserted[n - 31] ^ inserted[n - 28]]
+    check("recurrence x^31 + x^28 + 1", bad, [])
+
+    state = 1
+    for _ in range(31):
+        state = fm.lfsr_step(state)
+    check("state after 31 steps from 1", state, 0x00000009)
+
+
+def test_nco_table():
+    check("table entry 0", fm.QUARTER_TABLE[0], 6)
+    check("table entry 128", fm.QUARTER_TABLE[128], 1452)
+    check("table entry 255", fm.QUARTER_TABLE[255], 2047)
+    check("phase 0", fm.nco_sin_cos(0), (6, 2047))
+    check("phase a quarter", fm.nco_sin_cos(0x40000000), (2047, -6))
+    check("phase a half", fm.nco_sin_cos(0x80000000), (-6, -2047))
+    check("phase three quarters", fm.nco_sin_cos(0xC0000000), (-2047, 6))
+    check("tone cosine", fm.TONE_COS[:9], [127, 126, 125, 122, 117, 112, 106, 98, 90])
+    check("tone sine", [fm.TONE_SIN[m] for m in (0, 16, 32, 48)], [0, 127, 0, -127])
+
+
+def test_mixer_rounding():
+    check("plain sample", fm.mix(511, 0, 0), (511, -1))
+
+    # at phase 0, 2 x 2047 + 171 x 6 is exactly 2.5 steps of 2048
+    check("half rounds up", fm.mix(2, 171, 0), (3, 171))
+    check("negative half rounds up", fm.mix(-2, -171, 0), (-2, -171))
+
+    for xi in range(-512, 512, 37):
+        for xq in range(-512, 512, 53):
+            for phase in (0x12345678, 0x9ABCDEF0, 0x7FC00000):
+                sin, cos = fm.nco_sin_cos(phase)
+                yi = Fraction(xi * cos + xq * sin, 2048) + Fraction(1, 2)
+                yq = Fraction(xq * cos - xi * sin, 2048) + Fraction(1, 2)
+                expected = (yi.numerator // yi.denominator, yq.numerator // yq.denominator)
+                if fm.mix(xi, xq, phase) != expected:
+                    failures.append(f"mixer at {xi} {xq} {phase:08x}")
+                    return
+
+
+def test_known_energy():
+    check("full-scale tone energy", fm.tone_energy(8314944, 0, 9), 64389)
+    check("saturated tone energy", fm.tone_energy(8314944, 8314944, 0), 524256)
+    check("26-bit wrap", fm.tone_energy((1 << 26) - 512, 0, 9), 0)
+
+    # lane 0 is tuned to 0 Hz by settings committed at the first boundary, so 64 samples of 511 sum to
+    # 64 x 511 x 127 in I and -64 x 127 in Q
+    model = fm.FhbbModel()
+    model.shadow["spacing"] = 0
+    model.shadow["offset"][0] = 0xF000
+    model.state = fm.DWELL
+    for _ in range(64):
+        model.offer_sample(4, 511, 0)
+    check("window energy in the word", model.words[0][0], 16065 | (2 << 24))
+
+
+def test_fifo_rules():
+    model = fm.FhbbModel()
+    model.ready = False
+    for value in range(14):
+        model._deliver(value, value == 0, value == 13)
+    model._deliver(0x80, True, False)
+    model._deliver(0x81, False, False)
+    check("truncated packet", list(model.fifo)[-2:], [(0x80, 0), (0x81, 1)])
+    check("counts after truncation", (model.packets, model.pkt_truncated), (2, 1))
+    model._deliver(0x90, True, True)
+    check("dropped whole", (len(model.fifo), model.pkt_dropped), (16, 1))
+
+
+def test_framer():
+    model = fm.FhbbModel()
+    bits = [0, 1] + [1, 1, 1, 1, 1, 0, 0, 1, 1, 0, 1, 0, 1] + [0, 0, 0, 0, 0, 0, 0, 1]
+    bits += [1, 0, 1, 0, 0, 1, 0, 1]
+    for bit in bits:
+        model._frame_bit(bit)
+    check("framed byte", list(model.fifo), [(0xA5, 1)])
+    check("sync count", model.syncs, 1)
+
+
+def replay(path, delay):
+    """Run a case file through a fresh model, with every access landing delay samples late."""
+    model = fm.FhbbModel()
+    with open(path) as handle:
+        lines = [line.split() for line in handle if not line.startswith("#")]
+    last = max(int(fields[1]) for fields in lines if fields[0] == "E")
+    listed = []
+    produced = []
+    accesses = []
+    mismatches = []
+
+    def land():
+        while accesses and accesses[0][0] <= model.offered:
+            fields = accesses.pop(0)[1]
+            addr = int(fields[2], 16)
+            if fields[0] == "W":
+                model.write(addr, int(fields[3], 16), guard=0)
+                continue
+            value = model.read(addr)
+            if value & int(fields[4], 16) != int(fields[3], 16):
+                mismatches.append(" ".join(fields))
+
+    for fields in lines:
+        kind = fields[0]
+        if kind == "S":
+            model.offer_sample(int(fields[1]), int(fields[2]), int(fields[3]))
+            for event in model.take_events():
+                produced.append(event if event[0] == "A" else ("H", event[1], event[2]))
+            land()
+        elif kind in ("W", "R"):
+            n = int(fields[1])
+            accesses.append((n if n == last else n + delay, fields))
+            land()
+        elif kind == "H":
+            listed.append(("H", int(fields[1]), int(fields[2])))
+        elif kind == "A":
+            listed.append(("A", int(fields[1], 16), int(fields[2])))
+        elif kind == "P":
+            model.set_ready(int(fields[2]))
+        elif kind == "C":
+            model.reset()
+    if listed != produced:
+        mismatches.append("hop commands or stream beats differ")
+    return mismatches
+
+
+def test_case_files():
+    case_dir = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+    paths = sorted(glob.glob(os.path.join(case_dir, "*.txt")))
+    check("case files found", bool(paths), True)
+
+    # a write may land anywhere from 1 to 8 samples after its line
+    for path in paths:
+        for delay in (0, 7):
+            for mismatch in replay(path, delay):
+                failures.append(f"{os.path.basename(path)} landing {delay + 1}: {mismatch}")
+
+
+for test in (test_lfsr, test_nco_table, test_mixer_rounding, test_known_energy, test_fifo_rules, test_framer,
+             test_case_files):
+    test()
+
+for failure in failures:
+    print("FAIL", failure)
+print("model checks:", "FAIL" if failures else "PASS")
+sys.exit(1 if failures else 0)
