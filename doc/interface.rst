@@ -179,8 +179,12 @@ Register port timing
 All register port signals are sampled and driven at rising edges of
 ``cfg_clk``. The host holds ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable
 from the edge at which ``reg_req`` rises until ``reg_ack`` is seen high. An
-access takes about 3 ``cfg_clk`` cycles plus 4 ``core_clk`` cycles from
-``reg_req`` to ``reg_ack`` while the core runs. ``reg_ack`` falls at the edge
+access takes about 5 ``cfg_clk`` cycles plus 4 ``core_clk`` cycles from
+``reg_req`` to ``reg_ack`` while the core runs. The cfg side takes the read
+data when the core's acknowledge arrives and uses it only if the acknowledge
+and the core-ready flag are still high two ``cfg_clk`` cycles later, because a
+core reset clears the held data and the acknowledge together while the
+synchronized acknowledge lags; otherwise it issues the request again. ``reg_ack`` falls at the edge
 after ``reg_req`` is seen low, and a new request is accepted once the core's
 acknowledge has fallen too.
 

@@ -5,7 +5,7 @@ Chubut-FHBB is the receiver baseband of a single-channel frequency-hopping FSK
 modem for industrial telemetry. It is closed as one flat hard macro,
 ``chubut_fhbb``, on IHP SG13G2 at 144 MHz. Complex ADC samples enter on the
 west edge and are dehopped by a numerically controlled oscillator (NCO) that
-follows a pseudo-random hop sequence. Eight correlator lanes derotate the
+follows a pseudo-random hop sequence. Six correlator lanes derotate the
 dehopped samples onto the two FSK tones and form symbol energies, which an
 accumulate-threshold unit per lane sums into hop-timing hypotheses held in a
 two-port SRAM. The earliest hypothesis over the threshold starts tracking, an
@@ -29,7 +29,7 @@ Parameters and sizes
      - Value
      - Meaning
    * - ``NUM_LANES``
-     - 8 (6 to 8 allowed)
+     - 6 (6 to 8 allowed; see below)
      - correlator lanes, each with its own accumulate-threshold unit and SRAM
    * - hypotheses
      - 256 x ``NUM_LANES``
@@ -188,7 +188,8 @@ bits::
 
 The sums lie within +-2,096,128, so the results lie within -1023 to 1023 and
 need no saturation. The dehopped sample ``(yi, yq)`` goes to every lane. Lanes
-in the east column take it one cycle later, through a register in the spine;
+in the east column (2, 3 and 5) take it one cycle later, through a register
+in the spine;
 this changes no result.
 
 Correlator lanes
@@ -512,27 +513,36 @@ Floorplan
 ---------
 
 The macro is a 3:2 rectangle. The core holds the scan-replaced standard cells
-and the eight SRAMs at 52% utilization, with a 20 um margin to the die edge.
-The die and core sizes are derived from the first full synthesis and frozen at
-RTL freeze (see the run records).
+and the six SRAMs at 52% utilization, with a 20 um margin to the die edge. The
+die and core sizes are derived from the synthesized netlist and frozen at RTL
+freeze (see the run records).
+
+Lane count. The first full synthesis, with eight lanes, gave 79,015 logic
+cells (163,376 with the 84,361 buffers and ties that synthesis leaves for the
+floorplan to remove) and 9,365 flip-flops. A lane with its
+accumulate-threshold unit is about 6,700 cells, so six lanes, the fewest
+allowed, come nearest the estimate of 32,000 cells. The design therefore has
+six lanes and 1,536 hypotheses. The plan's top SRAM row is left out, and the
+outline is sized again.
 
 .. code-block:: text
 
     north  reg_* pins over the spine
     +--------------------------------------------------------------+
-    |  W  | SRAM 5 (pins down) | S | SRAM 7 (pins down) |   E      |
-    |  e  |= band B: lanes 4, 5 =| p |= lanes 6, 7 ==========|   a      |
-    |  s  | SRAM 4 (pins up)   | i | SRAM 6 (pins up)   |   s      |
-    |  t  | SRAM 1 (pins down) | n | SRAM 3 (pins down) |   t      |
-    |     |= band A: lanes 0, 1 =| e |= lanes 2, 3 ==========|          |
-    |     | SRAM 0 (pins up)   |   | SRAM 2 (pins up)   |          |
+    |  W  |====== band B: lane 4 ===| S |==== lane 5 ==========|  E  |
+    |  e  | SRAM 4 (pins up)       | p | SRAM 5 (pins up)     |  a  |
+    |  s  | SRAM 1 (pins down)     | i | SRAM 3 (pins down)   |  s  |
+    |  t  |====== band A: lanes 0, 1 =| n |==== lanes 2, 3 =======|  t  |
+    |     | SRAM 0 (pins up)       | e | SRAM 2 (pins up)     |     |
     +--------------------------------------------------------------+
     core_clk at the southwest corner; scan pins on the south edge under the spine
 
-The SRAMs stand in two columns of four. Rows 0 and 3 are flush with the south
-and north core edges and rows 1 and 2 are back to back at mid-height, so each
-pair faces its pins into a logic band and each lane's loop lies against its
-own SRAM's pins. Orientation is R0 for pins down and MX for pins up. Vertical
+The SRAMs stand in two columns of three, SRAM k belonging to lane k: lanes 0,
+1 and 4 in the west column and lanes 2, 3 and 5 in the east column. Row 0 is
+flush with the south core edge and rows 1 and 2 are back to back at
+mid-height. Rows 0 and 1 face their pins into band A, and row 2 faces its pins
+into band B, which runs along the north core edge. So each lane's loop lies
+against its own SRAM's pins. Orientation is R0 for pins down and MX for pins up. Vertical
 routing exists only in the west band, the spine and the east band, because
 the SRAMs block Metal1 to Metal4. The dehopped sample bus leaves the west band
 along both bands and is registered once in the spine before the east lanes.

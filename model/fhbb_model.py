@@ -132,7 +132,7 @@ class Lane:
 
 
 class FhbbModel:
-    def __init__(self, num_lanes=8):
+    def __init__(self, num_lanes=6):
         if not 6 <= num_lanes <= 8:
             raise ValueError("NUM_LANES must be 6 to 8")
         self.num_lanes = num_lanes

@@ -433,24 +433,24 @@ def acquire_early():
     tx.restart(-150)
     case = Case("acquire_early", tx, [
         "signal hop leads the receiver by 150 samples, hop length 4 symbols, dwell 2 hops",
-        "lanes 4 to 7 sit on the signal's carrier offset with staggers 0, 16, 32 and 48",
+        "lanes 2 to 5 sit on the signal's carrier offset with staggers 0, 16, 32 and 48",
     ])
     case.free_ready = True
     case.run(1)
     extra = []
-    for index, lane in enumerate(range(4, 8)):
+    for index, lane in enumerate(range(2, 6)):
         extra.append((fm.OFFSET_0 + lane, carrier))
         extra.append((fm.STAGGER_0 + lane, 16 * index))
     setup(case, 4, 2, threshold(2), 0x0BADCAFE, elg_thresh=4, extra=extra)
-    case.read(fm.OFFSET_0 + 5, carrier)
-    case.read(fm.STAGGER_0 + 7, 48)
+    case.read(fm.OFFSET_0 + 3, carrier)
+    case.read(fm.STAGGER_0 + 5, 48)
     case.wait_state(fm.TRACK)
     case.read(fm.ACQ_FIRST)
     case.read(fm.ACQ_LAST)
     case.read(fm.ACQ_MOVE)
     case.read(fm.PEAK_WHERE)
     case.read(fm.STATUS)
-    if case.model.tracked < 4:
+    if case.model.tracked < 2:
         raise AssertionError("acquire_early: tracked lane is not on the signal's carrier")
 
     case.wait_boundaries(2)
@@ -505,13 +505,13 @@ def settings_midstream():
     case.write(fm.HOP_LEN, 1)
     case.read(fm.HOP_LEN, 2)
     case.write(fm.HOP_LEN, 3)
-    for lane in range(8):
-        case.write(fm.STAGGER_0 + lane, 8 * lane + 4)
+    for lane in range(6):
+        case.write(fm.STAGGER_0 + lane, 10 * lane + 4)
     case.write(fm.ESHIFT, 7)
     case.write(fm.ELG_THRESH, 64)
     case.write(fm.CTRL, 1)
     case.write(fm.CMD, fm.ACQUIRE)
-    case.read(fm.CMD, fm.ACQUIRE)
+    case.read(fm.CMD)
     case.wait_state(fm.TRACK)
     case.read(fm.ACQ_FIRST)
     case.read(fm.ACQ_MOVE)
@@ -619,7 +619,7 @@ def backpressure():
         "every lane has stagger 0, so the tied peaks select lane 0 and its windows line up with the decision",
     ])
     case.run(1)
-    extra = [(fm.STAGGER_0 + lane, 0) for lane in range(1, 8)]
+    extra = [(fm.STAGGER_0 + lane, 0) for lane in range(1, 6)]
     setup(case, 2, 1, threshold(1, 0.7), 0x1F83D9AB, elg_thresh=4, extra=extra)
     case.ready(0)
     decision = 1024 + 4 * 128
@@ -644,7 +644,7 @@ def backpressure_truncate():
         "with tlast, and its last byte is dropped; tready is then released",
     ])
     case.run(1)
-    extra = [(fm.STAGGER_0 + lane, 0) for lane in range(1, 8)]
+    extra = [(fm.STAGGER_0 + lane, 0) for lane in range(1, 6)]
     setup(case, 2, 1, threshold(1, 0.7), 0x5BE0CD19, elg_thresh=4, extra=extra)
     case.ready(0)
     decision = 1024 + 4 * 128

@@ -1,0 +1,568 @@
+module corr_lane (
+  input  wire        clk,
+  input  wire        rst_n,
+  input  wire        scan_mode,
+  input  wire        sample_valid,
+  input  wire [11:0] sample_i,
+  input  wire [11:0] sample_q,
+  input  wire [13:0] sample_pos,
+  input  wire [5:0]  stagger,
+  input  wire [1:0]  start_flags,
+  input  wire        cancel,
+  input  wire [15:0] offset,
+  input  wire [15:0] deviation,
+  input  wire [3:0]  eshift,
+  output wire        dump_valid,
+  output wire [19:0] dump_energy,
+  output wire [7:0]  dump_slot,
+  output wire [1:0]  dump_flags,
+  output wire        sym_valid,
+  output wire        sym_bit,
+  output wire [20:0] sym_energy,
+  output wire [7:0]  sym_slot,
+  output wire [1:0]  sym_flags
+);
+
+  // sample capture
+  reg signed [11:0] yi_q;
+  reg signed [11:0] yq_q;
+  reg        [7:0]  sample_index_q;
+  reg               sample_first_q;
+  reg               window_first_q;
+  reg        [15:0] mark_inc_q;
+  reg        [15:0] space_inc_q;
+
+  // window tags
+  reg        [7:0]  window_slot_q;
+  reg               window_accum_q;
+  reg               window_track_q;
+  reg        [7:0]  end_slot_q;
+  reg               end_accum_q;
+  reg               end_track_q;
+  reg        [3:0]  end_eshift_q;
+  reg        [7:0]  held_slot_q;
+  reg               held_accum_q;
+  reg               held_track_q;
+  reg        [3:0]  held_eshift_q;
+  reg        [7:0]  late_slot_q;
+  reg               late_accum_q;
+  reg               late_track_q;
+  reg        [3:0]  late_eshift_q;
+
+  // schedule
+  reg        [7:1]  sample_stage_q;
+  reg        [12:1] end_stage_q;
+
+  // tone phase, table and products
+  reg        [5:0]  mark_phase_q;
+  reg        [5:0]  space_phase_q;
+  reg signed [7:0]  coef_q;
+  reg signed [11:0] mult_yi_q;
+  reg signed [11:0] mult_yq_q;
+  reg               mult_first_q;
+  reg signed [19:0] prod_yi_q;
+  reg signed [19:0] prod_yq_q;
+
+  // integrators
+  reg signed [25:0] mark_ai_q;
+  reg signed [25:0] mark_aq_q;
+  reg signed [25:0] space_ai_q;
+  reg signed [25:0] space_aq_q;
+
+  // energy
+  reg        [15:0] mag_q;
+  reg        [15:0] square_high_q;
+  reg        [15:0] square_cross_q;
+  reg        [15:0] square_low_q;
+  reg        [30:0] power_q;
+  reg        [19:0] mark_energy_q;
+  reg               dump_valid_q;
+  reg        [19:0] dump_energy_q;
+  reg        [7:0]  dump_slot_q;
+  reg        [1:0]  dump_flags_q;
+  reg               sym_valid_q;
+  reg               sym_bit_q;
+  reg        [20:0] sym_energy_q;
+  reg        [7:0]  sym_slot_q;
+  reg        [1:0]  sym_flags_q;
+
+  wire        [13:0] window_pos;
+  wire               window_last;
+  wire        [7:0]  open_slot;
+  wire               open_accum;
+  wire               open_track;
+  wire               sample_clk;
+  wire               mult_clk;
+  wire               mark_clk;
+  wire               space_clk;
+  wire               mag_clk;
+  wire               square_clk;
+  wire               power_clk;
+  wire               mark_energy_clk;
+  wire               dump_energy_clk;
+  wire               sym_clk;
+  wire        [15:0] tone_inc;
+  wire        [5:0]  table_tone;
+  wire        [5:0]  table_phase;
+  wire               table_space;
+  wire               table_sine;
+  wire signed [7:0]  table_cosine;
+  wire               cosine_step;
+  wire               space_step;
+  wire               restart;
+  wire signed [25:0] ai_base;
+  wire signed [25:0] aq_base;
+  wire signed [19:0] ai_term;
+  wire signed [19:0] aq_term;
+  wire        [25:0] ai_wide;
+  wire        [25:0] aq_wide;
+  wire        [25:0] aq_flip;
+  wire signed [25:0] ai_next;
+  wire signed [25:0] aq_next;
+  wire               scale_space;
+  wire               scale_quad;
+  wire        [3:0]  scale_shift;
+  wire signed [25:0] scale_in;
+  wire signed [25:0] scaled;
+  wire               scaled_fits;
+  wire        [15:0] scaled_negated;
+  wire        [15:0] mag_next;
+  wire        [7:0]  square_hi;
+  wire        [7:0]  square_lo;
+  wire        [31:0] square;
+  wire               power_restart;
+  wire        [19:0] power_energy;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire        [15:0] tone_phase;
+  wire        [31:0] power_next;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // window position
+  assign window_pos = sample_pos - {8'd0, stagger};
+  assign window_last = &window_pos[5:0];
+  assign open_slot = window_first_q ? window_pos[13:6] : window_slot_q;
+  assign open_accum = window_first_q ? start_flags[0] : window_accum_q;
+  assign open_track = window_first_q ? start_flags[1] : window_track_q;
+
+  // sample capture
+  clock_gate u_sample_gate (
+    .clk       (clk),
+    .enable    (sample_valid),
+    .scan_mode (scan_mode),
+    .gclk      (sample_clk)
+  );
+
+  always @(posedge sample_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      yi_q <= 12'sd0;
+      yq_q <= 12'sd0;
+      sample_index_q <= 8'd0;
+      sample_first_q <= 1'b0;
+      window_first_q <= 1'b1;
+      mark_inc_q <= 16'd0;
+      space_inc_q <= 16'd0;
+    end else begin
+      yi_q <= sample_i;
+      yq_q <= sample_q;
+      sample_index_q <= window_first_q ? 8'd0 : sample_index_q + 8'd1;
+      sample_first_q <= window_first_q;
+      window_first_q <= window_last;
+      mark_inc_q <= offset + deviation;
+      space_inc_q <= offset - deviation;
+    end
+  end
+
+  // a cancel also clears an accumulate flag taken in the same cycle
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_slot_q <= 8'd0;
+      window_track_q <= 1'b0;
+      window_accum_q <= 1'b0;
+    end else begin
+      if (sample_valid & window_first_q) begin
+        window_slot_q <= window_pos[13:6];
+        window_track_q <= start_flags[1];
+      end
+      if (sample_valid & window_first_q) begin
+        window_accum_q <= start_flags[0] & ~cancel;
+      end else if (cancel) begin
+        window_accum_q <= 1'b0;
+      end
+    end
+  end
+
+  // windows can end four cycles apart, so the tags of an ended window
+  // move through three stages to reach its dump
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      end_slot_q <= 8'd0;
+      end_track_q <= 1'b0;
+      end_eshift_q <= 4'd0;
+      end_accum_q <= 1'b0;
+    end else begin
+      if (sample_valid & window_last) begin
+        end_slot_q <= open_slot;
+        end_track_q <= open_track;
+        end_eshift_q <= eshift;
+      end
+      if (sample_valid & window_last) begin
+        end_accum_q <= open_accum & ~cancel;
+      end else if (cancel) begin
+        end_accum_q <= 1'b0;
+      end
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_slot_q <= 8'd0;
+      held_track_q <= 1'b0;
+      held_eshift_q <= 4'd0;
+      held_accum_q <= 1'b0;
+    end else begin
+      if (end_stage_q[4]) begin
+        held_slot_q <= end_slot_q;
+        held_track_q <= end_track_q;
+        held_eshift_q <= end_eshift_q;
+      end
+      if (end_stage_q[4]) begin
+        held_accum_q <= end_accum_q & ~cancel;
+      end else if (cancel) begin
+        held_accum_q <= 1'b0;
+      end
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      late_slot_q <= 8'd0;
+      late_track_q <= 1'b0;
+      late_eshift_q <= 4'd0;
+      late_accum_q <= 1'b0;
+    end else begin
+      if (end_stage_q[8]) begin
+        late_slot_q <= held_slot_q;
+        late_track_q <= held_track_q;
+        late_eshift_q <= held_eshift_q;
+      end
+      if (end_stage_q[8]) begin
+        late_accum_q <= held_accum_q & ~cancel;
+      end else if (cancel) begin
+        late_accum_q <= 1'b0;
+      end
+    end
+  end
+
+  // schedule
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_stage_q <= 7'd0;
+      end_stage_q <= 12'd0;
+    end else begin
+      sample_stage_q <= {sample_stage_q[6:1], sample_valid};
+      end_stage_q <= {end_stage_q[11:1], sample_valid & window_last};
+    end
+  end
+
+  // tone phase, mark then space
+  assign tone_inc = sample_stage_q[1] ? mark_inc_q : space_inc_q;
+  assign tone_phase = {8'd0, sample_index_q} * tone_inc;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mark_phase_q <= 6'd0;
+      space_phase_q <= 6'd0;
+    end else begin
+      if (sample_stage_q[1]) begin
+        mark_phase_q <= tone_phase[15:10];
+      end
+      if (sample_stage_q[2]) begin
+        space_phase_q <= tone_phase[15:10];
+      end
+    end
+  end
+
+  // table order: mark cosine, mark sine, space cosine, space sine
+  assign table_space = sample_stage_q[4] | sample_stage_q[5];
+  assign table_sine = sample_stage_q[3] | sample_stage_q[5];
+  assign table_tone = table_space ? space_phase_q : mark_phase_q;
+  assign table_phase = table_tone - {1'b0, table_sine, 4'd0};
+
+  tone_table u_tone_table (
+    .phase  (table_phase),
+    .cosine (table_cosine)
+  );
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      coef_q <= 8'sd0;
+    end else begin
+      coef_q <= table_cosine;
+    end
+  end
+
+  // the next sample can overwrite yi_q before the last product, so the
+  // multipliers work from their own copy
+  clock_gate u_mult_gate (
+    .clk       (clk),
+    .enable    (sample_stage_q[2]),
+    .scan_mode (scan_mode),
+    .gclk      (mult_clk)
+  );
+
+  always @(posedge mult_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mult_yi_q <= 12'sd0;
+      mult_yq_q <= 12'sd0;
+      mult_first_q <= 1'b0;
+    end else begin
+      mult_yi_q <= yi_q;
+      mult_yq_q <= yq_q;
+      mult_first_q <= sample_first_q;
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prod_yi_q <= 20'sd0;
+      prod_yq_q <= 20'sd0;
+    end else begin
+      prod_yi_q <= mult_yi_q * coef_q;
+      prod_yq_q <= mult_yq_q * coef_q;
+    end
+  end
+
+  // integrate: ai += yi C, aq += yq C, then ai += yq S, aq -= yi S
+  assign cosine_step = sample_stage_q[4] | sample_stage_q[6];
+  assign space_step = sample_stage_q[6] | sample_stage_q[7];
+  assign restart = cosine_step & mult_first_q;
+  assign ai_base = restart ? 26'sd0 : (space_step ? space_ai_q : mark_ai_q);
+  assign aq_base = restart ? 26'sd0 : (space_step ? space_aq_q : mark_aq_q);
+  assign ai_term = cosine_step ? prod_yi_q : prod_yq_q;
+  assign aq_term = cosine_step ? prod_yq_q : prod_yi_q;
+  assign ai_wide = {{6{ai_term[19]}}, ai_term};
+  assign aq_wide = {{6{aq_term[19]}}, aq_term};
+  assign ai_next = ai_base + ai_wide;
+
+  // subtract as ~(~a + b), so that one adder serves both steps
+  assign aq_flip = {26{~cosine_step}};
+  assign aq_next = ((aq_base ^ aq_flip) + aq_wide) ^ aq_flip;
+
+  clock_gate u_mark_gate (
+    .clk       (clk),
+    .enable    (sample_stage_q[4] | sample_stage_q[5]),
+    .scan_mode (scan_mode),
+    .gclk      (mark_clk)
+  );
+
+  always @(posedge mark_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mark_ai_q <= 26'sd0;
+      mark_aq_q <= 26'sd0;
+    end else begin
+      mark_ai_q <= ai_next;
+      mark_aq_q <= aq_next;
+    end
+  end
+
+  clock_gate u_space_gate (
+    .clk       (clk),
+    .enable    (sample_stage_q[6] | sample_stage_q[7]),
+    .scan_mode (scan_mode),
+    .gclk      (space_clk)
+  );
+
+  always @(posedge space_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      space_ai_q <= 26'sd0;
+      space_aq_q <= 26'sd0;
+    end else begin
+      space_ai_q <= ai_next;
+      space_aq_q <= aq_next;
+    end
+  end
+
+  // scale, limit to 16 bits and take the magnitude, one integrator a cycle in
+  // the order in which a sample of the next window could overwrite them
+  assign scale_space = end_stage_q[8] | end_stage_q[9];
+  assign scale_quad = end_stage_q[7] | end_stage_q[9];
+  assign scale_shift = end_stage_q[9] ? late_eshift_q : held_eshift_q;
+  assign scale_in = scale_space ? (scale_quad ? space_aq_q : space_ai_q)
+                                : (scale_quad ? mark_aq_q : mark_ai_q);
+  assign scaled = scale_in >>> scale_shift;
+  assign scaled_fits = (&scaled[25:15]) | ~(|scaled[25:15]);
+  assign scaled_negated = 16'd0 - scaled[15:0];
+  assign mag_next = !scaled_fits ? {scaled[25], {15{~scaled[25]}}}
+                                 : (scaled[15] ? scaled_negated : scaled[15:0]);
+
+  clock_gate u_mag_gate (
+    .clk       (clk),
+    .enable    (|end_stage_q[9:6]),
+    .scan_mode (scan_mode),
+    .gclk      (mag_clk)
+  );
+
+  always @(posedge mag_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mag_q <= 16'd0;
+    end else begin
+      mag_q <= mag_next;
+    end
+  end
+
+  // x^2 = 2^16 hi^2 + 2^9 hi lo + lo^2
+  assign square_hi = mag_q[15:8];
+  assign square_lo = mag_q[7:0];
+
+  clock_gate u_square_gate (
+    .clk       (clk),
+    .enable    (|end_stage_q[10:7]),
+    .scan_mode (scan_mode),
+    .gclk      (square_clk)
+  );
+
+  always @(posedge square_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      square_high_q <= 16'd0;
+      square_cross_q <= 16'd0;
+      square_low_q <= 16'd0;
+    end else begin
+      square_high_q <= square_hi * square_hi;
+      square_cross_q <= square_hi * square_lo;
+      square_low_q <= square_lo * square_lo;
+    end
+  end
+
+  // ci^2 + cq^2 over two cycles
+  assign square = {square_high_q, 16'd0} + {7'd0, square_cross_q, 9'd0} + {16'd0, square_low_q};
+  assign power_restart = end_stage_q[8] | end_stage_q[10];
+  assign power_next = (power_restart ? 32'd0 : {1'b0, power_q}) + square;
+  assign power_energy = power_next[31:12];
+
+  clock_gate u_power_gate (
+    .clk       (clk),
+    .enable    (power_restart),
+    .scan_mode (scan_mode),
+    .gclk      (power_clk)
+  );
+
+  always @(posedge power_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      power_q <= 31'd0;
+    end else begin
+      power_q <= power_next[30:0];
+    end
+  end
+
+  clock_gate u_mark_energy_gate (
+    .clk       (clk),
+    .enable    (end_stage_q[9]),
+    .scan_mode (scan_mode),
+    .gclk      (mark_energy_clk)
+  );
+
+  always @(posedge mark_energy_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mark_energy_q <= 20'd0;
+    end else begin
+      mark_energy_q <= power_energy;
+    end
+  end
+
+  // dump, mark energy then space energy
+  clock_gate u_dump_energy_gate (
+    .clk       (clk),
+    .enable    (end_stage_q[10] | end_stage_q[11]),
+    .scan_mode (scan_mode),
+    .gclk      (dump_energy_clk)
+  );
+
+  always @(posedge dump_energy_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dump_energy_q <= 20'd0;
+    end else begin
+      dump_energy_q <= end_stage_q[11] ? power_energy : mark_energy_q;
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dump_valid_q <= 1'b0;
+      dump_slot_q <= 8'd0;
+      dump_flags_q <= 2'd0;
+    end else begin
+      dump_valid_q <= end_stage_q[10] | end_stage_q[11];
+      if (end_stage_q[10]) begin
+        dump_slot_q <= late_slot_q;
+      end
+      if (end_stage_q[10]) begin
+        dump_flags_q <= {late_track_q, late_accum_q & ~cancel};
+      end else if (cancel) begin
+        dump_flags_q <= {dump_flags_q[1], 1'b0};
+      end
+    end
+  end
+
+  // symbol
+  clock_gate u_sym_gate (
+    .clk       (clk),
+    .enable    (end_stage_q[12]),
+    .scan_mode (scan_mode),
+    .gclk      (sym_clk)
+  );
+
+  always @(posedge sym_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sym_bit_q <= 1'b0;
+      sym_energy_q <= 21'd0;
+      sym_slot_q <= 8'd0;
+      sym_flags_q <= 2'd0;
+    end else begin
+      sym_bit_q <= mark_energy_q > dump_energy_q;
+      sym_energy_q <= {1'b0, mark_energy_q} + {1'b0, dump_energy_q};
+      sym_slot_q <= dump_slot_q;
+      sym_flags_q <= dump_flags_q;
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sym_valid_q <= 1'b0;
+    end else begin
+      sym_valid_q <= end_stage_q[12];
+    end
+  end
+
+  assign dump_valid = dump_valid_q;
+  assign dump_energy = dump_energy_q;
+  assign dump_slot = dump_slot_q;
+  assign dump_flags = dump_flags_q;
+  assign sym_valid = sym_valid_q;
+  assign sym_bit = sym_bit_q;
+  assign sym_energy = sym_energy_q;
+  assign sym_slot = sym_slot_q;
+  assign sym_flags = sym_flags_q;
+
+`ifndef SYNTHESIS
+  wire in_reset;
+
+  assign in_reset = ~rst_n;
+
+  sample_spacing: assert property (
+    @(posedge clk) disable iff (in_reset)
+    !sample_valid || sample_stage_q[3:1] == 3'd0
+  );
+
+  dump_pair_second: assert property (
+    @(posedge clk) disable iff (in_reset)
+    !($past(dump_valid_q) && !$past(dump_valid_q, 2)) || dump_valid_q
+  );
+
+  dump_pair_end: assert property (
+    @(posedge clk) disable iff (in_reset)
+    !($past(dump_valid_q) && $past(dump_valid_q, 2)) || !dump_valid_q
+  );
+`endif
+
+endmodule
