@@ -529,13 +529,15 @@ def settings_midstream():
 
 def drops():
     tx = Transmitter(seed=41, amplitude=400)
-    tx.restart(72)
+    tx.restart(530)
     case = Case("drops", tx, [
         "extra samples 1 to 3 cycles after an accepted one are dropped; some samples come 5 to 7 cycles apart",
+        "hop length 10 symbols and a dwell of 16 hops, with the signal late by 530 samples, so h_first passes 512",
     ])
+    case.cycle_limit = 72000
     case.pattern = GlitchPattern(5)
     case.run(1)
-    setup(case, 4, 2, threshold(2), 0x6A09E667, elg_thresh=4)
+    setup(case, 10, 16, threshold(16), 0x6A09E667, elg_thresh=4)
     case.wait_state(fm.TRACK)
     case.read(fm.ACQ_FIRST)
     case.read(fm.STATUS)
@@ -543,8 +545,7 @@ def drops():
     tx.send(packet_bits([0xD5]))
     case.run_until(tx.idle)
     case.run(64 * 3)
-    case.run_until(lambda: case.cycles > CYCLE_LIMIT - 1400)
-    case.finish(reads=(fm.SAMPLES_LO, fm.SAMPLES_HI, fm.DROPS, fm.HOPS, fm.PACKETS))
+    case.finish(reads=(fm.SAMPLES_LO, fm.SAMPLES_HI, fm.DROPS, fm.HOPS, fm.PACKETS, fm.ACQ_FIRST, fm.DWELL_LEN))
     return case
 
 

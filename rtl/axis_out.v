@@ -43,12 +43,27 @@ module axis_out (
   assign push = wr_valid & ~level_q[4];
 
   // ring
+  // Each entry has its own decoded write enable. A part-select at the pointer
+  // becomes a variable shift, which signoff's mutant netlist writes as a
+  // negative part-select offset that Verilator reads as out of range.
+  integer entry;
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ring_q <= {RING_DEPTH*WIDTH{1'b0}};
+    end else if (push) begin
+      for (entry = 0; entry < RING_DEPTH; entry = entry + 1) begin
+        if ({28'd0, write_ptr_q} == entry) begin
+          ring_q[entry*WIDTH +: WIDTH] <= {wr_last, wr_data};
+        end
+      end
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       write_ptr_q <= 4'd0;
     end else if (push) begin
-      ring_q[write_ptr_q*WIDTH +: WIDTH] <= {wr_last, wr_data};
       if (write_ptr_q == RING_DEPTH - 1) begin
         write_ptr_q <= 4'd0;
       end else begin
