@@ -1,0 +1,64 @@
+export DESIGN_NAME = chubut_fhbb
+export PLATFORM    = ihp-sg13g2
+
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+DESIGN_JSON ?= $(ROOT)/design.json
+
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/$(PLATFORM)
+export WORK_HOME = $(ROOT)/build/flow/orfs
+export NUM_CORES = 4
+
+# design sources and constraints
+export VERILOG_FILES = $(shell cd $(ROOT) && $(PYTHON_EXE) -c 'import json, os, sys; print(" ".join(os.path.abspath(f) for f in json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+export SDC_FILE = $(ROOT)/constraints/chubut_fhbb.func.sdc
+
+# kit views, SRAM included
+export SRAM = RM_IHPSG13_2P_256x32_c2_bm_bist
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# synthesis
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+
+# floorplan
+export CORE_UTILIZATION = 52
+export DIE_ASPECT_RATIO = 1.5
+export DIE_STEP = 0.96
+export CORE_MARGIN = 20
+export WEST_UNITS = u_adc_capture u_hop_sequencer u_dehop_nco u_dehop_mixer
+export EAST_UNITS = u_slicer_framer u_axis_out
+export MIN_STRIP_WIDTH = 80
+export MACRO_PIN_HALO = 4
+export MACRO_EDGE_HALO = 10
+export CHANNEL_DENSITY = 40
+export IO_PLACER_H = Metal3
+export IO_PLACER_V = Metal4
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# scan
+export SCAN_CHAINS_CORE = 8
+export SCAN_CHAINS_CFG = 1
+export SCAN_BIN_HEIGHT = 40
+
+# power grid
+export PDN_RAIL_WIDTH = 0.44
+export PDN_TOP_WIDTH = 2.2
+export PDN_TOP_PITCH = 75.6
+export PDN_TOP_OFFSET = 13.6
+export PDN_MACRO_WIDTH = 2.0
+export PDN_MACRO_PITCH = 20.0
+export PDN_MACRO_OFFSET = 10.0
+
+# placement
+export PLACE_DENSITY = 0.60
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export PORT_BUFFER = sg13g2_buf_4

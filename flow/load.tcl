@@ -1,0 +1,99 @@
+define_corners {*}$::env(CORNERS)
+foreach corner $::env(CORNERS) {
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $lib
+  }
+}
+
+proc load_netlist {netlist} {
+  read_lef $::env(TECH_LEF)
+  read_lef $::env(SC_LEF)
+  foreach lef $::env(ADDITIONAL_LEFS) {
+    read_lef $lef
+  }
+  read_verilog $netlist
+  link_design $::env(DESIGN_NAME)
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+proc load_database {name} {
+  read_db $::env(FLOW_DIR)/$name
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# a warning while the SDC is read means a name that matches nothing or an
+# option that was ignored, and either leaves paths untimed.
+proc read_constraints {} {
+  utl::teeStringBegin
+  read_sdc $::env(SDC_FILE)
+  set log [utl::teeStringEnd]
+  set faults [regexp -all -line -inline {^\[?WARNING.*$|^Warning.*$} $log]
+  if {[llength $faults]} {
+    error "constraints: [llength $faults] warnings while reading $::env(SDC_FILE)"
+  }
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
+# until the chains are stitched the scan data and enable pins of the scan
+# flops float, so only they may be left unconstrained.
+proc check_constraints {{unstitched 0}} {
+  utl::teeStringBegin
+  set clean [check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks]
+  set log [utl::teeStringEnd]
+  if {$clean} {
+    return
+  }
+  set faults {}
+  foreach line [split $log "\n"] {
+    if {![regexp {^\s+(\S+)$} $line -> name]} {
+      continue
+    }
+    if {!($unstitched && [regexp {/(SCD|SCE)$} $name])} {
+      lappend faults $name
+    }
+  }
+  if {[llength $faults] || ![regexp {unconstrained endpoints} $log]} {
+    error "constraints: check_setup found [llength $faults] unconstrained, unclocked or looped objects"
+  }
+}
+
+# a macro must be fixed inside the core, on the manufacturing grid, and clear
+# of other macros and, once the cells are legal, of them too. check_placement
+# leaves macros out.
+proc check_macros {{legal 0}} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set grid [[[ord::get_db] getTech] getManufacturingGrid]
+  set macros {}
+  set faults {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  foreach macro $macros {
+    set box [$macro getBBox]
+    lassign [$macro getOrigin] x y
+    if {![$macro isFixed]} {
+      lappend faults "[$macro getName] is not fixed"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend faults "[$macro getName] leaves the core"
+    }
+    if {$x % $grid || $y % $grid} {
+      lappend faults "[$macro getName] is off the manufacturing grid"
+    }
+    foreach inst [$block getInsts] {
+      if {$inst eq $macro || ![$inst isPlaced] || !($legal || [[$inst getMaster] isBlock])} continue
+      set other [$inst getBBox]
+      if {[$other xMin] < [$box xMax] && [$other xMax] > [$box xMin] && [$other yMin] < [$box yMax] && [$other yMax] > [$box yMin]} {
+        lappend faults "[$macro getName] overlaps [$inst getName]"
+      }
+    }
+  }
+  if {[llength $faults]} {
+    error "macros: [llength $faults] faults, [lrange $faults 0 4]"
+  }
+}
+
+set_thread_count $::env(NUM_CORES)
