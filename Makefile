@@ -73,3 +73,5 @@ $(FLOW_DIR)/3_5_place_dp.odb: $(FLOW_DIR)/detail_place.sum
 check-floorplan: scripts/check_floorplan.tcl $(PLACED) $(FLOW_DIR)/2_3_pdn.odb
 	START=$(FLOW_DIR)/2_3_pdn.odb PLACED=$(PLACED) LIMITS=signoff/chubut_fhbb.limits.toml \
 	  $(OPENROAD) $< 2>&1 | tee $(FLOW_DIR)/logs/check_floorplan.log
+
+include checks.mk

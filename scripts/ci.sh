@@ -3,6 +3,10 @@
 set -u
 cd "$(dirname "$0")/.."
 
+export PDK_ROOT=${PDK_ROOT:-/opt/pdk}
+export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
+export PYTHON_EXE=${PYTHON_EXE:-python3}
+
 out=build/ci
 mkdir -p "$out"
 passed=0
@@ -37,13 +41,14 @@ step cases_current python3 model/gen_cases.py --check
 
 # function
 step signoff_function signoff_verdict "$out/signoff_function.txt" \
-    run signoff/chubut_fhbb.toml --only lock,design,bench,mutants --out "$out/signoff_function"
+    run signoff/chubut_fhbb.toml --only lock,design,bench,mutants,coverage -j 8 --out "$out/signoff_function"
+step fourstate scripts/fourstate.sh
 
 # flow through global placement
 step flow_place make ci-flow
 step floorplan_targets make check-floorplan
 step signoff_early signoff_verdict "$out/signoff_early.txt" \
-    run signoff/chubut_fhbb.toml --early build/flow/3_3_place_gp.odb --out "$out/signoff_early"
+    run signoff/chubut_fhbb.toml --early build/flow/3_3_place_gp.odb -j 8 --out "$out/signoff_early"
 
 if [ "$failed" -ne 0 ]; then
     echo "failed: ${failures[*]}"

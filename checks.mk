@@ -1,0 +1,26 @@
+# landing checks and the project's own scripts
+
+.PHONY: ci model-check fourstate scan-shift clock-tree-check topmetal2
+
+ci:
+	scripts/ci.sh
+
+model-check:
+	python3 model/test_model.py
+	python3 model/gen_cases.py --check
+
+fourstate:
+	scripts/fourstate.sh
+
+scan-shift:
+	scripts/scan_shift.sh $(FLOW_DIR)/6_final.odb
+
+clock-tree-check:
+	ODB=$(FLOW_DIR)/6_final.odb $(OPENROAD) scripts/clock_tree_check.tcl
+
+topmetal2:
+	$(PYTHON_EXE) scripts/check_topmetal2.py $(FLOW_DIR)/6_final.gds
+
+# small pictures for the run records
+runs/images/%.jpg: $(FLOW_DIR)/%.odb scripts/layout_picture.tcl
+	ODB=$< IMAGE=$(CURDIR)/$@ $(OPENROAD) scripts/layout_picture.tcl
