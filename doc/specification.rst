@@ -178,7 +178,8 @@ half away from zero), ``i`` = 0 to 255, and
      - T[i]
 
 ``rtl/nco_quarter_table.v`` is generated from this rule by
-``model/gen_tables.py``.
+``scripts/gen_nco_table.py``, and the lanes' tone table ``rtl/tone_table.v`` by
+``scripts/gen_tone_table.py``.
 
 The mixer multiplies the sample by exp(-j theta) and rounds half up to 12
 bits::
@@ -571,10 +572,17 @@ skew, over the 0.6 ns skew limit. So each SRAM input is delayed after its
 register by hold repair, which costs the loop about 1.2 ns and leaves it about
 1.8 ns of slack.
 
-Clock insertion. The farthest sinks, at the north end of the east band, lie
-about 3.2 mm of wire from the clock pin, against the specification's 2.7 ns
-insertion and 0.6 ns skew at the slow corner, counted over every sink,
-SRAM clock pins included.
+Outline. Synthesis of the six-lane RTL gives 55,726 standard cells, 931,664
+um2 after scan replacement. With the six SRAMs (577,600 um2) at 52% the core is
+2,902,429 um2. A 3:2 die with a 20 um margin then measures 2136.96 um by
+1424.64 um, and placement starts at 52.17%.
+
+Clock insertion. The farthest sinks, at the northeast corner of the core, lie
+about 3.5 mm of Manhattan wire from the clock pin at the southwest corner,
+against the specification's 2.7 ns insertion and 0.6 ns skew at the slow
+corner, counted over every sink, SRAM clock pins included. A stock tree on the
+trial placement gave 3.9 ns, so the trunk and spines are built on the upper
+metals with strong buffers.
 
 Power. At the typical corner about 30 mW of SRAM reads and 20 to 30 mW of logic
 and clock, about 50 mA at 1.2 V. The refresh does not write, which saves about

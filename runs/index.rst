@@ -1,0 +1,40 @@
+Runs
+====
+
+Every run that decided something, in order. Timing is at the slow corner
+(1.08 V, 125 C) with 5% derates and 0.21 ns setup uncertainty; placement runs
+use ideal clocks and placement parasitics, before timing repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Worst hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - first synthesis, eight lanes
+     - 0de9e89 (RTL with ``NUM_LANES`` 8)
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2,492,153 with SRAMs and unremoved buffers
+     - ``synthesis_eight_lanes.rst``
+   * - trial placement, six lanes
+     - 14e2cd9
+     - detailed placement
+     - -3.58
+     - -236.6
+     - -0.44
+     - not routed
+     - not run
+     - 1,579,250 (64,396 cells with SRAMs)
+     - ``placement_six_lanes.rst``
