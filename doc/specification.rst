@@ -423,9 +423,10 @@ holds that latency to at most 8 cycles. The corrections are counted in
 ``ADVANCES`` and ``DELAYS``, and show at the ports in the bit-exact timing of the
 next ``hop_strobe``.
 
-The energy of the last window of a hop reaches the gate about 14 cycles after
-the hop's last sample, and ``p`` = 4 comes at least 20 cycles after it, so the
-gate always has it.
+The energy of the last window of a hop reaches the gate 18 cycles after the
+hop's last sample, and ``p`` = 4 comes at least 20 cycles after it, so the gate
+always has it. The gate prepares its filter bounds from ``E_first`` ahead of
+the update and compares ``E_last`` with them in the cycle before.
 
 Slicer and framer
 -----------------

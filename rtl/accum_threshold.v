@@ -111,7 +111,10 @@ module accum_threshold (
   wire [31:0] a_rdata;
   wire [31:0] b_rdata;
   wire [31:0] upd_word;
-  wire [24:0] energy_sum;
+  wire [19:0] low_sum;
+  wire [3:0]  high_carry;
+  wire        saturate;
+  wire        upd_above;
   wire [23:0] energy_next;
   wire [7:0]  dwell_next;
   wire [31:0] word_next;
@@ -121,6 +124,30 @@ module accum_threshold (
   wire        first_better;
   wire        last_better;
   wire        peak_better;
+
+  (* keep *) wire [19:0] add_g0;
+  (* keep *) wire [19:0] add_p0;
+  (* keep *) wire [19:0] add_g1;
+  (* keep *) wire [19:2] add_p1;
+  (* keep *) wire [19:0] add_g2;
+  (* keep *) wire [19:4] add_p2;
+  (* keep *) wire [19:0] add_g3;
+  (* keep *) wire [19:8] add_p3;
+  (* keep *) wire [19:0] add_g4;
+  (* keep *) wire [19:16] add_p4;
+  (* keep *) wire [19:0] add_g5;
+  (* keep *) wire [3:0]  high_ones;
+  (* keep *) wire [23:0] compare_g0;
+  (* keep *) wire [23:1] compare_p0;
+  (* keep *) wire [11:0] compare_g1;
+  (* keep *) wire [11:1] compare_p1;
+  (* keep *) wire [5:0]  compare_g2;
+  (* keep *) wire [5:1]  compare_p2;
+  (* keep *) wire [2:0]  compare_g3;
+  (* keep *) wire [2:1]  compare_p3;
+  (* keep *) wire        compare_g4;
+
+  genvar index;
 
   // operation issue
   assign clear_issue = clear_start | (clear_count_q != 9'd0);
@@ -311,17 +338,68 @@ module accum_threshold (
   assign upd_word = ({32{upd_from_rd_q}} & rd_q)
                   | ({32{upd_from_sum_q}} & sum_q)
                   | ({32{upd_from_sum_qq}} & sum_qq);
-  assign energy_sum = {1'b0, upd_word[23:0]} + {5'd0, s2_energy_q};
-  assign energy_next = energy_sum[24] ? 24'hffffff : energy_sum[23:0];
+
+  // energy adder: Kogge-Stone over the 20 bits of the energy, an increment of
+  // the top 4 bits on its carry, and saturation from the carry-out
+  // the prefix nets are kept because area mapping otherwise folds the adder
+  // back into a ripple carry
+  assign add_g0 = upd_word[19:0] & s2_energy_q;
+  assign add_p0 = upd_word[19:0] ^ s2_energy_q;
+  assign add_g1 = {add_g0[19:1] | (add_p0[19:1] & add_g0[18:0]), add_g0[0]};
+  assign add_p1 = add_p0[19:2] & add_p0[18:1];
+  assign add_g2 = {add_g1[19:2] | (add_p1[19:2] & add_g1[17:0]), add_g1[1:0]};
+  assign add_p2 = add_p1[19:4] & add_p1[17:2];
+  assign add_g3 = {add_g2[19:4] | (add_p2[19:4] & add_g2[15:0]), add_g2[3:0]};
+  assign add_p3 = add_p2[19:8] & add_p2[15:4];
+  assign add_g4 = {add_g3[19:8] | (add_p3[19:8] & add_g3[11:0]), add_g3[7:0]};
+  assign add_p4 = add_p3[19:16] & add_p3[11:8];
+  assign add_g5 = {add_g4[19:16] | (add_p4[19:16] & add_g4[3:0]), add_g4[15:0]};
+
+  assign low_sum = add_p0 ^ {add_g5[18:0], 1'b0};
+  assign high_ones = {&upd_word[23:20], &upd_word[22:20], &upd_word[21:20], upd_word[20]};
+  assign high_carry = {high_ones[2:0], 1'b1} & {4{add_g5[19]}};
+  assign saturate = add_g5[19] & high_ones[3];
+  assign energy_next = {upd_word[23:20] ^ high_carry, low_sum} | {24{saturate}};
   assign dwell_next = (&upd_word[31:24]) ? 8'hff : upd_word[31:24] + {7'd0, s2_upd_q};
   assign word_next = {dwell_next, energy_next};
 
   // the threshold test compares the operand with threshold - energy, taken a
   // stage early, so that it runs beside the adder and not after it
+  // operand > margin is the carry-out of operand + ~margin, formed by a kept
+  // carry tree for the same reason as the adder
+  assign compare_g0 = upd_word[23:0] & ~s2_margin_q[23:0];
+  assign compare_p0 = ~(upd_word[23:1] ^ s2_margin_q[23:1]);
+
+  generate
+    for (index = 0; index < 12; index = index + 1) begin : g_compare_pair
+      assign compare_g1[index] = compare_g0[2 * index + 1] | (compare_p0[2 * index + 1] & compare_g0[2 * index]);
+      if (index > 0) begin : g_span
+        assign compare_p1[index] = compare_p0[2 * index + 1] & compare_p0[2 * index];
+      end
+    end
+
+    for (index = 0; index < 6; index = index + 1) begin : g_compare_quad
+      assign compare_g2[index] = compare_g1[2 * index + 1] | (compare_p1[2 * index + 1] & compare_g1[2 * index]);
+      if (index > 0) begin : g_span
+        assign compare_p2[index] = compare_p1[2 * index + 1] & compare_p1[2 * index];
+      end
+    end
+
+    for (index = 0; index < 3; index = index + 1) begin : g_compare_octet
+      assign compare_g3[index] = compare_g2[2 * index + 1] | (compare_p2[2 * index + 1] & compare_g2[2 * index]);
+      if (index > 0) begin : g_span
+        assign compare_p3[index] = compare_p2[2 * index + 1] & compare_p2[2 * index];
+      end
+    end
+  endgenerate
+
+  assign compare_g4 = compare_g3[1] | (compare_p3[1] & compare_g3[0]);
+  assign upd_above = compare_g3[2] | (compare_p3[2] & compare_g4);
+
   // a saturated sum never exceeds an all-ones threshold
   assign upd_over = s2_upd_q
                   & ~s2_threshold_max_q
-                  & (s2_margin_q[24] | (upd_word[23:0] > s2_margin_q[23:0]));
+                  & (s2_margin_q[24] | upd_above);
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

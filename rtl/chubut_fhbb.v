@@ -72,6 +72,8 @@ module chubut_fhbb #(
   wire [15:0]             elg_thresh;
   wire [NUM_LANES*16-1:0] offset;
   wire [NUM_LANES*6-1:0]  stagger;
+  wire [NUM_LANES*6-1:0]  stagger_shadow;
+  wire                    commit;
   wire                    cmd_acquire;
   wire                    cmd_stop;
   wire                    seed_load;
@@ -332,6 +334,8 @@ module chubut_fhbb #(
     .hop_len        (hop_len),
     .dwell          (dwell),
     .stagger        (stagger),
+    .stagger_shadow (stagger_shadow),
+    .commit         (commit),
     .cmd_acquire    (cmd_acquire),
     .cmd_stop       (cmd_stop),
     .search_done    (lane_search_done),
@@ -490,6 +494,8 @@ module chubut_fhbb #(
     .elg_thresh    (elg_thresh),
     .offset        (offset),
     .stagger       (stagger),
+    .stagger_shadow (stagger_shadow),
+    .commit        (commit),
     .cmd_acquire   (cmd_acquire),
     .cmd_stop      (cmd_stop),
     .state         (state),

@@ -50,18 +50,24 @@ module corr_lane (
   reg        [3:0]  late_eshift_q;
 
   // schedule
-  reg        [7:1]  sample_stage_q;
+  reg        [8:1]  sample_stage_q;
   reg        [12:1] end_stage_q;
 
   // tone phase, table and products
   reg        [5:0]  mark_phase_q;
   reg        [5:0]  space_phase_q;
-  reg signed [7:0]  coef_q;
+  reg signed [7:0]  coef_yi_q;
+  reg signed [7:0]  coef_yq_q;
   reg signed [11:0] mult_yi_q;
   reg signed [11:0] mult_yq_q;
   reg               mult_first_q;
-  reg signed [19:0] prod_yi_q;
-  reg signed [19:0] prod_yq_q;
+  reg signed [16:0] prod_yi_low_q;
+  reg signed [15:0] prod_yi_high_q;
+  reg signed [16:0] prod_yq_low_q;
+  reg signed [15:0] prod_yq_high_q;
+  reg               prod_first_q;
+  reg signed [20:0] rot_q;
+  reg               rot_first_q;
 
   // integrators
   reg signed [25:0] mark_ai_q;
@@ -93,8 +99,10 @@ module corr_lane (
   wire               open_track;
   wire               sample_clk;
   wire               mult_clk;
-  wire               mark_clk;
-  wire               space_clk;
+  wire               mark_ai_clk;
+  wire               mark_aq_clk;
+  wire               space_ai_clk;
+  wire               space_aq_clk;
   wire               mag_clk;
   wire               square_clk;
   wire               power_clk;
@@ -103,22 +111,21 @@ module corr_lane (
   wire               sym_clk;
   wire        [15:0] tone_inc;
   wire        [5:0]  table_tone;
-  wire        [5:0]  table_phase;
   wire               table_space;
-  wire               table_sine;
-  wire signed [7:0]  table_cosine;
-  wire               cosine_step;
-  wire               space_step;
-  wire               restart;
-  wire signed [25:0] ai_base;
-  wire signed [25:0] aq_base;
-  wire signed [19:0] ai_term;
-  wire signed [19:0] aq_term;
-  wire        [25:0] ai_wide;
-  wire        [25:0] aq_wide;
-  wire        [25:0] aq_flip;
-  wire signed [25:0] ai_next;
-  wire signed [25:0] aq_next;
+  wire               table_quad;
+  wire        [5:0]  table_yi_phase;
+  wire        [5:0]  table_yq_phase;
+  wire signed [7:0]  table_yi_coef;
+  wire signed [7:0]  table_yq_coef;
+  wire               mark_ai_step;
+  wire               mark_aq_step;
+  wire               space_ai_step;
+  wire               space_aq_step;
+  wire        [20:0] rot_next;
+  wire        [25:0] accum_base;
+  wire        [25:0] accum_in;
+  wire        [25:0] accum_term;
+  wire        [25:0] accum_next;
   wire               scale_space;
   wire               scale_quad;
   wire        [3:0]  scale_shift;
@@ -132,6 +139,18 @@ module corr_lane (
   wire        [31:0] square;
   wire               power_restart;
   wire        [19:0] power_energy;
+
+  (* keep *) wire [24:0]  accum_g0;
+  (* keep *) wire [25:0]  accum_p0;
+  (* keep *) wire [24:0]  accum_g1;
+  (* keep *) wire [24:2]  accum_p1;
+  (* keep *) wire [24:0]  accum_g2;
+  (* keep *) wire [24:4]  accum_p2;
+  (* keep *) wire [24:0]  accum_g3;
+  (* keep *) wire [24:8]  accum_p3;
+  (* keep *) wire [24:0]  accum_g4;
+  (* keep *) wire [24:16] accum_p4;
+  (* keep *) wire [24:0]  accum_g5;
 
   /* verilator lint_off UNUSEDSIGNAL */
   wire        [15:0] tone_phase;
@@ -257,10 +276,10 @@ module corr_lane (
   // schedule
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sample_stage_q <= 7'd0;
+      sample_stage_q <= 8'd0;
       end_stage_q <= 12'd0;
     end else begin
-      sample_stage_q <= {sample_stage_q[6:1], sample_valid};
+      sample_stage_q <= {sample_stage_q[7:1], sample_valid};
       end_stage_q <= {end_stage_q[11:1], sample_valid & window_last};
     end
   end
@@ -283,22 +302,32 @@ module corr_lane (
     end
   end
 
-  // table order: mark cosine, mark sine, space cosine, space sine
+  // coefficient pairs: (C, S) for ri, then (-S, C) for rq, mark then space
+  // -S[m] is looked up as C[m + 16], which is exact because the table is
+  // odd about a half turn
   assign table_space = sample_stage_q[4] | sample_stage_q[5];
-  assign table_sine = sample_stage_q[3] | sample_stage_q[5];
+  assign table_quad = sample_stage_q[3] | sample_stage_q[5];
   assign table_tone = table_space ? space_phase_q : mark_phase_q;
-  assign table_phase = table_tone - {1'b0, table_sine, 4'd0};
+  assign table_yi_phase = table_tone + {1'b0, table_quad, 4'd0};
+  assign table_yq_phase = table_yi_phase - 6'd16;
 
-  tone_table u_tone_table (
-    .phase  (table_phase),
-    .cosine (table_cosine)
+  tone_table u_yi_table (
+    .phase  (table_yi_phase),
+    .cosine (table_yi_coef)
+  );
+
+  tone_table u_yq_table (
+    .phase  (table_yq_phase),
+    .cosine (table_yq_coef)
   );
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      coef_q <= 8'sd0;
+      coef_yi_q <= 8'sd0;
+      coef_yq_q <= 8'sd0;
     end else begin
-      coef_q <= table_cosine;
+      coef_yi_q <= table_yi_coef;
+      coef_yq_q <= table_yq_coef;
     end
   end
 
@@ -323,63 +352,117 @@ module corr_lane (
     end
   end
 
+  // products by coefficient nibble, then ri or rq from the four of them,
+  // one rotated component a cycle
+  assign rot_next = {{4{prod_yi_low_q[16]}}, prod_yi_low_q}
+                  + {prod_yi_high_q[15], prod_yi_high_q, 4'd0}
+                  + {{4{prod_yq_low_q[16]}}, prod_yq_low_q}
+                  + {prod_yq_high_q[15], prod_yq_high_q, 4'd0};
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      prod_yi_q <= 20'sd0;
-      prod_yq_q <= 20'sd0;
+      prod_yi_low_q <= 17'sd0;
+      prod_yi_high_q <= 16'sd0;
+      prod_yq_low_q <= 17'sd0;
+      prod_yq_high_q <= 16'sd0;
+      prod_first_q <= 1'b0;
+      rot_q <= 21'sd0;
+      rot_first_q <= 1'b0;
     end else begin
-      prod_yi_q <= mult_yi_q * coef_q;
-      prod_yq_q <= mult_yq_q * coef_q;
+      prod_yi_low_q <= mult_yi_q * $signed({1'b0, coef_yi_q[3:0]});
+      prod_yi_high_q <= mult_yi_q * $signed(coef_yi_q[7:4]);
+      prod_yq_low_q <= mult_yq_q * $signed({1'b0, coef_yq_q[3:0]});
+      prod_yq_high_q <= mult_yq_q * $signed(coef_yq_q[7:4]);
+      prod_first_q <= mult_first_q;
+      rot_q <= rot_next;
+      rot_first_q <= prod_first_q;
     end
   end
 
-  // integrate: ai += yi C, aq += yq C, then ai += yq S, aq -= yi S
-  assign cosine_step = sample_stage_q[4] | sample_stage_q[6];
-  assign space_step = sample_stage_q[6] | sample_stage_q[7];
-  assign restart = cosine_step & mult_first_q;
-  assign ai_base = restart ? 26'sd0 : (space_step ? space_ai_q : mark_ai_q);
-  assign aq_base = restart ? 26'sd0 : (space_step ? space_aq_q : mark_aq_q);
-  assign ai_term = cosine_step ? prod_yi_q : prod_yq_q;
-  assign aq_term = cosine_step ? prod_yq_q : prod_yi_q;
-  assign ai_wide = {{6{ai_term[19]}}, ai_term};
-  assign aq_wide = {{6{aq_term[19]}}, aq_term};
-  assign ai_next = ai_base + ai_wide;
+  // integrate mark ai, mark aq, space ai, space aq in turn through one adder
+  assign mark_ai_step = sample_stage_q[5];
+  assign mark_aq_step = sample_stage_q[6];
+  assign space_ai_step = sample_stage_q[7];
+  assign space_aq_step = sample_stage_q[8];
+  assign accum_base = ({26{mark_ai_step}} & mark_ai_q)
+                    | ({26{mark_aq_step}} & mark_aq_q)
+                    | ({26{space_ai_step}} & space_ai_q)
+                    | ({26{space_aq_step}} & space_aq_q);
+  assign accum_in = rot_first_q ? 26'd0 : accum_base;
+  assign accum_term = {{5{rot_q[20]}}, rot_q};
 
-  // subtract as ~(~a + b), so that one adder serves both steps
-  assign aq_flip = {26{~cosine_step}};
-  assign aq_next = ((aq_base ^ aq_flip) + aq_wide) ^ aq_flip;
+  // Kogge-Stone, with the prefix nets kept because area mapping otherwise
+  // folds the adder back into a ripple carry
+  assign accum_g0 = accum_in[24:0] & accum_term[24:0];
+  assign accum_p0 = accum_in ^ accum_term;
+  assign accum_g1 = {accum_g0[24:1] | (accum_p0[24:1] & accum_g0[23:0]), accum_g0[0]};
+  assign accum_p1 = accum_p0[24:2] & accum_p0[23:1];
+  assign accum_g2 = {accum_g1[24:2] | (accum_p1[24:2] & accum_g1[22:0]), accum_g1[1:0]};
+  assign accum_p2 = accum_p1[24:4] & accum_p1[22:2];
+  assign accum_g3 = {accum_g2[24:4] | (accum_p2[24:4] & accum_g2[20:0]), accum_g2[3:0]};
+  assign accum_p3 = accum_p2[24:8] & accum_p2[20:4];
+  assign accum_g4 = {accum_g3[24:8] | (accum_p3[24:8] & accum_g3[16:0]), accum_g3[7:0]};
+  assign accum_p4 = accum_p3[24:16] & accum_p3[16:8];
+  assign accum_g5 = {accum_g4[24:16] | (accum_p4[24:16] & accum_g4[8:0]), accum_g4[15:0]};
+  assign accum_next = accum_p0 ^ {accum_g5, 1'b0};
 
-  clock_gate u_mark_gate (
+  clock_gate u_mark_ai_gate (
     .clk       (clk),
-    .enable    (sample_stage_q[4] | sample_stage_q[5]),
+    .enable    (mark_ai_step),
     .scan_mode (scan_mode),
-    .gclk      (mark_clk)
+    .gclk      (mark_ai_clk)
   );
 
-  always @(posedge mark_clk or negedge rst_n) begin
+  clock_gate u_mark_aq_gate (
+    .clk       (clk),
+    .enable    (mark_aq_step),
+    .scan_mode (scan_mode),
+    .gclk      (mark_aq_clk)
+  );
+
+  clock_gate u_space_ai_gate (
+    .clk       (clk),
+    .enable    (space_ai_step),
+    .scan_mode (scan_mode),
+    .gclk      (space_ai_clk)
+  );
+
+  clock_gate u_space_aq_gate (
+    .clk       (clk),
+    .enable    (space_aq_step),
+    .scan_mode (scan_mode),
+    .gclk      (space_aq_clk)
+  );
+
+  always @(posedge mark_ai_clk or negedge rst_n) begin
     if (!rst_n) begin
       mark_ai_q <= 26'sd0;
-      mark_aq_q <= 26'sd0;
     end else begin
-      mark_ai_q <= ai_next;
-      mark_aq_q <= aq_next;
+      mark_ai_q <= accum_next;
     end
   end
 
-  clock_gate u_space_gate (
-    .clk       (clk),
-    .enable    (sample_stage_q[6] | sample_stage_q[7]),
-    .scan_mode (scan_mode),
-    .gclk      (space_clk)
-  );
+  always @(posedge mark_aq_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mark_aq_q <= 26'sd0;
+    end else begin
+      mark_aq_q <= accum_next;
+    end
+  end
 
-  always @(posedge space_clk or negedge rst_n) begin
+  always @(posedge space_ai_clk or negedge rst_n) begin
     if (!rst_n) begin
       space_ai_q <= 26'sd0;
+    end else begin
+      space_ai_q <= accum_next;
+    end
+  end
+
+  always @(posedge space_aq_clk or negedge rst_n) begin
+    if (!rst_n) begin
       space_aq_q <= 26'sd0;
     end else begin
-      space_ai_q <= ai_next;
-      space_aq_q <= aq_next;
+      space_aq_q <= accum_next;
     end
   end
 
@@ -435,7 +518,8 @@ module corr_lane (
   end
 
   // ci^2 + cq^2 over two cycles
-  assign square = {square_high_q, 16'd0} + {7'd0, square_cross_q, 9'd0} + {16'd0, square_low_q};
+  // hi^2 and lo^2 occupy separate bits and enter the adder as one operand
+  assign square = {square_high_q, square_low_q} + {7'd0, square_cross_q, 9'd0};
   assign power_restart = end_stage_q[8] | end_stage_q[10];
   assign power_next = (power_restart ? 32'd0 : {1'b0, power_q}) + square;
   assign power_energy = power_next[31:12];
@@ -471,9 +555,11 @@ module corr_lane (
   end
 
   // dump, mark energy then space energy
+  // the mark energy is loaded a cycle before its dump, when dump_valid is
+  // low, so that no select sits after the power adder
   clock_gate u_dump_energy_gate (
     .clk       (clk),
-    .enable    (end_stage_q[10] | end_stage_q[11]),
+    .enable    (end_stage_q[9] | end_stage_q[11]),
     .scan_mode (scan_mode),
     .gclk      (dump_energy_clk)
   );
@@ -482,7 +568,7 @@ module corr_lane (
     if (!rst_n) begin
       dump_energy_q <= 20'd0;
     end else begin
-      dump_energy_q <= end_stage_q[11] ? power_energy : mark_energy_q;
+      dump_energy_q <= power_energy;
     end
   end
 

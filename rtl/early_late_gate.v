@@ -26,7 +26,14 @@ module early_late_gate (
   reg               last_seen_q;
   reg               update_q;
   reg               hold_q;
-  reg signed [21:0] difference_q;
+  reg               update_late_q;
+  reg        [13:0] first_low_q;
+  reg signed [24:0] first_sum_q;
+  reg signed [25:0] over_bound_q;
+  reg signed [25:0] under_bound_q;
+  reg               over_q;
+  reg               under_q;
+  reg        [13:0] total_low_q;
   reg signed [23:0] integral_q;
   reg               advance_q;
   reg               delay_q;
@@ -39,14 +46,10 @@ module early_late_gate (
   wire               keep_first;
   wire               load_first;
   wire               keep_last;
+  wire signed [25:0] last_level;
+  wire        [11:0] total_high;
   wire signed [24:0] total;
-  wire signed [21:0] first_energy;
-  wire signed [21:0] last_energy;
   wire signed [23:0] saturated;
-  wire signed [25:0] level;
-  wire signed [25:0] limit;
-  wire               advance;
-  wire               delay;
   wire               first_clk;
   wire               last_clk;
   wire               integral_clk;
@@ -130,29 +133,64 @@ module early_late_gate (
     end
   end
 
-  assign first_energy = {1'b0, first_energy_q};
-  assign last_energy = {1'b0, last_energy_q};
-
-  // The difference is registered to shorten the filter path. The last energy
-  // of a hop arrives at least two cycles before the p = 4 update uses it.
+  // loop filter
+  // I and E_first are held for most of a hop, but E_last can load as late as
+  // two cycles before the update. A correction is due when E_last falls below
+  // I + E_first - L or rises above I + E_first + L (L = 256 ELG_THRESH), so
+  // these bounds are formed ahead and E_last is compared with them in the
+  // cycle before the update. The new I is written in the cycle after it. The
+  // saturated I can pass neither bound when ELG_THRESH[15] is set.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      difference_q <= 22'sd0;
+      first_low_q <= 14'd0;
+      first_sum_q <= 25'sd0;
+      over_bound_q <= 26'sd0;
+      under_bound_q <= 26'sd0;
     end else begin
-      difference_q <= first_energy - last_energy;
+      first_low_q <= {1'b0, integral_q[12:0]} + {1'b0, first_energy_q[12:0]};
+      first_sum_q <= {{integral_q[23], integral_q[23:13]} + {4'd0, first_energy_q[20:13]} + {11'd0, first_low_q[13]},
+                      first_low_q[12:0]};
+      over_bound_q <= {{first_sum_q[24], first_sum_q[24:8]} - {2'd0, elg_thresh}, first_sum_q[7:0]};
+      under_bound_q <= {{first_sum_q[24], first_sum_q[24:8]} + {2'd0, elg_thresh}, first_sum_q[7:0]};
     end
   end
 
-  assign total = {integral_q[23], integral_q} + {{3{difference_q[21]}}, difference_q};
-  assign saturated = (total > 25'sd8388607) ? 24'sh7fffff : (total < -25'sd8388608) ? 24'sh800000 : total[23:0];
-  assign limit = {2'b00, elg_thresh, 8'd0};
-  assign level = {{2{saturated[23]}}, saturated};
-  assign advance = level > limit;
-  assign delay = ~level >= limit;
+  assign last_level = {5'd0, last_energy_q};
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      over_q <= 1'b0;
+      under_q <= 1'b0;
+    end else begin
+      over_q <= ~elg_thresh[15] & (over_bound_q > last_level);
+      under_q <= ~elg_thresh[15] & (under_bound_q < last_level);
+    end
+  end
+
+  // new integrator value, lower half ahead
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      total_low_q <= 14'd0;
+    end else begin
+      total_low_q <= {1'b0, first_sum_q[12:0]} - {1'b0, last_energy_q[12:0]};
+    end
+  end
+
+  assign total_high = first_sum_q[24:13] - {4'd0, last_energy_q[20:13]} - {11'd0, total_low_q[13]};
+  assign total = {total_high, total_low_q[12:0]};
+  assign saturated = (total[24] == total[23]) ? total[23:0] : {total[24], {23{total[23]}}};
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      update_late_q <= 1'b0;
+    end else begin
+      update_late_q <= update_q;
+    end
+  end
 
   clock_gate u_integral_gate (
     .clk       (clk),
-    .enable    (update_q | track_start | ~rst_n),
+    .enable    (update_late_q | track_start | ~rst_n),
     .scan_mode (scan_mode),
     .gclk      (integral_clk)
   );
@@ -160,7 +198,7 @@ module early_late_gate (
   always @(posedge integral_clk or negedge rst_n) begin
     if (!rst_n) begin
       integral_q <= 24'sd0;
-    end else if (track_start | advance | delay) begin
+    end else if (track_start | advance_q | delay_q) begin
       integral_q <= 24'sd0;
     end else begin
       integral_q <= saturated;
@@ -177,8 +215,8 @@ module early_late_gate (
       corr_advance_q <= 1'b0;
       corr_delay_q <= 1'b0;
     end else begin
-      advance_q <= update_q & advance;
-      delay_q <= update_q & delay;
+      advance_q <= update_q & over_q;
+      delay_q <= update_q & under_q;
       corr_advance_q <= advance_q;
       corr_delay_q <= delay_q;
     end
@@ -224,6 +262,16 @@ module early_late_gate (
   energies_settled: assert property (
     @(posedge clk) disable iff (!rst_n)
     update_q |-> !(keep_first | keep_last | $past(keep_first) | $past(keep_last))
+  );
+
+  first_energy_early: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    update_q |-> !($past(load_first, 2) | $past(load_first, 3) | $past(load_first, 4))
+  );
+
+  no_update_after_track_start: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    track_start |=> !update_q
   );
 
   no_energy_at_correction: assert property (

@@ -10,6 +10,8 @@ module peak_select #(
   input  wire [8:0]              hop_len,
   input  wire [7:0]              dwell,
   input  wire [NUM_LANES*6-1:0]  stagger,
+  input  wire [NUM_LANES*6-1:0]  stagger_shadow,
+  input  wire                    commit,
   input  wire                    cmd_acquire,
   input  wire                    cmd_stop,
   input  wire [NUM_LANES-1:0]    search_done,
@@ -45,49 +47,9 @@ module peak_select #(
   localparam [2:0] EVAL = 3'd3;
   localparam [2:0] TRACK = 3'd4;
 
-  // the trees below are written for eight lanes and pad the unused ones
-  localparam TREE_LANES = 8;
-
-  function [8:0] lower_key;
-    input [8:0] left;
-    input [8:0] right;
-    begin
-      lower_key = (right < left) ? right : left;
-    end
-  endfunction
-
-  function [8:0] upper_key;
-    input [8:0] left;
-    input [8:0] right;
-    begin
-      upper_key = (right > left) ? right : left;
-    end
-  endfunction
-
-  function [6:0] lower_gap;
-    input [6:0] left;
-    input [6:0] right;
-    begin
-      lower_gap = (right < left) ? right : left;
-    end
-  endfunction
-
-  function [6:0] upper_gap;
-    input [6:0] left;
-    input [6:0] right;
-    begin
-      upper_gap = (right > left) ? right : left;
-    end
-  endfunction
-
-  // a tie keeps the left operand, which is the lower lane
-  function [26:0] stronger;
-    input [26:0] left;
-    input [26:0] right;
-    begin
-      stronger = (right[26:3] > left[26:3]) ? right : left;
-    end
-  endfunction
+  // lane tables are padded to eight entries
+  localparam TABLE_LANES = 8;
+  localparam [3:0] LAST_FETCH = NUM_LANES;
 
   reg                 boundary_q;
   reg  [2:0]          state_q;
@@ -98,14 +60,35 @@ module peak_select #(
   reg                 search_start_q;
   reg                 decide_q;
   reg                 decide_track_q;
-  reg  [8:0]          first_least_q;
+  reg  [3:0]          fetch_count_q;
+  reg                 candidate_valid_q;
+  reg                 candidate_lead_q;
+  reg  [2:0]          candidate_lane_q;
+  reg                 candidate_first_valid_q;
+  reg  [7:0]          candidate_first_q;
+  reg  [7:0]          candidate_last_q;
+  reg  [23:0]         candidate_energy_q;
+  reg  [7:0]          candidate_dwell_q;
+  reg  [7:0]          candidate_slot_q;
+  reg                 any_result_q;
+  reg  [7:0]          first_least_q;
   reg  [7:0]          last_most_q;
-  reg  [26:0]         peak_pair_q [0:3];
-  reg  [26:0]         peak_best_q;
-  reg  [TREE_LANES-1:0] first_mask_q;
-  reg  [TREE_LANES-1:0] last_mask_q;
+  reg  [NUM_LANES-1:0] first_mask_q;
+  reg  [NUM_LANES-1:0] last_mask_q;
+  reg  [23:0]         best_energy_q;
+  reg  [2:0]          best_lane_q;
+  reg  [7:0]          best_dwell_q;
+  reg  [7:0]          best_slot_q;
+  reg                 commit_q;
+  reg  [NUM_LANES-1:0] first_active_q;
+  reg  [NUM_LANES-1:0] last_active_q;
+  reg  [NUM_LANES-1:0] first_shadow_q;
+  reg  [NUM_LANES-1:0] last_shadow_q;
   reg  [13:0]         h_first_q;
   reg  [13:0]         h_last_q;
+  reg                 late_q;
+  reg  [13:0]         lead_q;
+  reg  [13:0]         move_pos_q;
   reg  [15:0]         acquired_q;
   reg  [15:0]         acq_first_q;
   reg  [15:0]         acq_last_q;
@@ -121,119 +104,282 @@ module peak_select #(
   reg                 clear_next;
   reg                 decide_next;
 
-  wire [8:0]          first_key [0:TREE_LANES-1];
-  wire [8:0]          last_key [0:TREE_LANES-1];
-  wire [26:0]         peak_key [0:TREE_LANES-1];
-  wire [5:0]          stagger_lane [0:TREE_LANES-1];
-  wire [7:0]          first_lane [0:TREE_LANES-1];
-  wire [7:0]          last_lane [0:TREE_LANES-1];
-  wire [7:0]          dwell_lane [0:TREE_LANES-1];
-  wire [7:0]          slot_lane [0:TREE_LANES-1];
-  wire [6:0]          gap_first_key [0:TREE_LANES-1];
-  wire [6:0]          gap_last_key [0:TREE_LANES-1];
-  wire [8:0]          first_pair [0:3];
-  wire [8:0]          last_pair [0:3];
-  wire [26:0]         peak_pair [0:3];
-  wire [6:0]          gap_first_pair [0:3];
-  wire [6:0]          gap_last_pair [0:3];
-  wire [8:0]          first_least;
-  /* verilator lint_off UNUSEDSIGNAL */
-  wire [8:0]          last_most;
-  wire [26:0]         peak_best;
-  wire [6:0]          gap_first;
-  wire [6:0]          gap_last;
-  /* verilator lint_on UNUSEDSIGNAL */
-  wire                any_result;
+  wire [5:0]          stagger_lane [0:TABLE_LANES-1];
+  wire                first_valid_lane [0:TABLE_LANES-1];
+  wire [7:0]          first_lane [0:TABLE_LANES-1];
+  wire [7:0]          last_lane [0:TABLE_LANES-1];
+  wire [23:0]         energy_lane [0:TABLE_LANES-1];
+  wire [7:0]          dwell_lane [0:TABLE_LANES-1];
+  wire [7:0]          slot_lane [0:TABLE_LANES-1];
+  wire [5:0]          stagger_negated [0:NUM_LANES-1];
+  wire [NUM_LANES-1:0] first_active;
+  wire [NUM_LANES-1:0] last_active;
+  wire [NUM_LANES-1:0] first_shadow;
+  wire [NUM_LANES-1:0] last_shadow;
+  wire [NUM_LANES-1:0] first_winner;
+  wire [NUM_LANES-1:0] last_winner;
+  wire [5:0]          gap_first_terms [0:NUM_LANES];
+  wire [5:0]          gap_last_terms [0:NUM_LANES];
+  wire [5:0]          rest_first_terms [0:NUM_LANES];
+  wire [5:0]          rest_last_terms [0:NUM_LANES];
+  wire [5:0]          gap_first;
+  wire [5:0]          gap_last;
+  wire [5:0]          rest_first;
+  wire [5:0]          rest_last;
+  wire                all_done;
+  wire                fetch;
+  wire [2:0]          fetch_lane;
+  wire [NUM_LANES-1:0] candidate_bit;
+  wire                any_before;
+  wire                first_lower;
+  wire                first_equal;
+  wire                last_higher;
+  wire                last_equal;
+  wire                peak_higher;
   wire [1:0]          eval_target;
-  wire [14:0]         hop_span;
-  wire [14:0]         body_span;
+  wire [7:0]          late_whole;
+  wire [7:0]          late_part;
+  wire [8:0]          lead_whole;
+  wire [8:0]          lead_part;
+  wire [8:0]          lead_slots;
   wire                late;
+  wire [13:0]         late_pos;
   wire [13:0]         lead;
-  wire [13:0]         move_amount;
   wire                status_clk;
   wire                acquired_clk;
 
   genvar k;
+  genvar j;
 
-  // lane results, padded to eight
+  // lane results
   generate
-    for (k = 0; k < TREE_LANES; k = k + 1) begin : gen_key
-      localparam [2:0] LANE = k;
+    for (k = 0; k < TABLE_LANES; k = k + 1) begin : gen_lane_table
       if (k < NUM_LANES) begin : gen_used
+        assign stagger_lane[k] = stagger[k*6 +: 6];
+        assign first_valid_lane[k] = first_valid[k];
         assign first_lane[k] = first_slot[k*8 +: 8];
         assign last_lane[k] = last_slot[k*8 +: 8];
+        assign energy_lane[k] = peak_energy[k*24 +: 24];
         assign dwell_lane[k] = peak_dwell[k*8 +: 8];
         assign slot_lane[k] = peak_slot[k*8 +: 8];
-        assign stagger_lane[k] = stagger[k*6 +: 6];
-        assign first_key[k] = {~first_valid[k], first_slot[k*8 +: 8]};
-        assign last_key[k] = {first_valid[k], last_slot[k*8 +: 8]};
-        assign peak_key[k] = {peak_energy[k*24 +: 24], LANE};
       end else begin : gen_unused
+        assign stagger_lane[k] = 6'd0;
+        assign first_valid_lane[k] = 1'b0;
         assign first_lane[k] = 8'd0;
         assign last_lane[k] = 8'd0;
+        assign energy_lane[k] = 24'd0;
         assign dwell_lane[k] = 8'd0;
         assign slot_lane[k] = 8'd0;
-        assign stagger_lane[k] = 6'd0;
-        assign first_key[k] = 9'h1ff;
-        assign last_key[k] = 9'h000;
-        assign peak_key[k] = {24'd0, LANE};
       end
-      assign gap_first_key[k] = {~first_mask_q[k], stagger_lane[k]};
-      assign gap_last_key[k] = {last_mask_q[k], stagger_lane[k]};
     end
   endgenerate
 
-  // search results over the lanes
-  // The results hold for hundreds of cycles before a decision, so they are
-  // reduced through registers here and only the staggers, which a commit at
-  // the deciding boundary can change, are reduced in that boundary's cycle.
-  generate
-    for (k = 0; k < 4; k = k + 1) begin : gen_pair
-      assign first_pair[k] = lower_key(first_key[2*k], first_key[2*k+1]);
-      assign last_pair[k] = upper_key(last_key[2*k], last_key[2*k+1]);
-      assign peak_pair[k] = stronger(peak_key[2*k], peak_key[2*k+1]);
-      assign gap_first_pair[k] = lower_gap(gap_first_key[2*k], gap_first_key[2*k+1]);
-      assign gap_last_pair[k] = upper_gap(gap_last_key[2*k], gap_last_key[2*k+1]);
-    end
-  endgenerate
-
-  assign first_least = lower_key(lower_key(first_pair[0], first_pair[1]), lower_key(first_pair[2], first_pair[3]));
-  assign last_most = upper_key(upper_key(last_pair[0], last_pair[1]), upper_key(last_pair[2], last_pair[3]));
-  assign peak_best = stronger(stronger(peak_pair_q[0], peak_pair_q[1]), stronger(peak_pair_q[2], peak_pair_q[3]));
-  assign gap_first = lower_gap(lower_gap(gap_first_pair[0], gap_first_pair[1]), lower_gap(gap_first_pair[2], gap_first_pair[3]));
-  assign gap_last = upper_gap(upper_gap(gap_last_pair[0], gap_last_pair[1]), upper_gap(gap_last_pair[2], gap_last_pair[3]));
-
-  integer n;
+  // lane scan
+  // The search results stay fixed from search_done until the next clear or
+  // search, and the decision comes at least 120 cycles after the last lane is
+  // done. One lane is fetched and merged per cycle, and the merged result is
+  // held for the boundary.
+  assign all_done = &search_done;
+  assign fetch = all_done & (fetch_count_q != LAST_FETCH);
+  assign fetch_lane = fetch_count_q[2:0];
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      first_least_q <= 9'h1ff;
-      last_most_q <= 8'h00;
-      for (n = 0; n < 4; n = n + 1) begin
-        peak_pair_q[n] <= 27'd0;
-      end
-      peak_best_q <= 27'd0;
-      first_mask_q <= {TREE_LANES{1'b0}};
-      last_mask_q <= {TREE_LANES{1'b0}};
-      h_first_q <= 14'd0;
-      h_last_q <= 14'd0;
+      fetch_count_q <= 4'd0;
+      candidate_valid_q <= 1'b0;
+      candidate_lead_q <= 1'b0;
     end else begin
-      first_least_q <= first_least;
-      last_most_q <= last_most[7:0];
-      for (n = 0; n < 4; n = n + 1) begin
-        peak_pair_q[n] <= peak_pair[n];
+      if (!all_done) begin
+        fetch_count_q <= 4'd0;
+      end else if (fetch) begin
+        fetch_count_q <= fetch_count_q + 4'd1;
       end
-      peak_best_q <= peak_best;
-      for (n = 0; n < TREE_LANES; n = n + 1) begin
-        first_mask_q[n] <= ~first_key[n][8] & (first_lane[n] == first_least_q[7:0]);
-        last_mask_q[n] <= last_key[n][8] & (last_lane[n] == last_most_q);
-      end
-      h_first_q <= {first_least_q[7:0], gap_first[5:0]};
-      h_last_q <= {last_most_q, gap_last[5:0]};
+      candidate_valid_q <= fetch;
+      candidate_lead_q <= fetch & (fetch_count_q == 4'd0);
     end
   end
 
-  assign any_result = ~first_least_q[8];
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      candidate_lane_q <= 3'd0;
+      candidate_first_valid_q <= 1'b0;
+      candidate_first_q <= 8'd0;
+      candidate_last_q <= 8'd0;
+      candidate_energy_q <= 24'd0;
+      candidate_dwell_q <= 8'd0;
+      candidate_slot_q <= 8'd0;
+    end else if (fetch) begin
+      candidate_lane_q <= fetch_lane;
+      candidate_first_valid_q <= first_valid_lane[fetch_lane];
+      candidate_first_q <= first_lane[fetch_lane];
+      candidate_last_q <= last_lane[fetch_lane];
+      candidate_energy_q <= energy_lane[fetch_lane];
+      candidate_dwell_q <= dwell_lane[fetch_lane];
+      candidate_slot_q <= slot_lane[fetch_lane];
+    end
+  end
+
+  // merge, a tie keeps the lower lane
+  generate
+    for (k = 0; k < NUM_LANES; k = k + 1) begin : gen_candidate_bit
+      assign candidate_bit[k] = candidate_lane_q == k;
+    end
+  endgenerate
+
+  assign any_before = any_result_q & ~candidate_lead_q;
+  assign first_lower = ~any_before | (candidate_first_q < first_least_q);
+  assign first_equal = candidate_first_q == first_least_q;
+  assign last_higher = ~any_before | (candidate_last_q > last_most_q);
+  assign last_equal = candidate_last_q == last_most_q;
+  assign peak_higher = candidate_lead_q | (candidate_energy_q > best_energy_q);
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      any_result_q <= 1'b0;
+      first_least_q <= 8'd0;
+      last_most_q <= 8'd0;
+      first_mask_q <= {NUM_LANES{1'b0}};
+      last_mask_q <= {NUM_LANES{1'b0}};
+    end else if (candidate_valid_q) begin
+      any_result_q <= any_before | candidate_first_valid_q;
+      if (candidate_first_valid_q & first_lower) begin
+        first_least_q <= candidate_first_q;
+        first_mask_q <= candidate_bit;
+      end else if (candidate_first_valid_q & first_equal) begin
+        first_mask_q <= first_mask_q | candidate_bit;
+      end else if (candidate_lead_q) begin
+        first_mask_q <= {NUM_LANES{1'b0}};
+      end
+      if (candidate_first_valid_q & last_higher) begin
+        last_most_q <= candidate_last_q;
+        last_mask_q <= candidate_bit;
+      end else if (candidate_first_valid_q & last_equal) begin
+        last_mask_q <= last_mask_q | candidate_bit;
+      end else if (candidate_lead_q) begin
+        last_mask_q <= {NUM_LANES{1'b0}};
+      end
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      best_energy_q <= 24'd0;
+      best_lane_q <= 3'd0;
+      best_dwell_q <= 8'd0;
+      best_slot_q <= 8'd0;
+    end else if (candidate_valid_q & peak_higher) begin
+      best_energy_q <= candidate_energy_q;
+      best_lane_q <= candidate_lane_q;
+      best_dwell_q <= candidate_dwell_q;
+      best_slot_q <= candidate_slot_q;
+    end
+  end
+
+  // staggers of the first and last lanes
+  // A commit at the deciding boundary can change the staggers and the hop
+  // length, and the move must be ready in the next cycle. The lane with the
+  // least (first) or greatest (last) stagger among the masked lanes is
+  // therefore found a cycle ahead for both the committed and the shadow
+  // staggers, and the commit picks one. A commit needs 15 samples without a
+  // write, so the shadow staggers are settled by then.
+  generate
+    for (k = 0; k < NUM_LANES; k = k + 1) begin : gen_winner
+      wire [NUM_LANES-1:0] first_active_beaten;
+      wire [NUM_LANES-1:0] last_active_beaten;
+      wire [NUM_LANES-1:0] first_shadow_beaten;
+      wire [NUM_LANES-1:0] last_shadow_beaten;
+      for (j = 0; j < NUM_LANES; j = j + 1) begin : gen_rival
+        // a tie goes to the lower lane
+        if (j < k) begin : gen_lower
+          assign first_active_beaten[j] = first_mask_q[j] & (stagger[j*6 +: 6] <= stagger[k*6 +: 6]);
+          assign last_active_beaten[j] = last_mask_q[j] & (stagger[j*6 +: 6] >= stagger[k*6 +: 6]);
+          assign first_shadow_beaten[j] = first_mask_q[j] & (stagger_shadow[j*6 +: 6] <= stagger_shadow[k*6 +: 6]);
+          assign last_shadow_beaten[j] = last_mask_q[j] & (stagger_shadow[j*6 +: 6] >= stagger_shadow[k*6 +: 6]);
+        end else if (j > k) begin : gen_upper
+          assign first_active_beaten[j] = first_mask_q[j] & (stagger[j*6 +: 6] < stagger[k*6 +: 6]);
+          assign last_active_beaten[j] = last_mask_q[j] & (stagger[j*6 +: 6] > stagger[k*6 +: 6]);
+          assign first_shadow_beaten[j] = first_mask_q[j] & (stagger_shadow[j*6 +: 6] < stagger_shadow[k*6 +: 6]);
+          assign last_shadow_beaten[j] = last_mask_q[j] & (stagger_shadow[j*6 +: 6] > stagger_shadow[k*6 +: 6]);
+        end else begin : gen_self
+          assign first_active_beaten[j] = ~first_mask_q[k];
+          assign last_active_beaten[j] = ~last_mask_q[k];
+          assign first_shadow_beaten[j] = ~first_mask_q[k];
+          assign last_shadow_beaten[j] = ~last_mask_q[k];
+        end
+      end
+      assign first_active[k] = ~|first_active_beaten;
+      assign last_active[k] = ~|last_active_beaten;
+      assign first_shadow[k] = ~|first_shadow_beaten;
+      assign last_shadow[k] = ~|last_shadow_beaten;
+    end
+  endgenerate
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      commit_q <= 1'b0;
+      first_active_q <= {NUM_LANES{1'b0}};
+      last_active_q <= {NUM_LANES{1'b0}};
+      first_shadow_q <= {NUM_LANES{1'b0}};
+      last_shadow_q <= {NUM_LANES{1'b0}};
+    end else begin
+      commit_q <= commit;
+      first_active_q <= first_active;
+      last_active_q <= last_active;
+      first_shadow_q <= first_shadow;
+      last_shadow_q <= last_shadow;
+    end
+  end
+
+  assign first_winner = commit_q ? first_shadow_q : first_active_q;
+  assign last_winner = commit_q ? last_shadow_q : last_active_q;
+
+  generate
+    for (k = 0; k < NUM_LANES; k = k + 1) begin : gen_gap
+      assign stagger_negated[k] = 6'd0 - stagger_lane[k];
+      assign gap_first_terms[k+1] = gap_first_terms[k] | ({6{first_winner[k]}} & stagger_lane[k]);
+      assign gap_last_terms[k+1] = gap_last_terms[k] | ({6{last_winner[k]}} & stagger_lane[k]);
+      assign rest_first_terms[k+1] = rest_first_terms[k] | ({6{first_winner[k]}} & stagger_negated[k]);
+      assign rest_last_terms[k+1] = rest_last_terms[k] | ({6{last_winner[k]}} & stagger_negated[k]);
+    end
+  endgenerate
+
+  assign gap_first_terms[0] = 6'd0;
+  assign gap_last_terms[0] = 6'd0;
+  assign rest_first_terms[0] = 6'd0;
+  assign rest_last_terms[0] = 6'd0;
+  assign gap_first = gap_first_terms[NUM_LANES];
+  assign gap_last = gap_last_terms[NUM_LANES];
+  assign rest_first = rest_first_terms[NUM_LANES];
+  assign rest_last = rest_last_terms[NUM_LANES];
+
+  // timer move of a decision that enters TRACK
+  // With h = 64 slot + gap, the move 64 L - h_first and the lead
+  // 64 (L - 1) - h_last borrow one slot when the gap is not zero. Both slot
+  // differences are formed, and the gap only selects.
+  assign late_whole = hop_len[7:0] - first_least_q;
+  assign late_part = hop_len[7:0] + ~first_least_q;
+  assign lead_whole = hop_len + {1'b1, ~last_most_q};
+  assign lead_part = hop_len + {1'b1, ~last_most_q} + 9'h1ff;
+  assign lead_slots = (gap_last != 6'd0) ? lead_part : lead_whole;
+  assign late = (first_least_q != 8'd0) | (gap_first != 6'd0);
+  assign late_pos = (gap_first != 6'd0) ? {late_part, rest_first} : {late_whole, 6'd0};
+  assign lead = lead_slots[8] ? 14'd0 : {lead_slots[7:0], rest_last};
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      h_first_q <= 14'd0;
+      h_last_q <= 14'd0;
+      late_q <= 1'b0;
+      lead_q <= 14'd0;
+      move_pos_q <= 14'd0;
+    end else begin
+      h_first_q <= {first_least_q, gap_first};
+      h_last_q <= {last_most_q, gap_last};
+      late_q <= late;
+      lead_q <= lead;
+      move_pos_q <= late ? late_pos : lead;
+    end
+  end
 
   // receiver state machine, one step per boundary after the commit
   assign eval_target = (hop_len == 9'd2) ? 2'd2 : 2'd1;
@@ -266,7 +412,7 @@ module peak_select #(
           eval_count_next = eval_count_q + 2'd1;
           if (eval_count_q + 2'd1 >= eval_target) begin
             decide_next = 1'b1;
-            if (any_result) begin
+            if (any_result_q) begin
               state_next = TRACK;
             end else begin
               state_next = CLEAR;
@@ -296,14 +442,14 @@ module peak_select #(
       boundary_q <= boundary;
       clear_start_q <= boundary_q & clear_next;
       decide_q <= boundary_q & decide_next;
-      decide_track_q <= boundary_q & decide_next & any_result;
+      decide_track_q <= boundary_q & decide_next & any_result_q;
       search_start_q <= sample_valid & (sample_pos == 14'd80) & (state_q == EVAL) & (eval_count_q == 2'd0);
       if (boundary_q) begin
         state_q <= state_next;
         dwell_count_q <= dwell_count_next;
         eval_count_q <= eval_count_next;
-        if (decide_next & any_result) begin
-          tracked_q <= peak_best_q[2:0];
+        if (decide_next & any_result_q) begin
+          tracked_q <= best_lane_q;
         end
       end
     end
@@ -319,16 +465,9 @@ module peak_select #(
     end
   endgenerate
 
-  // timer move of a decision that enters TRACK
-  assign hop_span = {hop_len, 6'd0};
-  assign body_span = hop_span - 15'd64;
-  assign late = h_first_q != 14'd0;
-  assign lead = ({1'b0, h_last_q} < body_span) ? body_span[13:0] - h_last_q : 14'd0;
-  assign move_amount = late ? h_first_q : lead;
-
   assign move_valid = decide_track_q;
-  assign move_pos = late ? hop_span[13:0] - h_first_q : lead;
-  assign move_skip_wrap = late;
+  assign move_pos = move_pos_q;
+  assign move_skip_wrap = late_q;
 
   // decision status
   // Clock gates also open while rst_n is low. A reset held from time zero
@@ -350,15 +489,15 @@ module peak_select #(
       peak_lane_q <= 3'd0;
       peak_slot_q <= 8'd0;
     end else begin
-      acq_first_q <= {any_result, 1'b0, any_result ? h_first_q : 14'd0};
-      acq_last_q <= {2'b00, any_result ? h_last_q : 14'd0};
+      acq_first_q <= {any_result_q, 1'b0, any_result_q ? h_first_q : 14'd0};
+      acq_last_q <= {2'b00, any_result_q ? h_last_q : 14'd0};
       if (decide_track_q) begin
-        acq_move_q <= {~late, 1'b0, move_amount};
+        acq_move_q <= {~late_q, 1'b0, late_q ? h_first_q : lead_q};
       end
-      peak_energy_q <= peak_best_q[26:3];
-      peak_dwell_q <= dwell_lane[peak_best_q[2:0]];
-      peak_lane_q <= peak_best_q[2:0];
-      peak_slot_q <= slot_lane[peak_best_q[2:0]];
+      peak_energy_q <= best_energy_q;
+      peak_dwell_q <= best_dwell_q;
+      peak_lane_q <= best_lane_q;
+      peak_slot_q <= best_slot_q;
     end
   end
 
@@ -395,6 +534,11 @@ module peak_select #(
   search_done_at_decision: assert property (
     @(posedge clk) disable iff (!rst_n)
     decide_q |-> &search_done
+  );
+
+  scan_done_at_decision: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    (boundary_q & decide_next) |-> (all_done & !fetch & !candidate_valid_q)
   );
 `endif
 

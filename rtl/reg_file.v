@@ -26,6 +26,8 @@ module reg_file #(
   output wire [15:0]            elg_thresh,
   output wire [NUM_LANES*16-1:0] offset,
   output wire [NUM_LANES*6-1:0] stagger,
+  output wire [NUM_LANES*6-1:0] stagger_shadow,
+  output wire                   commit,
   output wire                   cmd_acquire,
   output wire                   cmd_stop,
   input  wire [2:0]             state,
@@ -137,7 +139,6 @@ module reg_file #(
   wire        lane_offset_addr;
   wire        lane_stagger_addr;
   wire        setting_write;
-  wire        commit;
   wire [8:0]  hop_len_value;
   wire [7:0]  dwell_value;
   wire [3:0]  eshift_value;
@@ -187,13 +188,16 @@ module reg_file #(
 
   // A request that was already high when the core left reset is not served,
   // because the cfg side issues it again once it sees the core ready.
+  // ready_q starts the crossing to cfg_clk. It loads the released reset in
+  // place of a constant 1, because synthesis merges flops that load the
+  // same constant (a keep attribute does not stop that).
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       seen_low_q <= 1'b0;
       ack_q <= 1'b0;
       ready_q <= 1'b0;
     end else begin
-      ready_q <= 1'b1;
+      ready_q <= rst_n;
       if (!req_sync) begin
         seen_low_q <= 1'b1;
       end
@@ -556,6 +560,7 @@ module reg_file #(
 
         assign offset[k*16 +: 16] = offset_active_q;
         assign stagger[k*6 +: 6] = stagger_active_q;
+        assign stagger_shadow[k*6 +: 6] = stagger_shadow_q;
         assign offset_read[k] = offset_shadow_q;
         assign stagger_read[k] = stagger_shadow_q;
         assign hit_bits[k] = hit[k];
