@@ -83,7 +83,7 @@ module chubut_fhbb #(
   wire [2:0]              tracked_lane;
   wire [NUM_LANES*6-1:0]  lane_stagger;
   wire [NUM_LANES*2-1:0]  lane_flags;
-  wire                    clear_start;
+  wire [NUM_LANES-1:0]    clear_start;
   wire                    search_start;
   wire                    track_start;
   wire                    move_valid;
@@ -283,7 +283,7 @@ module chubut_fhbb #(
         .sample_pos   (EAST ? east_pos_q : lane_pos),
         .stagger      (lane_stagger[k*6 +: 6]),
         .start_flags  (lane_flags[k*2 +: 2]),
-        .cancel       (clear_start),
+        .cancel       (clear_start[k]),
         .offset       (offset[k*16 +: 16]),
         .deviation    (deviation),
         .eshift       (eshift),
@@ -304,7 +304,7 @@ module chubut_fhbb #(
         .upd_valid    (dump_valid & dump_flags[0]),
         .upd_energy   (dump_energy),
         .upd_slot     (dump_slot),
-        .clear_start  (clear_start),
+        .clear_start  (clear_start[k]),
         .search_start (search_start),
         .threshold    (threshold),
         .hop_len      (search_len),

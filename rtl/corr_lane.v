@@ -121,6 +121,10 @@ module corr_lane (
   wire               mark_aq_step;
   wire               space_ai_step;
   wire               space_aq_step;
+  wire        [20:0] rot_yi_low;
+  wire        [20:0] rot_yi_high;
+  wire        [20:0] rot_yq_low;
+  wire        [20:0] rot_yq_high;
   wire        [20:0] rot_next;
   wire        [25:0] accum_base;
   wire        [25:0] accum_in;
@@ -132,13 +136,34 @@ module corr_lane (
   wire signed [25:0] scale_in;
   wire signed [25:0] scaled;
   wire               scaled_fits;
-  wire        [15:0] scaled_negated;
+  wire        [15:0] scaled_abs;
   wire        [15:0] mag_next;
   wire        [7:0]  square_hi;
   wire        [7:0]  square_lo;
   wire        [31:0] square;
   wire               power_restart;
   wire        [19:0] power_energy;
+
+  (* keep *) wire [20:0]  rot_sum1;
+  (* keep *) wire [20:0]  rot_carry1;
+  (* keep *) wire [20:0]  rot_sum2;
+  (* keep *) wire [20:0]  rot_carry2;
+  (* keep *) wire [19:0]  rot_g0;
+  (* keep *) wire [20:0]  rot_p0;
+  (* keep *) wire [19:0]  rot_g1;
+  (* keep *) wire [19:2]  rot_p1;
+  (* keep *) wire [19:0]  rot_g2;
+  (* keep *) wire [19:4]  rot_p2;
+  (* keep *) wire [19:0]  rot_g3;
+  (* keep *) wire [19:8]  rot_p3;
+  (* keep *) wire [19:0]  rot_g4;
+  (* keep *) wire [19:16] rot_p4;
+  (* keep *) wire [19:0]  rot_g5;
+
+  (* keep *) wire [14:0]  mag_any1;
+  (* keep *) wire [14:0]  mag_any2;
+  (* keep *) wire [14:0]  mag_any3;
+  (* keep *) wire [14:0]  mag_any4;
 
   (* keep *) wire [24:0]  accum_g0;
   (* keep *) wire [25:0]  accum_p0;
@@ -354,10 +379,35 @@ module corr_lane (
 
   // products by coefficient nibble, then ri or rq from the four of them,
   // one rotated component a cycle
-  assign rot_next = {{4{prod_yi_low_q[16]}}, prod_yi_low_q}
-                  + {prod_yi_high_q[15], prod_yi_high_q, 4'd0}
-                  + {{4{prod_yq_low_q[16]}}, prod_yq_low_q}
-                  + {prod_yq_high_q[15], prod_yq_high_q, 4'd0};
+  assign rot_yi_low = {{4{prod_yi_low_q[16]}}, prod_yi_low_q};
+  assign rot_yi_high = {prod_yi_high_q[15], prod_yi_high_q, 4'd0};
+  assign rot_yq_low = {{4{prod_yq_low_q[16]}}, prod_yq_low_q};
+  assign rot_yq_high = {prod_yq_high_q[15], prod_yq_high_q, 4'd0};
+
+  // two carry-save rows, then a Kogge-Stone adder
+  // The rows and prefix nets are kept because area mapping turns a plain
+  // four-operand sum into one long ripple carry.
+  assign rot_sum1 = rot_yi_low ^ rot_yi_high ^ rot_yq_low;
+  assign rot_carry1 = {(rot_yi_low[19:0] & rot_yi_high[19:0])
+                     | (rot_yi_low[19:0] & rot_yq_low[19:0])
+                     | (rot_yi_high[19:0] & rot_yq_low[19:0]), 1'b0};
+  assign rot_sum2 = rot_sum1 ^ rot_carry1 ^ rot_yq_high;
+  assign rot_carry2 = {(rot_sum1[19:0] & rot_carry1[19:0])
+                     | (rot_sum1[19:0] & rot_yq_high[19:0])
+                     | (rot_carry1[19:0] & rot_yq_high[19:0]), 1'b0};
+
+  assign rot_g0 = rot_sum2[19:0] & rot_carry2[19:0];
+  assign rot_p0 = rot_sum2 ^ rot_carry2;
+  assign rot_g1 = {rot_g0[19:1] | (rot_p0[19:1] & rot_g0[18:0]), rot_g0[0]};
+  assign rot_p1 = rot_p0[19:2] & rot_p0[18:1];
+  assign rot_g2 = {rot_g1[19:2] | (rot_p1[19:2] & rot_g1[17:0]), rot_g1[1:0]};
+  assign rot_p2 = rot_p1[19:4] & rot_p1[17:2];
+  assign rot_g3 = {rot_g2[19:4] | (rot_p2[19:4] & rot_g2[15:0]), rot_g2[3:0]};
+  assign rot_p3 = rot_p2[19:8] & rot_p2[15:4];
+  assign rot_g4 = {rot_g3[19:8] | (rot_p3[19:8] & rot_g3[11:0]), rot_g3[7:0]};
+  assign rot_p4 = rot_p3[19:16] & rot_p3[11:8];
+  assign rot_g5 = {rot_g4[19:16] | (rot_p4[19:16] & rot_g4[3:0]), rot_g4[15:0]};
+  assign rot_next = rot_p0 ^ {rot_g5, 1'b0};
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -475,9 +525,15 @@ module corr_lane (
                                 : (scale_quad ? mark_aq_q : mark_ai_q);
   assign scaled = scale_in >>> scale_shift;
   assign scaled_fits = (&scaled[25:15]) | ~(|scaled[25:15]);
-  assign scaled_negated = 16'd0 - scaled[15:0];
-  assign mag_next = !scaled_fits ? {scaled[25], {15{~scaled[25]}}}
-                                 : (scaled[15] ? scaled_negated : scaled[15:0]);
+
+  // bit i of -x is x[i] ^ |x[i-1:0], with the OR formed as a kept prefix
+  // tree so that area mapping does not chain it
+  assign mag_any1 = {scaled[14:1] | scaled[13:0], scaled[0]};
+  assign mag_any2 = {mag_any1[14:2] | mag_any1[12:0], mag_any1[1:0]};
+  assign mag_any3 = {mag_any2[14:4] | mag_any2[10:0], mag_any2[3:0]};
+  assign mag_any4 = {mag_any3[14:8] | mag_any3[6:0], mag_any3[7:0]};
+  assign scaled_abs = scaled[15:0] ^ ({16{scaled[15]}} & {mag_any4, 1'b0});
+  assign mag_next = !scaled_fits ? {scaled[25], {15{~scaled[25]}}} : scaled_abs;
 
   clock_gate u_mag_gate (
     .clk       (clk),

@@ -26,7 +26,7 @@ module peak_select #(
   output wire [2:0]              tracked_lane,
   output wire [NUM_LANES*6-1:0]  lane_stagger,
   output wire [NUM_LANES*2-1:0]  lane_flags,
-  output wire                    clear_start,
+  output wire [NUM_LANES-1:0]    clear_start,
   output wire                    search_start,
   output wire                    track_start,
   output wire                    move_valid,
@@ -56,7 +56,6 @@ module peak_select #(
   reg  [7:0]          dwell_count_q;
   reg  [1:0]          eval_count_q;
   reg  [2:0]          tracked_q;
-  reg                 clear_start_q;
   reg                 search_start_q;
   reg                 decide_q;
   reg                 decide_track_q;
@@ -136,6 +135,7 @@ module peak_select #(
   wire                last_higher;
   wire                last_equal;
   wire                peak_higher;
+  wire                clear_load;
   wire [1:0]          eval_target;
   wire [7:0]          late_whole;
   wire [7:0]          late_part;
@@ -147,6 +147,15 @@ module peak_select #(
   wire [13:0]         lead;
   wire                status_clk;
   wire                acquired_clk;
+
+  (* keep *) wire [23:0] energy_gt0;
+  (* keep *) wire [23:0] energy_eq0;
+  (* keep *) wire [11:0] energy_gt1;
+  (* keep *) wire [11:0] energy_eq1;
+  (* keep *) wire [5:0]  energy_gt2;
+  (* keep *) wire [5:0]  energy_eq2;
+  (* keep *) wire [2:0]  energy_gt3;
+  (* keep *) wire [2:1]  energy_eq3;
 
   genvar k;
   genvar j;
@@ -231,7 +240,33 @@ module peak_select #(
   assign first_equal = candidate_first_q == first_least_q;
   assign last_higher = ~any_before | (candidate_last_q > last_most_q);
   assign last_equal = candidate_last_q == last_most_q;
-  assign peak_higher = candidate_lead_q | (candidate_energy_q > best_energy_q);
+
+  // energy compare as a kept tree of bit pairs, since area mapping chains a
+  // plain compare through all 24 bits
+  assign energy_gt0 = candidate_energy_q & ~best_energy_q;
+  assign energy_eq0 = ~(candidate_energy_q ^ best_energy_q);
+
+  generate
+    for (k = 0; k < 12; k = k + 1) begin : gen_energy_pair
+      assign energy_gt1[k] = energy_gt0[2*k+1] | (energy_eq0[2*k+1] & energy_gt0[2*k]);
+      assign energy_eq1[k] = energy_eq0[2*k+1] & energy_eq0[2*k];
+    end
+    for (k = 0; k < 6; k = k + 1) begin : gen_energy_quad
+      assign energy_gt2[k] = energy_gt1[2*k+1] | (energy_eq1[2*k+1] & energy_gt1[2*k]);
+      assign energy_eq2[k] = energy_eq1[2*k+1] & energy_eq1[2*k];
+    end
+    for (k = 0; k < 3; k = k + 1) begin : gen_energy_octet
+      assign energy_gt3[k] = energy_gt2[2*k+1] | (energy_eq2[2*k+1] & energy_gt2[2*k]);
+      if (k > 0) begin : gen_equal
+        assign energy_eq3[k] = energy_eq2[2*k+1] & energy_eq2[2*k];
+      end
+    end
+  endgenerate
+
+  assign peak_higher = candidate_lead_q
+                     | energy_gt3[2]
+                     | (energy_eq3[2] & energy_gt3[1])
+                     | (energy_eq3[2] & energy_eq3[1] & energy_gt3[0]);
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -434,13 +469,11 @@ module peak_select #(
       dwell_count_q <= 8'd0;
       eval_count_q <= 2'd0;
       tracked_q <= 3'd0;
-      clear_start_q <= 1'b0;
       decide_q <= 1'b0;
       decide_track_q <= 1'b0;
       search_start_q <= 1'b0;
     end else begin
       boundary_q <= boundary;
-      clear_start_q <= boundary_q & clear_next;
       decide_q <= boundary_q & decide_next;
       decide_track_q <= boundary_q & decide_next & any_result_q;
       search_start_q <= sample_valid & (sample_pos == 14'd80) & (state_q == EVAL) & (eval_count_q == 2'd0);
@@ -454,6 +487,28 @@ module peak_select #(
       end
     end
   end
+
+  // clear start, one register per lane
+  // Each copy loads only while boundary_q or its own output is high. The value
+  // is that of a plain load, but synthesis can no longer merge the copies into
+  // one register that drives all lanes.
+  assign clear_load = boundary_q & clear_next;
+
+  generate
+    for (k = 0; k < NUM_LANES; k = k + 1) begin : gen_clear_start
+      reg clear_start_q;
+
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          clear_start_q <= 1'b0;
+        end else if (boundary_q | clear_start_q) begin
+          clear_start_q <= clear_load;
+        end
+      end
+
+      assign clear_start[k] = clear_start_q;
+    end
+  endgenerate
 
   // lane controls
   generate
@@ -519,7 +574,6 @@ module peak_select #(
   assign state = state_q;
   assign tracking = state_q == TRACK;
   assign tracked_lane = tracked_q;
-  assign clear_start = clear_start_q;
   assign search_start = search_start_q;
   assign track_start = decide_track_q;
   assign acquired = acquired_q;
