@@ -62,7 +62,7 @@ its word.
 Surviving mutants
 -----------------
 
-The signoff mutant check passed at commit a6ffed4 with 27 of 30 and 16 of 20
+The signoff mutant check passed at commit 02ef7ea with 27 of 30 and 16 of 20
 caught. These survivors are still open and need better tests:
 
 .. list-table::

@@ -38,3 +38,23 @@ use ideal clocks and placement parasitics, before timing repair.
      - not run
      - 1,579,250 (64,396 cells with SRAMs)
      - ``placement_six_lanes.rst``
+   * - decision, gate and integrators retimed
+     - 187d044
+     - detailed placement
+     - -2.47
+     - -61.7
+     - -0.46
+     - not routed
+     - not run
+     - 1,613,047 (65,474 cells with SRAMs)
+     - ``placement_retimed.rst``
+   * - carry-save lane sum, per-lane clear start
+     - 02ef7ea
+     - detailed placement
+     - -2.28
+     - -70.7
+     - -0.44
+     - not routed
+     - not run
+     - 1,619,350 (66,679 cells with SRAMs)
+     - ``placement_retimed.rst``

@@ -23,22 +23,25 @@ holds the records.
 
 | Target (the specification's) | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| cell count | about 32,000 (ceiling 64,000) | 55,726 logic cells after synthesis, six lanes | flow synthesis | 14e2cd9 |
+| cell count | about 32,000 (ceiling 64,000) | 55,726 logic cells after synthesis at six lanes (66,679 placed, with buffers) | flow synthesis, `make place` | 14e2cd9, 02ef7ea |
 | starting utilization | 52%, 3:2 die | 52.17%, 2136.96 x 1424.64 um die | `make check-floorplan` | 14e2cd9 |
-| setup at the slow corner | slack >= 0 | -3.58 ns placed, ideal clocks, before repair | `make place` | 14e2cd9 |
+| setup at the slow corner | slack >= 0 | -2.28 ns placed (TNS -70.7 ns), ideal clocks, before timing repair | `make place` | 02ef7ea |
 | setup and hold, both corners, with parasitics | slack >= 0 | not run | | |
 | core_clk insertion / skew | 2.7 ns / 0.6 ns | not run on a built tree | | |
 | static IR drop per rail | 3% | not run | | |
 | port budgets | 2.8 / 3.1 / 3.5 / 10 ns | held in the SDC; `--early` passes | signoff `--early` | 14e2cd9 |
-| sustained throughput | 100% of samples | 100% (`bench_sample_throughput_pct`) | signoff `--only bench` | a6ffed4 |
-| bit-exact against the model | every run | 12 of 12 runs pass | signoff `--only bench` | a6ffed4 |
-| mutants | 85% all, 70% control | 90% (27 of 30), 80% (16 of 20) | signoff `--only mutants` | a6ffed4 |
+| sustained throughput | 100% of samples | 100% (`bench_sample_throughput_pct`) | signoff `--only bench` | 02ef7ea |
+| bit-exact against the model | every run | 12 of 12 runs pass | signoff `--only bench` | 02ef7ea |
+| coverage | 90% lines and branches | passes | signoff `--only coverage` | 02ef7ea |
+| mutants | 85% all, 70% control | 90% (27 of 30), 80% (16 of 20) | signoff `--only mutants` | 02ef7ea |
 | DRC, LVS, antenna | clean | not run | | |
 
 ## Open items
 
-- Placed timing misses by up to 3.58 ns in `peak_select`, the early-late gate
-  and the lane integrators; the RTL is being retimed.
+- Placed timing misses by up to 2.28 ns (the aim at placement is -0.35 ns).
+  After retiming the logic depth, the misses are long wires driven by small
+  gates: lanes and shared settings spread over the die (see
+  `runs/placement_retimed.rst`).
 - The clock tree, routing, GDS and the whole sign-off run are not done, so
   timing with parasitics, clock insertion and skew, power, IR drop, DRC and LVS
   are unmeasured.
