@@ -71,19 +71,25 @@ caught. These survivors are still open and need better tests:
    * - Mutant
      - Why it survives
    * - ``slicer_framer`` bit 3 of the history count inverted in its increment
-     - no case starts a frame with fewer than 13 fresh bits after a previous
-       frame, where the count matters
+     - equivalent: flipping bit 3 of a 4-bit count adds 8, so from 0 the
+       mutant counts 9, 2, 11, 4, 13, 6, 15, 8, 1, 10, 3, 12 and reaches 12 on
+       the same bit as the design, never earlier; every return to the search
+       clears the count. The signoff prover did not decide it in its time
    * - ``sram_2p_256x32`` port A read enable during writes stuck on
      - a read during a write changes only the port A output register, which
-       no refresh capture uses; no port shows it, so no bench test can catch it
+       no refresh capture uses; no port shows it
    * - ``accum_threshold`` bit 0 of the slot stuck at 1 in the last-slot compare
-     - no case has passing words at neighbouring addresses seen in an order
-       where bit 0 decides ``h_last``
+     - equivalent: ``(b | 1) > a`` differs from ``b > a`` only for an even
+       ``b`` equal to ``a``, where the mutant writes back the same slot; an
+       exhaustive check over all slot pairs agrees
    * - ``corr_lane`` end stage bit 10 inverted as the slot select condition
      - not analysed yet
    * - ``reg_file`` ``ESHIFT`` write left out of the commit age
-     - no case writes ``ESHIFT`` as the last setting within 16 samples of a
-       boundary
+     - open: a case that writes ``ESHIFT`` 10 samples before a boundary, with
+       an older ``HOP_LEN`` write pending, catches it on the bench, but the
+       model refuses any boundary within 17 samples after a write, so the case
+       cannot be generated until the model accepts a boundary after a write
+       whose whole landing window lies before it
    * - ``reg_port`` acknowledge term of the lost-core condition stuck
      - not analysed yet
    * - ``accum_threshold`` first-peak condition inverted
