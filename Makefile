@@ -20,12 +20,15 @@ STAMP = mkdir -p $(@D)/logs && sha256sum $(filter-out FORCE,$^) > $@.new && \
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 run = $(OPENROAD) flow/$(1).tcl 2>&1 | tee $(FLOW_DIR)/logs/$(1).log
 
-.PHONY: synth floorplan pdn place ci-flow check-floorplan FORCE
+.PHONY: synth floorplan pdn place cts route final signoff ci-flow check-floorplan FORCE
 
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_2_floorplan.odb
 pdn: $(FLOW_DIR)/2_3_pdn.odb
 place: $(FLOW_DIR)/3_5_place_dp.odb
+cts: $(FLOW_DIR)/4_cts.odb
+route: $(FLOW_DIR)/5_route.odb
+final: $(FLOW_DIR)/6_final.gds
 ci-flow: $(FLOW_DIR)/3_3_place_gp.odb
 
 # synthesis
@@ -68,6 +71,48 @@ $(FLOW_DIR)/detail_place.sum: flow/detail_place.tcl $(FLOW_DIR)/3_3_place_gp.odb
 
 $(FLOW_DIR)/3_5_place_dp.odb: $(FLOW_DIR)/detail_place.sum
 	$(call run,detail_place)
+
+# clock tree
+$(FLOW_DIR)/clock_tree.sum: flow/clock_tree.tcl $(FLOW_DIR)/3_5_place_dp.odb flow/load.tcl flow/config.mk $(SDC_FILE) FORCE
+	@$(STAMP)
+
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/clock_tree.sum
+	$(call run,clock_tree)
+
+# routing
+$(FLOW_DIR)/route.sum: flow/route.tcl $(FLOW_DIR)/4_cts.odb flow/load.tcl flow/config.mk $(SDC_FILE) FORCE
+	@$(STAMP)
+
+$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/route.sum
+	$(call run,route)
+
+# final database, netlist and GDS
+$(FLOW_DIR)/finish.sum: flow/finish.tcl $(FLOW_DIR)/5_route.odb flow/load.tcl flow/config.mk $(SDC_FILE) FORCE
+	@$(STAMP)
+
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/finish.sum
+	$(call run,finish)
+
+# The LEF paths in the KLayout technology count from the DEF's folder.
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH_FILE) \
+	  --output $(FLOW_DIR)/klayout.lyt --lef-files $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
+	  --reference-dir $(FLOW_DIR) --map-files $(PLATFORM_DIR)/sg13g2.map
+	klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(FLOW_DIR)/6_final.def \
+	  -rd in_files="$(GDS_FILES)" -rd seal_file="" -rd out_file=$@ \
+	  -rd tech_file=$(FLOW_DIR)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW_DIR)/logs/gds.log
+
+# sign-off and the project's own checks on the final layout. Every check runs,
+# and the target fails if any of them failed.
+SIGNOFF_OUT = build/signoff/$(DESIGN_NAME)
+signoff: final
+	status=0; \
+	signoff run signoff/$(DESIGN_NAME).toml -j 8 || status=1; \
+	SPEF=$$(ls $(SIGNOFF_OUT)/parasitics/slow*.spef 2>/dev/null | head -1) $(MAKE) clock-tree-check || status=1; \
+	$(MAKE) scan-shift || status=1; \
+	$(MAKE) topmetal2 || status=1; \
+	exit $$status
 
 # floorplan and scan targets
 check-floorplan: scripts/check_floorplan.tcl $(PLACED) $(FLOW_DIR)/2_3_pdn.odb

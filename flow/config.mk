@@ -62,3 +62,29 @@ export PDN_MACRO_OFFSET = 10.0
 export PLACE_DENSITY = 0.60
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export PORT_BUFFER = sg13g2_buf_4
+
+# clock tree
+export CLOCK_GATE_CELLS = sg13g2_slgcp_1
+export CTS_WIRE_LAYERS = Metal4 Metal5
+export CTS_MIN_BAND = 50
+export CTS_TRUNK_OFFSET = 10
+export CTS_TRUNK_BUFFER = sg13g2_buf_16
+export CTS_SPINE_TAPS = 8
+export CTS_ROOT_BUFFER = sg13g2_buf_8
+export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8
+# the fanout limit of 8 in the kit's Liberty binds the clock nets too
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 200
+export CTS_BALANCE_BUFFER = sg13g2_buf_4
+export CTS_BALANCE_ROUNDS = 2
+export CTS_SKEW_TARGET = 0.45
+export SETUP_REPAIR_TNS = 0
+export HOLD_SLACK_MARGIN = 0.1
+
+# routing
+export MIN_CLOCK_ROUTING_LAYER = Metal4
+export ROUTING_LAYER_ADJUSTMENTS = Metal2 0.45 Metal3 0.35 Metal4 0.1 Metal5 0.1
+export ANTENNA_DIODE = sg13g2_antennanp
+export ANTENNA_PASSES = 3
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

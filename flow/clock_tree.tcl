@@ -1,0 +1,335 @@
+source flow/load.tcl
+
+load_database 3_5_place_dp.odb
+read_constraints
+source $::env(FASTROUTE_TCL)
+
+# clock wires are estimated on Metal5 across and Metal4 up, where the router
+# will put them
+set_wire_rc -clock -layers $::env(CTS_WIRE_LAYERS)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x0 [$core xMin]
+set core_y0 [$core yMin]
+set core_y1 [$core yMax]
+
+proc pin_location {pin} {
+  lassign [$pin getAvgXY] found x y
+  if {!$found} {
+    lassign [[$pin getInst] getLocation] x y
+  }
+  return [list $x $y]
+}
+
+# A net must not share its name with an instance, or the SPEF reader takes
+# its internal nodes for instance pins.
+proc place_buffer {name master x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buffer]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$inst findITerm X] connect $net
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc load_count {net} {
+  set count 0
+  foreach pin [$net getITerms] {
+    if {[[$pin getMTerm] getIoType] eq "INPUT"} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# sinks of core_clk
+set root [[$block findBTerm core_clk] getNet]
+set flop_pins {}
+set gate_pins {}
+set sram_pins {}
+foreach pin [$root getITerms] {
+  set master [[$pin getInst] getMaster]
+  if {[$master isBlock]} {
+    lappend sram_pins $pin
+  } elseif {[$master getName] in $::env(CLOCK_GATE_CELLS)} {
+    lappend gate_pins $pin
+  } else {
+    lappend flop_pins $pin
+  }
+}
+
+# the logic bands are the gaps that the SRAM rows leave in the core
+set spans {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend spans [list [$box yMin] [$box yMax]]
+  }
+}
+set bands {}
+set bottom $core_y0
+foreach span [lsort -integer -index 0 $spans] {
+  lassign $span y0 y1
+  if {$y0 - $bottom > $::env(CTS_MIN_BAND) * $dbu} {
+    lappend bands [list $bottom $y0]
+  }
+  set bottom [expr {max($bottom, $y1)}]
+}
+if {$core_y1 - $bottom > $::env(CTS_MIN_BAND) * $dbu} {
+  lappend bands [list $bottom $core_y1]
+}
+set band_count [llength $bands]
+
+# every flop goes to the band nearest to it
+for {set band 0} {$band < $band_count} {incr band} {
+  set band_sinks($band) {}
+}
+foreach pin $flop_pins {
+  lassign [pin_location $pin] x y
+  set nearest 0
+  set distance 1e18
+  for {set band 0} {$band < $band_count} {incr band} {
+    lassign [lindex $bands $band] y0 y1
+    set gap [expr {$y < $y0 ? $y0 - $y : ($y > $y1 ? $y - $y1 : 0)}]
+    if {$gap < $distance} {
+      set distance $gap
+      set nearest $band
+    }
+  }
+  lappend band_sinks($nearest) [list $x $y $pin]
+}
+
+# root buffer at the clock port
+set trunk_x [expr {$core_x0 + round($::env(CTS_TRUNK_OFFSET) * $dbu)}]
+set root_buffer [place_buffer clock_root $::env(CTS_TRUNK_BUFFER) $trunk_x $core_y0]
+foreach pin [$root getITerms] {
+  $pin disconnect
+}
+[$root_buffer findITerm A] connect $root
+set trunk [[$root_buffer findITerm X] getNet]
+
+# The trunk runs up the west band to one spine driver a band, and each drives
+# the taps along its band. A tap takes an equal share of the band's flops, cut
+# by x, and sits on the spine at the middle of its share.
+set taps {}
+set tap_count $::env(CTS_SPINE_TAPS)
+for {set band 0} {$band < $band_count} {incr band} {
+  lassign [lindex $bands $band] y0 y1
+  set spine_y [expr {($y0 + $y1) / 2}]
+  set driver [place_buffer clock_spine_$band $::env(CTS_TRUNK_BUFFER) $trunk_x $spine_y]
+  [$driver findITerm A] connect $trunk
+
+  set ordered [lsort -integer -index 0 $band_sinks($band)]
+  set share [expr {double([llength $ordered]) / $tap_count}]
+  for {set tap 0} {$tap < $tap_count} {incr tap} {
+    set group [lrange $ordered [expr {round($tap * $share)}] [expr {round(($tap + 1) * $share) - 1}]]
+    set middle [lindex $group [expr {[llength $group] / 2}] 0]
+    set buffer [place_buffer clock_tap_${band}_$tap $::env(CTS_TRUNK_BUFFER) $middle $spine_y]
+    [$buffer findITerm A] connect [[$driver findITerm X] getNet]
+    set net [[$buffer findITerm X] getNet]
+    foreach item $group {
+      [lindex $item 2] connect $net
+    }
+    lappend taps $buffer
+    puts [format "clock tree: tap %d.%d at (%.1f, %.1f) with %d flops" $band $tap \
+      [expr {$middle / double($dbu)}] [expr {$spine_y / double($dbu)}] [llength $group]]
+  }
+}
+
+# The clock gates and SRAM clock pins wait on the trunk while the leaf trees
+# are built. Left on the taps, the tree builder puts the gates at leaf level,
+# under which their own trees add 0.6 ns, and gives the SRAMs a shallower
+# tree of their own.
+foreach pin [concat $gate_pins $sram_pins] {
+  $pin connect $trunk
+}
+
+# leaf trees under the taps, under every clock gate and for cfg_clk
+set leaf_nets {}
+foreach buffer $taps {
+  lappend leaf_nets [[[$buffer findITerm X] getNet] getName]
+}
+foreach pin $gate_pins {
+  lappend leaf_nets [[[[$pin getInst] findITerm GCLK] getNet] getName]
+}
+lappend leaf_nets [[[$block findBTerm cfg_clk] getNet] getName]
+
+set_propagated_clock [all_clocks]
+clock_tree_synthesis -clk_nets [join $leaf_nets " "] \
+  -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUF_LIST) \
+  -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -distance_between_buffers $::env(CTS_BUF_DISTANCE) -apply_ndr none
+
+# each clock gate hangs on the nearest tap with a free load, which puts it at
+# the level of the leaf tree roots
+foreach pin $gate_pins {
+  lassign [pin_location $pin] x y
+  set best ""
+  set distance 1e18
+  foreach buffer $taps {
+    set net [[$buffer findITerm X] getNet]
+    if {[load_count $net] >= $::env(CTS_CLUSTER_SIZE)} continue
+    lassign [$buffer getLocation] tap_x tap_y
+    set gap [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
+    if {$gap < $distance} {
+      set distance $gap
+      set best $net
+    }
+  }
+  if {$best eq ""} {
+    error "clock tree: no tap left for [[$pin getInst] getName]"
+  }
+  $pin disconnect
+  $pin connect $best
+}
+
+# each SRAM clock pin hangs on the nearest ungated leaf buffer with a free
+# load, so it is clocked with the lane registers around it
+set leaves {}
+foreach net [$block getNets] {
+  if {![string match clknet_leaf_*clock_tap_* [$net getName]]} continue
+  lappend leaves $net
+}
+foreach pin $sram_pins {
+  lassign [pin_location $pin] x y
+  set best ""
+  set distance 1e18
+  foreach net $leaves {
+    if {[load_count $net] >= $::env(CTS_CLUSTER_SIZE)} continue
+    lassign [[[$net getFirstOutput] getInst] getLocation] leaf_x leaf_y
+    set gap [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+    if {$gap < $distance} {
+      set distance $gap
+      set best $net
+    }
+  }
+  if {$best eq ""} {
+    error "clock tree: no leaf left for [[$pin getInst] getName]/[[$pin getMTerm] getName]"
+  }
+  $pin disconnect
+  $pin connect $best
+}
+if {[load_count $trunk] != $band_count} {
+  error "clock tree: [load_count $trunk] loads left on the trunk"
+}
+
+# The tree builder gives some roots up to 16 branches, over the kit's fanout
+# limit of 8. Their loads are split between new buffers of at most 8 loads
+# each, so every branch gains the same one stage.
+estimate_parasitics -placement
+set split_count 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set loads {}
+  foreach pin [$net getITerms] {
+    if {[[$pin getMTerm] getIoType] eq "INPUT"} {
+      lassign [pin_location $pin] x y
+      lappend loads [list $x $y [$pin getInst]/[[$pin getMTerm] getName]]
+    }
+  }
+  set count [llength $loads]
+  if {$count <= $::env(CTS_CLUSTER_SIZE)} continue
+  set groups [expr {int(ceil(double($count) / $::env(CTS_CLUSTER_SIZE)))}]
+  set ordered [lsort -integer -index 0 $loads]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $ordered [expr {$group * $count / $groups}] [expr {($group + 1) * $count / $groups - 1}]]
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach item $members {
+      lassign $item x y pin
+      lassign [split $pin /] inst mterm
+      lappend pins [get_pins [$inst getName]/$mterm]
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    incr split_count
+    insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -load_pins $pins \
+      -location [list [expr {$sum_x / [llength $members] / double($dbu)}] [expr {$sum_y / [llength $members] / double($dbu)}]] \
+      -buffer_name clock_split_buffer_$split_count -net_name clock_split_$split_count
+  }
+}
+puts "clock tree: $split_count buffers to split nets over the fanout limit"
+
+# Every leaf driver whose sinks still come early gets a buffer ahead of it,
+# until every sink lies within the skew target of the latest.
+estimate_parasitics -placement
+set delay_count 0
+for {set round 0} {$round <= $::env(CTS_BALANCE_ROUNDS)} {incr round} {
+  set earliest 1e9
+  set latest -1e9
+  set leaf_arrival {}
+  foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    set earliest [expr {min($earliest, $arrival)}]
+    set latest [expr {max($latest, $arrival)}]
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+    set name [get_full_name $driver]
+    if {![dict exists $leaf_arrival $name] || [dict get $leaf_arrival $name] > $arrival} {
+      dict set leaf_arrival $name $arrival
+      set leaf_inst($name) [sta::sta_to_db_inst $driver]
+    }
+  }
+  puts [format "clock tree: round %d, sinks from %.3f to %.3f ns" $round $earliest $latest]
+  set floor [expr {$latest - $::env(CTS_SKEW_TARGET)}]
+  set early [dict keys [dict filter $leaf_arrival script {name arrival} { expr {$arrival < $floor} }]]
+  if {![llength $early] || $round == $::env(CTS_BALANCE_ROUNDS)} break
+  foreach name $early {
+    set inst $leaf_inst($name)
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm CLK]
+    }
+    lassign [pin_location $input] x y
+    incr delay_count
+    insert_buffer -buffer_cell $::env(CTS_BALANCE_BUFFER) -load_pins [get_pins [$inst getName]/[[$input getMTerm] getName]] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name clock_delay_buffer_$delay_count -net_name clock_delay_$delay_count
+  }
+  estimate_parasitics -placement
+}
+puts "clock tree: $delay_count balance buffers"
+
+write_db $::env(FLOW_DIR)/4_1_cts_tree.odb
+
+# port budgets now count from the built tree
+set ::clock_tree_built 1
+read_constraints
+set_wire_rc -clock -layers $::env(CTS_WIRE_LAYERS)
+estimate_parasitics -placement
+
+# slew, capacitance and fanout, then timing
+repair_design
+
+# The SRAM inputs need up to 1.07 ns of hold at the slow corner, which the
+# accumulate loop pays for in setup. Hold is repaired at both corners even
+# where setup already fails.
+repair_timing -setup -repair_tns $::env(SETUP_REPAIR_TNS) -skip_last_gasp
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations
+
+# legal placement
+detailed_placement
+check_placement -verbose
+
+# reports
+estimate_parasitics -placement
+set reports $::env(FLOW_DIR)/reports
+file mkdir $reports
+report_design_area
+report_tns
+report_wns
+report_worst_slack -min
+report_clock_skew -setup
+report_clock_skew -hold
+report_checks -path_delay max -group_path_count 10 -format end > $reports/cts_setup.rpt
+report_checks -path_delay max -fields {fanout cap slew} -digits 3 >> $reports/cts_setup.rpt
+report_checks -path_delay min -group_path_count 10 -format end > $reports/cts_hold.rpt
+report_checks -path_delay min -fields {fanout cap slew} -digits 3 >> $reports/cts_hold.rpt
+report_cell_usage
+
+write_db $::env(FLOW_DIR)/4_cts.odb

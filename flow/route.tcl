@@ -1,0 +1,68 @@
+source flow/load.tcl
+
+load_database 4_cts.odb
+set ::clock_tree_built 1
+read_constraints
+set_wire_rc -clock -layers $::env(CTS_WIRE_LAYERS)
+
+# Signals use Metal2 to Metal5, and the clock nets keep to the layers on
+# which the tree was estimated. Metal2 and Metal3 give up more capacity than
+# Metal4 and Metal5, which pushes long wires up and leaves the detailed
+# router room at the pins.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# trunk and spines at double width and spacing
+create_ndr -name clock_trunk -width "*2" -spacing "*2"
+foreach net [[ord::get_db_block] getNets] {
+  if {[regexp {^clock_(root|spine_\d+)$} [$net getName]]} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+  }
+}
+
+# global route, which stops on any overflow
+set reports $::env(FLOW_DIR)/reports
+file mkdir $reports
+global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -verbose
+
+# Antennas get diodes only. With jumpers as well, the Metal5 trunk and spines
+# came out of detailed routing open.
+repair_antennas $::env(ANTENNA_DIODE) -iterations 5 -ratio_margin 30 -diode_only
+check_placement -verbose
+
+# timing on global route parasitics
+estimate_parasitics -global_routing
+report_tns
+report_wns
+report_worst_slack -min
+report_clock_skew -setup
+write_db $::env(FLOW_DIR)/5_1_grt.odb
+
+# Fill cells go in before detailed routing, which then routes around them.
+# Decap cells are left out because they break M1.b next to some cells.
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
+
+detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1
+
+# antennas that detailed routing left are repaired, and the changed nets
+# routed again
+set pass 0
+while {[check_antennas -report_file $reports/route_antennas.rpt] && $pass < $::env(ANTENNA_PASSES)} {
+  incr pass
+  remove_fillers
+  repair_antennas $::env(ANTENNA_DIODE) -ratio_margin 10 -diode_only
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1
+}
+global_connect
+
+report_design_area
+write_db $::env(FLOW_DIR)/5_route.odb
+
+save_image -width 2000 $::env(FLOW_DIR)/5_route.png
