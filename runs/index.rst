@@ -58,3 +58,13 @@ use ideal clocks and placement parasitics, before timing repair.
      - not run
      - 1,619,350 (66,679 cells with SRAMs)
      - ``placement_retimed.rst``
+   * - first full pass (placement of 14e2cd9)
+     - d78f05f
+     - final, GDS
+     - -2.28
+     - -266.5
+     - -0.01
+     - 0
+     - 0 router markers; KLayout DRC not finished
+     - 1,639,624
+     - ``first_full_pass.rst``

@@ -10,11 +10,12 @@ early-late gate holds hop timing, and a Barker-13 framer sends packets to the
 MAC over a byte-wide AXI4-Stream. A request and acknowledge port configures the
 block from its own 40 MHz clock.
 
-![placed design](runs/images/3_5_place_dp.jpg)
+![routed design](runs/images/6_final.jpg)
 
 The design is **not signed off**. The RTL, bench, model, constraints and the
-flow through detailed placement are in place; the clock tree, routing, GDS and
-a whole sign-off run are not yet done.
+whole flow to GDS are in place. The first routed database was built from the
+placement before the RTL was retimed; its sign-off misses are listed in
+`signoff/pending`.
 
 ## Targets and results
 
@@ -26,15 +27,16 @@ holds the records.
 | cell count | about 32,000 (ceiling 64,000) | 55,726 logic cells after synthesis at six lanes (66,679 placed, with buffers) | flow synthesis, `make place` | 14e2cd9, 02ef7ea |
 | starting utilization | 52%, 3:2 die | 52.17%, 2136.96 x 1424.64 um die | `make check-floorplan` | 14e2cd9 |
 | setup at the slow corner | slack >= 0 | -2.28 ns placed (TNS -70.7 ns), ideal clocks, before timing repair | `make place` | 02ef7ea |
-| setup and hold, both corners, with parasitics | slack >= 0 | not run | | |
-| core_clk insertion / skew | 2.7 ns / 0.6 ns | not run on a built tree | | |
-| static IR drop per rail | 3% | not run | | |
+| setup and hold, both corners, with parasitics | slack >= 0 | setup -2.47 ns, hold -0.0096 ns (fast), on the pre-retiming placement | signoff, first full pass | d78f05f |
+| core_clk insertion / skew | 2.7 ns / 0.6 ns | 1.670 ns / 0.467 ns over 7,601 sinks | `scripts/clock_tree_check.tcl`, first full pass | d78f05f |
+| static IR drop per rail | 3% | 0.12% VDD, 0.11% VSS | signoff, first full pass | d78f05f |
 | port budgets | 2.8 / 3.1 / 3.5 / 10 ns | held in the SDC; `--early` passes | signoff `--early` | 14e2cd9 |
 | sustained throughput | 100% of samples | 100% (`bench_sample_throughput_pct`) | signoff `--only bench` | 02ef7ea |
 | bit-exact against the model | every run | 12 of 12 runs pass | signoff `--only bench` | 02ef7ea |
 | coverage | 90% lines and branches | passes | signoff `--only coverage` | 02ef7ea |
 | mutants | 85% all, 70% control | 90% (27 of 30), 80% (16 of 20) | signoff `--only mutants` | 02ef7ea |
-| DRC, LVS, antenna | clean | not run | | |
+| DRC, LVS, antenna | clean | LVS passes; router DRC clean; KLayout DRC not finished; 3 antenna nets | signoff, first full pass | d78f05f |
+| TopMetal2 free | no shape | none | `scripts/check_topmetal2.py` | d78f05f |
 
 ## Open items
 
@@ -42,9 +44,10 @@ holds the records.
   After retiming the logic depth, the misses are long wires driven by small
   gates: lanes and shared settings spread over the die (see
   `runs/placement_retimed.rst`).
-- The clock tree, routing, GDS and the whole sign-off run are not done, so
-  timing with parasitics, clock insertion and skew, power, IR drop, DRC and LVS
-  are unmeasured.
+- The routed database predates the retimed RTL and the scan-stitch fix; the
+  tie cell that drives 1,122 SRAM inputs and `scan_out[0]` breaks slew,
+  structure, equivalence and scan chain 0 there. All misses of that run are in
+  `signoff/pending` (`runs/first_full_pass.rst`).
 - The cell count is 1.7 times the estimate at the smallest lane count that
   the requirements accept (see `runs/synthesis_eight_lanes.rst`).
 - Surviving mutants are listed in `doc/verification.rst`.
@@ -63,6 +66,7 @@ kit in `$PDK_ROOT`. The model and its generator need only Python 3.
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make model-check` | the model's self-checks and a check that `tests/cases/` matches the generator |
 | `make fourstate` | four-state Icarus simulation: no control output unknown after reset |
+| `make signoff` | clock tree, routing, GDS, the signoff command and the project's own scripts (hours) |
 
 The test command is `make ci`. It ends with a line `N passed, N failed`.
 
