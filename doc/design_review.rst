@@ -94,7 +94,7 @@ First review
        estimate. Insertion and skew are measured by the project's own script
        over every sink, SRAM clock pins included.
      - Clock insertion and skew script at every stage from the clock tree on,
-       failing above 2.7 ns or 0.6 ns (not yet run).
+       failing above 2.7 ns or 0.6 ns: 1.670 ns and 0.467 ns on the first routed database (``runs/first_full_pass.rst``).
    * - 10
      - At six lanes a stagger of 8 k left window offsets 41 to 63 uncovered.
      - minor
@@ -111,8 +111,9 @@ First review
      - serious
      - SRAM clocks balanced with the lane registers; hold is repaired by
        delay after each input register, about 1.2 ns of the loop's budget.
-     - Hold at both corners in the first full signoff run, and the skew
-       script (not yet run).
+     - Hold at both corners in the first full signoff run (-0.0096 ns on
+       three SRAM address pins at the fast corner, still open) and the skew
+       script (0.467 ns).
    * - 13
      - The outline was sized before scan replacement, giving 54.5% with scan
        flops in, and 3:2 was applied to the core, not the die.
@@ -131,7 +132,7 @@ First review
        band is about 3.2 mm from the clock pin.
      - minor
      - Corrected; the trunk is budgeted to that corner.
-     - The insertion script (not yet run).
+     - The insertion script: 1.670 ns over every sink on the first routed database.
    * - 16
      - Samples closer than four cycles were flagged but processed, so dumps
        came faster than the schedule allows.
