@@ -62,38 +62,80 @@ its word.
 Surviving mutants
 -----------------
 
-The signoff mutant check passed at commit 02ef7ea with 27 of 30 and 16 of 20
-caught. These survivors are still open and need better tests:
+The signoff mutant check catches 27 of 30 mutants over all modules and 18 of
+20 in control logic. Two mutants that survived earlier are now caught:
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
-     - Why it survives
-   * - ``slicer_framer`` bit 3 of the history count inverted in its increment
-     - equivalent: flipping bit 3 of a 4-bit count adds 8, so from 0 the
-       mutant counts 9, 2, 11, 4, 13, 6, 15, 8, 1, 10, 3, 12 and reaches 12 on
-       the same bit as the design, never earlier; every return to the search
-       clears the count. The signoff prover did not decide it in its time
-   * - ``sram_2p_256x32`` port A read enable during writes stuck on
-     - a read during a write changes only the port A output register, which
-       no refresh capture uses; no port shows it
-   * - ``accum_threshold`` bit 0 of the slot stuck at 1 in the last-slot compare
-     - equivalent: ``(b | 1) > a`` differs from ``b > a`` only for an even
-       ``b`` equal to ``a``, where the mutant writes back the same slot; an
-       exhaustive check over all slot pairs agrees
-   * - ``corr_lane`` end stage bit 10 inverted as the slot select condition
-     - not analysed yet
+     - Run that catches it
    * - ``reg_file`` ``ESHIFT`` write left out of the commit age
-     - open: a case that writes ``ESHIFT`` 10 samples before a boundary, with
-       an older ``HOP_LEN`` write pending, catches it on the bench, but the
-       model refuses any boundary within 17 samples after a write, so the case
-       cannot be generated until the model accepts a boundary after a write
-       whose whole landing window lies before it
-   * - ``reg_port`` acknowledge term of the lost-core condition stuck
-     - not analysed yet
-   * - ``accum_threshold`` first-peak condition inverted
-     - not analysed yet
+     - ``settings_midstream``. ``ESHIFT`` is written 14 samples before a
+       boundary while a new hop length is pending. The design holds both back
+       by one hop, and the mutant commits the hop length at that boundary, so
+       the next ``hop_strobe`` comes at another edge.
+   * - ``accum_threshold`` first-peak condition inverted (lane 1)
+     - ``backpressure``. Lane 0 is tuned off the carrier, so lane 1 wins the
+       tie of the stagger-0 lanes with its peak in slot 0, while slot 1 holds
+       the next hop. The mutant takes every candidate after the first and
+       keeps slot 1, and ``PEAK_WHERE`` reads lane 2.
+
+The reference model refuses a hop boundary while a write may still be landing
+(12 offered samples) and for 17 samples after that, because the commit would
+then depend on the landing cycle. A boundary in those 17 samples is accepted
+when the newest setting write is under 16 samples old even counted from its
+earliest landing, because nothing commits there wherever the write landed.
+The ``ESHIFT`` case depends on this.
+
+The remaining survivors change nothing at the ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no port shows it
+   * - ``slicer_framer`` bit 3 of the history count inverted in its increment
+     - Equivalent. Flipping bit 3 of a 4-bit count adds 8, so from 0 the
+       mutant counts 9, 2, 11, 4, 13, 6, 15, 8, 1, 10, 3, 12 and reaches 12 on
+       the same bit as the design, never earlier. Every return to the search
+       clears the count. The signoff prover did not decide it in its time.
+   * - ``sram_2p_256x32`` ``~a_we`` term of the port A read enable stuck at 0,
+       so port A never reads
+     - Equivalent. Port A reads only the refresh of the pointer word in the
+       two cycles in which port B reads an energy update's word, and a refresh
+       result is used only inside a search. Updates come from windows that
+       started in ``DWELL``. The last of these ends by ``p`` = 63 of the first
+       evaluation hop and is added about 18 cycles later, while the search
+       starts at ``p`` = 80, at least 68 cycles after that sample. A new dwell
+       begins only after a clear sweep, which ends any search. So no search
+       refresh is ever taken from port A.
+   * - ``accum_threshold`` bit 0 of the slot stuck at 1 in the last-slot compare
+     - Equivalent. ``(b | 1) > a`` differs from ``b > a`` only for an even
+       ``b`` equal to ``a``, where the mutant writes back the same slot. An
+       exhaustive check over all slot pairs, with the first flag set and
+       clear, agrees.
+   * - ``corr_lane`` end stage bit 10 inverted as the condition of the dump
+       slot load
+     - Equivalent. The mutant loads ``dump_slot_q`` from ``late_slot_q`` in
+       every cycle except the one in which the design loads it.
+       ``late_slot_q`` changes only at ``end_stage_q[8]``, and two windows of
+       a lane end at least four cycles apart because a sample is accepted at
+       most every fourth edge. The mutant therefore holds the window's slot
+       from the cycle before the design's load until at least three cycles
+       after it. This covers both update cycles and the symbol capture at
+       ``end_stage_q[12]``, the only cycles in which the slot is used.
+   * - ``reg_port`` ``~ack_sync`` term of the lost-core condition stuck at 0
+     - Equivalent in simulation. The condition is used only in ``CONFIRM``
+       and ``CONFIRM_LAST``, which are entered with both synchronized flags
+       high while the request is held. The core's acknowledge then falls only
+       with a core reset, which clears ``ack_q`` and ``ready_q`` at the same
+       edge and keeps ``ready_q`` low for at least the 100 ns minimum, four
+       ``cfg_clk`` periods. Both synchronizers show the fall at the same
+       ``cfg_clk`` edge, so ``ack_sync`` is never low with ``ready_sync`` high
+       in those states. The term is kept for silicon, where the two
+       synchronizers can resolve a common fall on different edges, which no
+       simulation of the RTL produces.
 
 Tool fault met
 --------------

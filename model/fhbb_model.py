@@ -522,8 +522,14 @@ class FhbbModel:
         self.p_next = 0 if self.wrap_next else p_next
 
     def _boundary(self, p):
-        if self.offered <= self.guard_offered or self.samples <= self.guard_samples:
+        if self.offered <= self.guard_offered:
             raise ScheduleHazard(f"hop boundary at sample {self.offered} inside a register write window")
+
+        # Past the landing window the outcome is still certain while the newest setting write is under
+        # 16 samples old, counted from its earliest landing, because nothing commits wherever it landed.
+        if self.samples <= self.guard_samples and self.since_write >= 16:
+            raise ScheduleHazard(f"hop boundary at sample {self.offered} where the commit depends on the landing cycle")
+
         self.hops = (self.hops + 1) & 0xFFFF
         commands = 0
         if self.since_write >= 16:

@@ -245,6 +245,14 @@ class Case:
         self.model.write(addr, data, READ_AFTER)
         self.last_access = self.model.offered
 
+    def write_before_boundary(self, addr, data, lead):
+        model = self.model
+        self.run_until(lambda: model.offered - self.last_access >= ACCESS_SPACING
+                       and model.samples_to_boundary() == lead)
+        self.lines.append(f"W {model.offered} {addr:02X} {data & 0xFFFF:04X}")
+        model.write(addr, data, READ_AFTER)
+        self.last_access = model.offered
+
     def read(self, addr, check=None, final=False):
         if not final:
             self.wait_slot()
@@ -469,6 +477,7 @@ def settings_midstream():
     case = Case("settings_midstream", tx, [
         "first acquisition at hop length 2 (written as 0), threshold written low half first across a boundary",
         "tracking stopped in the middle of a packet, then hop length 3, new staggers and a second acquisition",
+        "ESHIFT is written 14 samples before a boundary, which holds the pending hop length back by one hop",
     ])
     case.run(1)
     low_thresh = threshold(2)
@@ -505,9 +514,12 @@ def settings_midstream():
     case.write(fm.HOP_LEN, 1)
     case.read(fm.HOP_LEN, 2)
     case.write(fm.HOP_LEN, 3)
+    case.write_before_boundary(fm.ESHIFT, 7, 14)
+    case.wait_boundaries(1)
+    if case.model.active["hop_len"] != 2 or case.model.shadow["hop_len"] != 3:
+        raise AssertionError("settings_midstream: the ESHIFT write did not hold the hop length back")
     for lane in range(6):
         case.write(fm.STAGGER_0 + lane, 10 * lane + 4)
-    case.write(fm.ESHIFT, 7)
     case.write(fm.ELG_THRESH, 64)
     case.write(fm.CTRL, 1)
     case.write(fm.CMD, fm.ACQUIRE)
@@ -617,18 +629,22 @@ def backpressure():
     case = Case("backpressure", tx, [
         "tready is held low from the start of tracking: a packet of 15 bytes fills the FIFO to 15 entries",
         "and the next packet is dropped whole; tready is then released",
-        "every lane has stagger 0, so the tied peaks select lane 0 and its windows line up with the decision",
+        "every lane has stagger 0 and lane 0 sits off the carrier, so the tied peaks select lane 1",
+        "and its windows line up with the decision; its peak is in slot 0 and slot 1 holds the next hop",
     ])
     case.run(1)
-    extra = [(fm.STAGGER_0 + lane, 0) for lane in range(1, 6)]
+    extra = [(fm.STAGGER_0 + lane, 0) for lane in range(1, 6)] + [(fm.OFFSET_0, 0x4000)]
     setup(case, 2, 1, threshold(1, 0.7), 0x1F83D9AB, elg_thresh=4, extra=extra)
     case.ready(0)
     decision = 1024 + 4 * 128
     tx.send(BARKER_BITS + byte_bits(15) + [b for value in range(15) for b in byte_bits(0x10 + value)]
             + BARKER_BITS + byte_bits(2) + byte_bits(0xEE) + byte_bits(0xFF), start=decision)
     case.run_until(lambda: case.model.hops >= 6)
-    if case.model.samples != decision + 1 or case.model.tracked != 0 or case.model.p != 64:
-        raise AssertionError("backpressure: acquisition did not line up with lane 0")
+    if case.model.samples != decision + 1 or case.model.tracked != 1 or case.model.p != 64:
+        raise AssertionError("backpressure: acquisition did not line up with lane 1")
+    case.read(fm.PEAK_WHERE, 0x0100)
+    case.read(fm.PEAK_LO)
+    case.read(fm.STATUS)
     case.run_until(lambda: case.model.pkt_dropped)
     case.run(9)
     case.ready(1)
