@@ -309,11 +309,41 @@ repair_design
 # The SRAM inputs need up to 1.07 ns of hold at the slow corner, which the
 # accumulate loop pays for in setup. Hold is repaired at both corners even
 # where setup already fails.
-repair_timing -setup -repair_tns $::env(SETUP_REPAIR_TNS) -skip_last_gasp
+repair_setup $::env(SETUP_REPAIR_TNS)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations
 
 # legal placement
 detailed_placement
+
+# A leaf far from its registers left four clock pins at 0.21 ns of slew at
+# the slow corner, over the typical corner's 0.15 ns. Registers whose clock
+# slew is above the aim get a buffer of their own beside them.
+estimate_parasitics -placement
+set slow_clock_pins [dict create]
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max_rise] > $::env(CTS_SINK_SLEW_AIM)} {
+    set net [get_full_name [get_nets -of_objects $pin]]
+    dict lappend slow_clock_pins $net $pin
+  }
+}
+set slew_count 0
+dict for {net pins} $slow_clock_pins {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach pin $pins {
+    lassign [pin_location [sta::sta_to_db_pin $pin]] x y
+    set sum_x [expr {$sum_x + $x / double($dbu)}]
+    set sum_y [expr {$sum_y + $y / double($dbu)}]
+  }
+  incr slew_count
+  insert_buffer -buffer_cell $::env(CTS_BALANCE_BUFFER) -load_pins $pins \
+    -location [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]] \
+    -buffer_name clock_slew_buffer_$slew_count -net_name clock_slew_$slew_count
+}
+puts "clock tree: $slew_count buffers for clock pins over [expr {$::env(CTS_SINK_SLEW_AIM) * 1000}] ps"
+if {$slew_count} {
+  detailed_placement
+}
 check_placement -verbose
 
 # reports

@@ -43,6 +43,7 @@ export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal4
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export TIE_SEPARATION = 5
 
 # scan
 export SCAN_CHAINS_CORE = 8
@@ -78,8 +79,9 @@ export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 200
 export CTS_BALANCE_BUFFER = sg13g2_buf_4
 export CTS_BALANCE_ROUNDS = 2
+export CTS_SINK_SLEW_AIM = 0.15
 export CTS_SKEW_TARGET = 0.45
-export SETUP_REPAIR_TNS = 0
+export SETUP_REPAIR_TNS = 100
 export HOLD_SLACK_MARGIN = 0.1
 
 # routing

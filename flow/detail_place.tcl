@@ -8,6 +8,17 @@ source $::env(FASTROUTE_TCL)
 estimate_parasitics -placement
 repair_design
 
+# Legalizing moves cells 5.5 um on average and up to 190 um, which costs
+# 1.3 ns, so timing is repaired on the legal placement and legalized again.
+detailed_placement
+estimate_parasitics -placement
+puts "before timing repair:"
+report_tns
+report_wns
+
+# setup repair at the slow corner, with ideal clocks
+repair_setup 100
+
 # legal placement
 detailed_placement
 optimize_mirroring

@@ -156,6 +156,22 @@ set_io_pin_constraint -pin_names [get_ports {cfg_* reg_*}] -region top:$spine_x0
 set_io_pin_constraint -pin_names [get_ports scan_*] -region bottom:$spine_x0-$spine_x1
 place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) -min_distance 2
 
+# one tie cell for each constant pin, placed beside its load: a shared tie
+# cell drove every SRAM's constant inputs over the slew limit.
+foreach variable {TIELO_CELL_AND_PORT TIEHI_CELL_AND_PORT} {
+  lassign $::env($variable) tie_cell tie_port
+  set tie_library [get_name [get_property [lindex [get_lib_cells $tie_cell] 0] library]]
+  repair_tie_fanout -separation $::env(TIE_SEPARATION) $tie_library/$tie_cell/$tie_port
+}
+
+# the new tie cells land beside the SRAM pins, where the rows are cut, so
+# they are left to global placement
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in [list [lindex $::env(TIELO_CELL_AND_PORT) 0] [lindex $::env(TIEHI_CELL_AND_PORT) 0]]} {
+    $inst setPlacementStatus NONE
+  }
+}
+
 check_constraints 1
 report_design_area
 write_db $::env(FLOW_DIR)/2_2_floorplan.odb

@@ -96,4 +96,40 @@ proc check_macros {{legal 0}} {
   }
 }
 
+# repair_timing can string dozens of rebuffer cells into a chain on a side
+# path, which legalization then leaves on the critical path (-0.87 ns at
+# placement, from -0.03 before legalization). Chains of two or more are
+# removed and the remaining paths repaired by sizing alone.
+proc rebuffer_chains {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match rebuffer* [$inst getName]]} continue
+    set chained 0
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match rebuffer* [[$driver getInst] getName]]} {
+      set chained 1
+    }
+    foreach load [[[$inst findITerm X] getNet] getITerms] {
+      if {[$load isInputSignal] && [string match rebuffer* [[$load getInst] getName]]} {
+        set chained 1
+      }
+    }
+    if {$chained} {
+      lappend names [$inst getName]
+    }
+  }
+  return $names
+}
+
+proc repair_setup {tns_percent} {
+  repair_timing -setup -repair_tns $tns_percent -max_passes 10000
+  set chains [rebuffer_chains]
+  puts "repair: [llength $chains] chained rebuffer cells removed"
+  # remove_buffers with no argument would remove every buffer
+  if {[llength $chains]} {
+    remove_buffers {*}$chains
+    repair_timing -setup -repair_tns $tns_percent -max_passes 10000 -skip_buffering
+  }
+}
+
 set_thread_count $::env(NUM_CORES)

@@ -28,6 +28,21 @@ set reports $::env(FLOW_DIR)/reports
 file mkdir $reports
 global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -verbose
 
+# timing repair at both corners on global route parasitics; the moved and
+# new cells are routed again incrementally
+estimate_parasitics -global_routing
+puts "global route, before timing repair:"
+report_tns
+report_wns
+report_worst_slack -min
+global_route -start_incremental
+repair_design
+repair_setup $::env(SETUP_REPAIR_TNS)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+
 # Antennas get diodes only. With jumpers as well, the Metal5 trunk and spines
 # came out of detailed routing open.
 repair_antennas $::env(ANTENNA_DIODE) -iterations 5 -ratio_margin 30 -diode_only

@@ -126,8 +126,15 @@ foreach {clock count} [list core_clk $::env(SCAN_CHAINS_CORE) cfg_clk $::env(SCA
 
     # The RTL's tie-low on the port may also feed other constant pins. Left
     # with the port's name, it would be written out as a second driver.
-    if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] > 0} {
-      $tie_net rename "scan_tie_low_$index"
+    # A tie cell left with no load is removed.
+    if {$tie_net ne "NULL"} {
+      set tie_pins [$tie_net getITerms]
+      if {[llength $tie_pins] == 1 && [[$tie_pins getMTerm] getIoType] eq "OUTPUT"} {
+        odb::dbInst_destroy [$tie_pins getInst]
+        odb::dbNet_destroy $tie_net
+      } elseif {[llength $tie_pins] > 0} {
+        $tie_net rename "scan_tie_low_$index"
+      }
     }
     puts [format "scan: chain %d on %s, %d flops" $index $clock [llength $members]]
     incr index
