@@ -58,6 +58,16 @@ use ideal clocks and placement parasitics, before timing repair.
      - not run
      - 1,619,350 (66,679 cells with SRAMs)
      - ``placement_retimed.rst``
+   * - timing repair at placement, tie cell per load
+     - 233b956
+     - detailed placement
+     - 0.00
+     - 0.00
+     - -0.42
+     - not routed
+     - not run
+     - 1,634,959 (68,763 cells with SRAMs)
+     - ``placement_repaired.rst``
    * - first full pass (placement of 14e2cd9)
      - d78f05f
      - final, GDS
