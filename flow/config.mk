@@ -78,15 +78,15 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 200
 export CTS_BALANCE_BUFFER = sg13g2_buf_4
-export CTS_BALANCE_ROUNDS = 2
+export CTS_BALANCE_ROUNDS = 5
 export CTS_SINK_SLEW_AIM = 0.15
 export CTS_SKEW_TARGET = 0.45
 export SETUP_REPAIR_TNS = 100
-export HOLD_SLACK_MARGIN = 0.1
+export HOLD_SLACK_MARGIN = 0.05
 
 # routing
 export MIN_CLOCK_ROUTING_LAYER = Metal4
-export ROUTING_LAYER_ADJUSTMENTS = Metal2 0.45 Metal3 0.35 Metal4 0.1 Metal5 0.1
+export ROUTING_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 export ANTENNA_DIODE = sg13g2_antennanp
 export ANTENNA_PASSES = 3
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

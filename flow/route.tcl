@@ -35,13 +35,20 @@ puts "global route, before timing repair:"
 report_tns
 report_wns
 report_worst_slack -min
-global_route -start_incremental
 repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
+
+# Repair runs outside the incremental mode, as in the stock flow: started
+# inside it, the router stopped with an edge usage of 65535 (GRT-0228).
+estimate_parasitics -global_routing
 repair_setup $::env(SETUP_REPAIR_TNS)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations
+global_route -start_incremental
 detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 
 # Antennas get diodes only. With jumpers as well, the Metal5 trunk and spines
 # came out of detailed routing open.
