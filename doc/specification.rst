@@ -542,7 +542,8 @@ outline is sized again.
 The SRAMs stand in two columns of three, SRAM k belonging to lane k: lanes 0,
 1 and 4 in the west column and lanes 2, 3 and 5 in the east column. Row 0 is
 flush with the south core edge and rows 1 and 2 are back to back at
-mid-height. Rows 0 and 1 face their pins into band A, and row 2 faces its pins
+mid-height, 7.56 um (two cell rows) apart. Abutted, the SRAMs' edge shapes
+break the kit's Metal2 and n-well spacing rules along the seam. Rows 0 and 1 face their pins into band A, and row 2 faces its pins
 into band B, which runs along the north core edge. So each lane's loop lies
 against its own SRAM's pins. Orientation is R0 for pins down and MX for pins up. Vertical
 routing exists only in the west band, the spine and the east band, because

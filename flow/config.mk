@@ -38,6 +38,7 @@ export EAST_UNITS = u_slicer_framer u_axis_out
 export MIN_STRIP_WIDTH = 80
 export MACRO_PIN_HALO = 4
 export MACRO_EDGE_HALO = 10
+export SRAM_ROW_GAP = 7.56
 export CHANNEL_DENSITY = 40
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal4

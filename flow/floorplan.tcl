@@ -94,8 +94,12 @@ set column_x(1) [expr {floor(($column_x(0) + $sram_width + $strip_width(spine)) 
 # SRAM rows
 set middle [expr {$core_y0 + round(($core_y1 - $core_y0) / 2.0 / $row_height) * $row_height}]
 set row_y(0) $core_y0
-set row_y(1) [expr {$middle - $sram_height}]
-set row_y(2) $middle
+# Rows 1 and 2 stand back to back with a gap between them: abutted, the
+# SRAMs' edge shapes broke Metal2 and n-well spacing (M2.b, NW.b1) along the
+# whole seam.
+set half_gap [expr {round($::env(SRAM_ROW_GAP) / 2.0 / $row_height) * $row_height}]
+set row_y(1) [expr {$middle - $half_gap - $sram_height}]
+set row_y(2) [expr {$middle + $half_gap}]
 set row_y(3) [expr {$core_y1 - $sram_height}]
 
 # lanes 0 to 3 take rows 0 and 1, lane k in column (k / 2) % 2. With eight

@@ -80,8 +80,8 @@ foreach inst $srams {
   lappend x($column) [$box xMin]
   switch $row {
     0 { set placed [expr {[$box yMin] == [$core yMin]}] }
-    1 { set placed [expr {abs([$box yMax] - $middle) <= $row_height}] }
-    2 { set placed [expr {abs([$box yMin] - $middle) <= $row_height}] }
+    1 { set placed [expr {abs([$box yMax] - $middle) <= 2 * $row_height}] }
+    2 { set placed [expr {abs([$box yMin] - $middle) <= 2 * $row_height}] }
     3 { set placed [expr {[$box yMax] == [$core yMax]}] }
   }
   set top($row) [$box yMax]
@@ -95,7 +95,10 @@ if {[info exists x(0)] && [info exists x(1)]} {
   result columns $columns "two columns, lanes 0 and 1 in the west one"
 }
 if {[info exists top(1)] && [info exists bottom(2)]} {
-  result back_to_back [expr {$top(1) == $bottom(2)}] "rows 1 and 2 meet at mid-height"
+  set gap [expr {$bottom(2) - $top(1)}]
+  set wanted [expr {round($::env(SRAM_ROW_GAP) * [$block getDbUnitsPerMicron])}]
+  result back_to_back [expr {$gap >= $wanted && $gap <= $wanted + 2 * $row_height}] \
+    [format "rows 1 and 2 back to back at mid-height, %.2f um apart" [microns $gap]]
 }
 
 # keep-outs
