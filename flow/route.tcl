@@ -42,8 +42,10 @@ global_route -end_incremental -congestion_report_file $reports/congestion_repair
 
 # Repair runs outside the incremental mode, as in the stock flow: started
 # inside it, the router stopped with an edge usage of 65535 (GRT-0228).
+# Rebuffer chains are kept here, because removing them on global-route
+# parasitics stopped the router (GRT-0703) and, where it ran, cost 0.14 ns.
 estimate_parasitics -global_routing
-repair_setup $::env(SETUP_REPAIR_TNS)
+repair_timing -setup -repair_tns $::env(SETUP_REPAIR_TNS) -max_passes 10000
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations
 global_route -start_incremental
 detailed_placement
