@@ -68,6 +68,16 @@ use ideal clocks and placement parasitics, before timing repair.
      - not run
      - 1,634,959 (68,763 cells with SRAMs)
      - ``placement_repaired.rst``
+   * - SRAM rows 1 and 2 apart
+     - a61cb77
+     - detailed placement
+     - -0.03
+     - -0.04
+     - -0.44
+     - not routed
+     - not run
+     - 1,630,922 (68,299 cells with SRAMs)
+     - ``placement_repaired.rst``
    * - first full pass (placement of 14e2cd9)
      - d78f05f
      - final, GDS

@@ -41,6 +41,10 @@ database.
      - 0.00
      - 0.00
 
+With the SRAM rows 1 and 2 moved 7.56 um apart (commit a61cb77, for the
+kit's spacing rules at their seam) the same stage gave -2.48 ns before repair
+and -0.03 ns (TNS -0.04 ns) after it, with 68,299 cells.
+
 Timing is at the slow corner with ideal clocks and placement parasitics. Hold
 is -0.42 ns before the clock tree, at the SRAM address pins as before. The
 floorplan check passes: 52.59% at the start of placement with the tie cells,
