@@ -13,9 +13,6 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# functional mode holds the clock gates and reset synchronizers out of test.
-set_case_analysis 0 [get_ports scan_mode]
-
 # boundary drive and load
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
@@ -73,15 +70,21 @@ set_output_delay {*}$cfg_edge -min 0.0 $cfg_scan_out
 set_input_delay {*}$core_edge -max [expr {0.25 * $core_period}] $test_inputs
 set_input_delay {*}$core_edge -min 0.0 $test_inputs
 
-# sign-off holds scan_en low in functional mode. The flow leaves it free, so
-# that the shift paths between scan flops get hold repair. It takes the setup
-# of the enable from the scan_shift mode, and the hold of its paths into the
-# cfg_clk registers, whose delay is given against core_clk, from there too.
+# Sign-off holds scan_en and scan_mode low in functional mode, which keeps
+# the clock gates and reset synchronizers out of test. The flow leaves scan_en
+# free, so that the shift paths between scan flops get hold repair. It takes
+# the setup of the enable from the scan_shift mode, and the hold of its paths
+# into the cfg_clk registers, whose delay is given against core_clk, from
+# there too. The flow leaves scan_mode free as well, because repair_design
+# skips a constant net: held at 0, its 180 loads stayed on one buf_4 at
+# 5.3 ns of slew. Its paths are not timed in the flow.
 if {[info exists ::env(SIGNOFF_MODE)]} {
+  set_case_analysis 0 [get_ports scan_mode]
   set_case_analysis 0 [get_ports scan_en]
 } else {
   set_false_path -setup -from [get_ports scan_en]
   set_false_path -hold -from [get_ports scan_en] -to [get_clocks cfg_clk]
+  set_false_path -from [get_ports scan_mode]
 }
 
 # resets
