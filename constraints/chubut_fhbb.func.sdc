@@ -77,14 +77,17 @@ set_input_delay {*}$core_edge -min 0.0 $test_inputs
 # into the cfg_clk registers, whose delay is given against core_clk, from
 # there too. The flow leaves scan_mode free as well, because repair_design
 # skips a constant net: held at 0, its 180 loads stayed on one buf_4 at
-# 5.3 ns of slew. Its paths are timed in the flow against its input delay,
-# which leaves the clock gates' test enables constrained.
+# 5.3 ns of slew. Its paths are bounded to one core_clk period, as a static
+# input into both domains, which leaves the clock gates' test enables
+# constrained.
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set_case_analysis 0 [get_ports scan_mode]
   set_case_analysis 0 [get_ports scan_en]
 } else {
   set_false_path -setup -from [get_ports scan_en]
   set_false_path -hold -from [get_ports scan_en] -to [get_clocks cfg_clk]
+  set_max_delay $core_period -ignore_clock_latency -from [get_ports scan_mode]
+  set_false_path -hold -from [get_ports scan_mode]
 }
 
 # resets

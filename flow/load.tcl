@@ -32,6 +32,22 @@ proc read_constraints {} {
     error "constraints: [llength $faults] warnings while reading $::env(SDC_FILE)"
   }
   source $::env(PLATFORM_DIR)/setRC.tcl
+  scale_wire_capacitance
+}
+
+# Sign-off extracts the slow corner with 1.12 times the nominal wire
+# capacitance and the fast corner with 0.88 times, so the flow's estimates
+# do the same. Unscaled, the routed design read 0.6 ns better than sign-off.
+proc scale_wire_capacitance {} {
+  set factors {slow 1.12 fast 0.88}
+  set rules [open $::env(PLATFORM_DIR)/setRC.tcl]
+  foreach line [split [read $rules] "\n"] {
+    if {![regexp {^(set_(?:layer|wire)_rc .*-capacitance )(\S+)(.*)$} $line -> head capacitance tail]} continue
+    foreach corner $::env(CORNERS) {
+      eval "$head[expr {$capacitance * [dict get $factors $corner]}]$tail -corner $corner"
+    }
+  }
+  close $rules
 }
 
 # until the chains are stitched the scan data and enable pins of the scan
