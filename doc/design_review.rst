@@ -1,9 +1,9 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, by
-reviewers who had no part in it and worked concrete cases through it. A
-second set of cases came from a later reading of the plan. Each finding below
+The findings below come from a review of the plan against the requirements,
+made before design work with concrete cases, and a second set of cases from a
+later reading of the plan. Each finding below
 gives the failing case, its severity, the fix taken (or the reason for none)
 and the test or run that covers it. The test names are the bench runs of
 ``tb/chubut_fhbb_tb.sv`` and the model cases in ``tests/cases/``.

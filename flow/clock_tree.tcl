@@ -256,6 +256,105 @@ foreach net [$block getNets] {
 }
 puts "clock tree: $split_count buffers to split nets over the fanout limit"
 
+# Registers whose clock slew is over the aim move to the nearest leaf of the
+# same tree (below the same clock gate or tap) that has a free load. Those
+# left get a buffer of their own. This comes ahead of balancing, so that the
+# balance rounds see the change.
+proc clock_domain {inst} {
+  for {set depth 0} {$depth < 20} {incr depth} {
+    set master [[$inst getMaster] getName]
+    if {$master in $::env(CLOCK_GATE_CELLS) || [string match clock_tap_* [$inst getName]]} {
+      return [$inst getName]
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      return [$inst getName]
+    }
+    set driver [[$input getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [$inst getName]
+    }
+    set inst [$driver getInst]
+  }
+  return [$inst getName]
+}
+
+estimate_parasitics -placement
+set leaf_domain [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set has_register 0
+  foreach pin [$net getITerms] {
+    if {[[$pin getMTerm] getName] eq "CLK" && ![[[$pin getInst] getMaster] isBlock]} {
+      set has_register 1
+      break
+    }
+  }
+  if {$has_register} {
+    dict set leaf_domain [$net getName] [clock_domain [$driver getInst]]
+  }
+}
+set moved_count 0
+set slew_pins {}
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max_rise] <= $::env(CTS_SINK_SLEW_AIM)} continue
+  set db_pin [sta::sta_to_db_pin $pin]
+  set net [$db_pin getNet]
+  if {![dict exists $leaf_domain [$net getName]]} {
+    lappend slew_pins $pin
+    continue
+  }
+  set domain [dict get $leaf_domain [$net getName]]
+  lassign [pin_location $db_pin] x y
+  lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
+  set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+  set best ""
+  dict for {name candidate_domain} $leaf_domain {
+    if {$candidate_domain ne $domain || $name eq [$net getName]} continue
+    set candidate [$block findNet $name]
+    if {[load_count $candidate] >= $::env(CTS_CLUSTER_SIZE)} continue
+    lassign [[[$candidate getFirstOutput] getInst] getLocation] leaf_x leaf_y
+    set gap [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+    if {$gap < $distance / 2} {
+      set distance $gap
+      set best $candidate
+    }
+  }
+  if {$best eq ""} {
+    lappend slew_pins $pin
+    continue
+  }
+  $db_pin disconnect
+  $db_pin connect $best
+  incr moved_count
+}
+puts "clock tree: $moved_count clock pins over [expr {$::env(CTS_SINK_SLEW_AIM) * 1000}] ps moved to a nearer leaf"
+
+estimate_parasitics -placement
+set slow_clock_pins [dict create]
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max_rise] > $::env(CTS_SINK_SLEW_AIM)} {
+    dict lappend slow_clock_pins [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+}
+set slew_count 0
+dict for {net pins} $slow_clock_pins {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach pin $pins {
+    lassign [pin_location [sta::sta_to_db_pin $pin]] x y
+    set sum_x [expr {$sum_x + $x / double($dbu)}]
+    set sum_y [expr {$sum_y + $y / double($dbu)}]
+  }
+  incr slew_count
+  insert_buffer -buffer_cell $::env(CTS_BALANCE_BUFFER) -load_pins $pins \
+    -location [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]] \
+    -buffer_name clock_slew_buffer_$slew_count -net_name clock_slew_$slew_count
+}
+puts "clock tree: $slew_count buffers for clock pins still over [expr {$::env(CTS_SINK_SLEW_AIM) * 1000}] ps"
+
 # Every leaf driver whose sinks still come early gets a buffer ahead of it,
 # until every sink lies within the skew target of the latest.
 estimate_parasitics -placement
@@ -315,35 +414,6 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violatio
 # legal placement
 detailed_placement
 
-# A leaf far from its registers left four clock pins at 0.21 ns of slew at
-# the slow corner, over the typical corner's 0.15 ns. Registers whose clock
-# slew is above the aim get a buffer of their own beside them.
-estimate_parasitics -placement
-set slow_clock_pins [dict create]
-foreach pin [all_registers -clock_pins] {
-  if {[get_property $pin slew_max_rise] > $::env(CTS_SINK_SLEW_AIM)} {
-    set net [get_full_name [get_nets -of_objects $pin]]
-    dict lappend slow_clock_pins $net $pin
-  }
-}
-set slew_count 0
-dict for {net pins} $slow_clock_pins {
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach pin $pins {
-    lassign [pin_location [sta::sta_to_db_pin $pin]] x y
-    set sum_x [expr {$sum_x + $x / double($dbu)}]
-    set sum_y [expr {$sum_y + $y / double($dbu)}]
-  }
-  incr slew_count
-  insert_buffer -buffer_cell $::env(CTS_BALANCE_BUFFER) -load_pins $pins \
-    -location [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]] \
-    -buffer_name clock_slew_buffer_$slew_count -net_name clock_slew_$slew_count
-}
-puts "clock tree: $slew_count buffers for clock pins over [expr {$::env(CTS_SINK_SLEW_AIM) * 1000}] ps"
-if {$slew_count} {
-  detailed_placement
-}
 check_placement -verbose
 
 # reports
