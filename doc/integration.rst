@@ -14,7 +14,7 @@ Outline and pins
    * - Item
      - Value
    * - die
-     - 2136.96 um x 1424.64 um (3:2), core inset 20 um
+     - 2172.96 um x 1448.64 um (3:2), core inset 20 um
    * - ``core_clk``
      - west edge, at the southwest corner
    * - ``adc_*``, ``hop_*``, ``core_rst_n``

@@ -574,10 +574,11 @@ skew, over the 0.6 ns skew limit. So each SRAM input is delayed after its
 register by hold repair, which costs the loop about 1.2 ns and leaves it about
 1.8 ns of slack.
 
-Outline. Synthesis of the six-lane RTL gives 55,726 standard cells, 931,664
-um2 after scan replacement. With the six SRAMs (577,600 um2) at 52% the core is
-2,902,429 um2. A 3:2 die with a 20 um margin then measures 2136.96 um by
-1424.64 um, and placement starts at 52.17%.
+Outline. Synthesis of the retimed six-lane RTL gives 984,147 um2 of standard
+cells after scan replacement. With the six SRAMs (577,600 um2) at 52% the core
+is 3,003,359 um2. A 3:2 die with a 20 um margin then measures 2172.96 um by
+1448.64 um. Placement starts at 52.59%, because the 1,530 tie cells (one for
+each constant pin) are added after the core is sized.
 
 Clock insertion. The farthest sinks, at the northeast corner of the core, lie
 about 3.5 mm of Manhattan wire from the clock pin at the southwest corner,

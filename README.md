@@ -13,9 +13,14 @@ block from its own 40 MHz clock.
 ![routed design](runs/images/6_final.jpg)
 
 The design is **not signed off**. The RTL, bench, model, constraints and the
-whole flow to GDS are in place. The first routed database was built from the
-placement before the RTL was retimed; its sign-off misses are listed in
-`signoff/pending`.
+whole flow to GDS are in place, and `make signoff` rebuilds every result from
+a clean checkout. The last full run, at commit 8a37271, misses setup by
+0.515 ns at the slow corner and leaves small hold, slew, capacitance and
+antenna misses; every miss stands in `signoff/pending`.
+
+The RTL is frozen at commit 02ef7ea (the RTL of this tree). A later RTL change
+needs a reason from a report, a review or a failing test, named in its commit
+message.
 
 ## Targets and results
 
@@ -24,33 +29,45 @@ holds the records.
 
 | Target (the specification's) | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| cell count | about 32,000 (ceiling 64,000) | 55,726 logic cells after synthesis at six lanes (66,679 placed, with buffers) | flow synthesis, `make place` | 14e2cd9, 02ef7ea |
-| starting utilization | 52%, 3:2 die | 52.17%, 2136.96 x 1424.64 um die | `make check-floorplan` | 14e2cd9 |
-| setup at the slow corner | slack >= 0 | -2.28 ns placed (TNS -70.7 ns), ideal clocks, before timing repair | `make place` | 02ef7ea |
-| setup and hold, both corners, with parasitics | slack >= 0 | setup -2.47 ns, hold -0.0096 ns (fast), on the pre-retiming placement | signoff, first full pass | d78f05f |
-| core_clk insertion / skew | 2.7 ns / 0.6 ns | 1.670 ns / 0.467 ns over 7,601 sinks | `scripts/clock_tree_check.tcl`, first full pass | d78f05f |
-| static IR drop per rail | 3% | 0.12% VDD, 0.11% VSS | signoff, first full pass | d78f05f |
-| port budgets | 2.8 / 3.1 / 3.5 / 10 ns | held in the SDC; `--early` passes | signoff `--early` | 14e2cd9 |
-| sustained throughput | 100% of samples | 100% (`bench_sample_throughput_pct`) | signoff `--only bench` | 02ef7ea |
-| bit-exact against the model | every run | 12 of 12 runs pass | signoff `--only bench` | 02ef7ea |
-| coverage | 90% lines and branches | passes | signoff `--only coverage` | 02ef7ea |
-| mutants | 85% all, 70% control | 90% (27 of 30), 80% (16 of 20) | signoff `--only mutants` | 02ef7ea |
-| DRC, LVS, antenna | clean | LVS passes; router DRC clean; KLayout DRC not finished; 3 antenna nets | signoff, first full pass | d78f05f |
-| TopMetal2 free | no shape | none | `scripts/check_topmetal2.py` | d78f05f |
+| cell count | about 32,000 (ceiling 64,000 logic cells) | 59,497 logic cells after synthesis at six lanes, buffers and ties aside | signoff, `size` | 8a37271 |
+| starting utilization | 52%, 3:2 die | 52.59% with the tie cells, 2172.96 x 1448.64 um die | `make check-floorplan` | a61cb77 |
+| placed setup, ideal clocks, slow corner | -0.35 ns or better | -0.03 ns (TNS -0.04 ns) after placement repair | `make place` | a61cb77 |
+| setup, slow corner, with parasitics | slack >= 0 | -0.515 ns on 17 endpoints (TNS -2.03 ns) | signoff, `slack` | 8a37271 |
+| hold, every corner | slack >= 0 | -0.0245 ns (fast, 3 SRAM inputs), -0.0049 ns (typical, 1 pin) | signoff, `slack` | 8a37271 |
+| core_clk insertion / skew | 2.7 ns / 0.6 ns | 2.180 ns / 0.610 ns over 8,106 sinks (skew misses by 0.010 ns) | `scripts/clock_tree_check.tcl` | 8a37271 |
+| clock-pin slew, typical corner | 150 ps | 87.9 ps | signoff, `clocks` | 8a37271 |
+| static IR drop per rail | 3% | 0.22% (252 feed points a rail at 150 um) | signoff, `ir` | 8a37271 |
+| power over the workload | (recorded) | 101.8 mW at the typical corner | signoff, `power` | 8a37271 |
+| port budgets | 2.8 / 3.1 / 3.5 / 10 ns | met; clock arrival at the port registers within limits | signoff, `clocks` | 8a37271 |
+| sustained throughput | 100% of samples | 100% (`bench_sample_throughput_pct`) | signoff, `bench` | 8a37271 |
+| bit-exact against the model | every run | 12 of 12 runs pass | signoff, `bench` | 8a37271 |
+| coverage | 90% lines and branches | 100% lines, 99.5% branches | signoff, `coverage` | 8a37271 |
+| mutants | 85% all, 70% control | 90% (27 of 30), 90% (18 of 20) | signoff, `mutants` | 8a37271 |
+| LVS, equivalence, gate-level simulation | clean | pass | signoff | 8a37271 |
+| DRC, kit's deck with the extra rules | no marker | 0 markers | signoff, `drc` | 8a37271 |
+| antenna | ratio 200 | 6 Metal2 nets at 252 to 256 | signoff, `antenna` | 8a37271 |
+| scan chains | 9 chains shift | 9 of 9 pass, 8,164 scan flops | `scripts/scan_shift.sh` | 8a37271 |
+| TopMetal2 free | no shape | none | `scripts/check_topmetal2.py` | 8a37271 |
 
 ## Open items
 
-- Placed timing misses by up to 2.28 ns (the aim at placement is -0.35 ns).
-  After retiming the logic depth, the misses are long wires driven by small
-  gates: lanes and shared settings spread over the die (see
-  `runs/placement_retimed.rst`).
-- The routed database predates the retimed RTL and the scan-stitch fix; the
-  tie cell that drives 1,122 SRAM inputs and `scan_out[0]` breaks slew,
-  structure, equivalence and scan chain 0 there. All misses of that run are in
-  `signoff/pending` (`runs/first_full_pass.rst`).
-- The cell count is 1.7 times the estimate at the smallest lane count that
-  the requirements accept (see `runs/synthesis_eight_lanes.rst`).
-- Surviving mutants are listed in `doc/verification.rst`.
+- Setup misses by 0.515 ns on 17 endpoints, and hold by up to 0.0245 ns on
+  three SRAM data pins at the fast corner (`runs/second_full_pass.rst`).
+- Eleven pins over the slew limit and five over the capacitance limit remain
+  after the routing stage's repair.
+- Six Metal2 nets break the antenna ratio after diode repair.
+- The project's clock tree check misses skew by 0.010 ns (0.610 ns against
+  0.6); sign-off's own clock checks pass.
+- There is no repair stage on the routed database yet. The script tried for
+  it stopped with RSZ-0074 inside the router's incremental mode and crashed
+  outside it, so it was withdrawn.
+- No congestion picture is committed: the routing-congestion heat map did not
+  render in the headless session. The global router's usage per layer is in
+  the run record, and there was no overflow.
+- The cell count is 1.9 times the estimate at the smallest lane count that
+  the requirements accept (`runs/synthesis_eight_lanes.rst`).
+- Five surviving mutants are argued equivalent or unobservable in
+  `doc/verification.rst`. No formal proof was run for them.
 
 ## Use
 
@@ -66,7 +83,7 @@ kit in `$PDK_ROOT`. The model and its generator need only Python 3.
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make model-check` | the model's self-checks and a check that `tests/cases/` matches the generator |
 | `make fourstate` | four-state Icarus simulation: no control output unknown after reset |
-| `make signoff` | clock tree, routing, GDS, the signoff command and the project's own scripts (hours) |
+| `make signoff` | everything above, then the clock tree, routing, GDS, the signoff command and the project's own scripts (about two hours on 8 threads) |
 
 The test command is `make ci`. It ends with a line `N passed, N failed`.
 
