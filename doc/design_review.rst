@@ -94,7 +94,9 @@ First review
        estimate. Insertion and skew are measured by the project's own script
        over every sink, SRAM clock pins included.
      - Clock insertion and skew script at every stage from the clock tree on,
-       failing above 2.7 ns or 0.6 ns: 1.670 ns and 0.467 ns on the first routed database (``runs/first_full_pass.rst``).
+       failing above 2.7 ns or 0.6 ns. On the routed database of 8a37271
+       it reads 2.180 ns and 0.610 ns, a skew miss of 0.010 ns that stands in
+       ``signoff/pending`` (``runs/second_full_pass.rst``).
    * - 10
      - At six lanes a stagger of 8 k left window offsets 41 to 63 uncovered.
      - minor
@@ -111,16 +113,18 @@ First review
      - serious
      - SRAM clocks balanced with the lane registers; hold is repaired by
        delay after each input register, about 1.2 ns of the loop's budget.
-     - Hold at both corners in the first full signoff run (-0.0096 ns on
-       three SRAM address pins at the fast corner, still open) and the skew
-       script (0.467 ns).
+     - Hold at every corner in the full sign-off run of 8a37271: -0.0245 ns
+       on three SRAM data pins at the fast corner and -0.0049 ns on one
+       address pin at the typical corner, still open; +0.009 ns at the slow
+       corner. The skew script reads 0.610 ns on that database.
    * - 13
      - The outline was sized before scan replacement, giving 54.5% with scan
        flops in, and 3:2 was applied to the core, not the die.
      - serious
      - The core is sized from the scan-replaced netlist at 52%, and 3:2 is
        applied to the die.
-     - The floorplan check at the start of placement, in CI.
+     - The floorplan check at the start of placement, in CI: 52.59% on the
+       placement of a61cb77, the tie cells included.
    * - 14
      - The SRAM pin map and enable timing were wrong.
      - minor
@@ -132,7 +136,8 @@ First review
        band is about 3.2 mm from the clock pin.
      - minor
      - Corrected; the trunk is budgeted to that corner.
-     - The insertion script: 1.670 ns over every sink on the first routed database.
+     - The insertion script: 2.180 ns over every sink on the routed database
+       of 8a37271, the latest sink in lane 0 of the west column.
    * - 16
      - Samples closer than four cycles were flagged but processed, so dumps
        came faster than the schedule allows.

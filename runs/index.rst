@@ -88,3 +88,23 @@ use ideal clocks and placement parasitics, before timing repair.
      - 0 router markers; KLayout DRC not finished
      - 1,639,624
      - ``first_full_pass.rst``
+   * - second full pass, rows apart, routing repair
+     - a06ffdf
+     - sign-off
+     - -1.39
+     - -8.41
+     - -0.086
+     - 0
+     - 0 (KLayout, main and extra rules)
+     - 1,139,405 cells without SRAMs (73,540 cells)
+     - ``second_full_pass.rst``
+   * - third full pass, scan_mode free, scaled capacitance, slew moves
+     - 8a37271
+     - sign-off
+     - -0.515
+     - -2.03
+     - -0.0245
+     - 0
+     - 0 (KLayout, main and extra rules)
+     - 1,173,933 cells without SRAMs (75,994 cells)
+     - ``second_full_pass.rst``
