@@ -29,10 +29,10 @@ export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
 
 # floorplan
-export CORE_UTILIZATION = 52
-export DIE_ASPECT_RATIO = 1.5
-export DIE_STEP = 0.96
-export CORE_MARGIN = 20
+# The outline was frozen with the RTL: 52% starting utilization of the
+# scan-replaced netlist on a 3:2 die, on a 0.96 um step.
+export DIE_AREA = 0 0 2172.96 1448.64
+export CORE_AREA = 20 20 2152.96 1428.64
 export WEST_UNITS = u_adc_capture u_hop_sequencer u_dehop_nco u_dehop_mixer
 export EAST_UNITS = u_slicer_framer u_axis_out
 export MIN_STRIP_WIDTH = 80
@@ -89,5 +89,15 @@ export HOLD_SLACK_MARGIN = 0.05
 export MIN_CLOCK_ROUTING_LAYER = Metal4
 export ROUTING_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 export ANTENNA_DIODE = sg13g2_antennanp
-export ANTENNA_PASSES = 3
+export ANTENNA_PASSES = 5
+# repair at global route leaves room for the detours of detailed routing
+export ROUTE_SLEW_MARGIN = 20
+export ROUTE_CAP_MARGIN = 20
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# repair on the routed database, at every sign-off corner
+export ECO_CORNERS = slow typ fast
+export ECO_SLEW_MARGIN = 5
+export ECO_CAP_MARGIN = 5
+export ECO_HOLD_MARGIN = 0.02
+export ECO_ANTENNA_PASSES = 3

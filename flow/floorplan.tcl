@@ -5,7 +5,7 @@ read_constraints
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-# die and core from the scan-replaced netlist
+# cell and macro area of the scan-replaced netlist
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -17,19 +17,7 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_target [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
-
-# the die height h solves (ratio h - 2 margin) (h - 2 margin) = core target
-set margin $::env(CORE_MARGIN)
-set ratio $::env(DIE_ASPECT_RATIO)
-set linear [expr {2.0 * $margin * ($ratio + 1)}]
-set height [expr {($linear + sqrt($linear * $linear - 4.0 * $ratio * (4.0 * $margin * $margin - $core_target))) / (2.0 * $ratio)}]
-set height [expr {ceil($height / $::env(DIE_STEP)) * $::env(DIE_STEP)}]
-set width [expr {$ratio * $height}]
-
-initialize_floorplan -site $::env(PLACE_SITE) \
-  -die_area [list 0 0 $width $height] \
-  -core_area [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]]
+initialize_floorplan -site $::env(PLACE_SITE) -die_area $::env(DIE_AREA) -core_area $::env(CORE_AREA)
 
 # tracks on the cell grid
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
@@ -44,9 +32,11 @@ set core_x0 [expr {[$core xMin] / double($dbu)}]
 set core_y0 [expr {[$core yMin] / double($dbu)}]
 set core_x1 [expr {[$core xMax] / double($dbu)}]
 set core_y1 [expr {[$core yMax] / double($dbu)}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core target %.0f um2" $cell_area $macro_area $core_target]
-puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um" $width $height \
-  [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}]]
+set die [$block getDieArea]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, %.2f%% of the core" $cell_area $macro_area \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_x1 - $core_x0) / ($core_y1 - $core_y0)}]]
+puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um" [expr {[$die dx] / double($dbu)}] \
+  [expr {[$die dy] / double($dbu)}] [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}]]
 
 set sram_master [[ord::get_db] findMaster $::env(SRAM)]
 set sram_width [expr {[$sram_master getWidth] / double($dbu)}]

@@ -15,6 +15,11 @@ proc microns {value} {
 # the specification's targets
 set target_utilization 52.0
 set target_aspect 1.5
+# the frozen outline, and the core that its 20 um margin gives on the site
+# and row grid
+set frozen_die {0 0 2172.96 1448.64}
+set frozen_margin {20 20 2152.96 1428.64}
+set frozen_core {20.16 22.68 2152.80 1425.06}
 set core_chains 8
 set cfg_chains 1
 set limits [read [open $::env(LIMITS)]]
@@ -22,9 +27,9 @@ if {![regexp -line {^top_layer\s*=\s*"(\w+)"} $limits -> top_layer]} {
   error "no top_layer in $::env(LIMITS)"
 }
 
-result settings [expr {$::env(CORE_UTILIZATION) == $target_utilization && $::env(DIE_ASPECT_RATIO) == $target_aspect \
+result settings [expr {$::env(DIE_AREA) eq $frozen_die && $::env(CORE_AREA) eq $frozen_margin \
   && $::env(MAX_ROUTING_LAYER) eq $top_layer}] \
-  "CORE_UTILIZATION $::env(CORE_UTILIZATION), DIE_ASPECT_RATIO $::env(DIE_ASPECT_RATIO), MAX_ROUTING_LAYER $::env(MAX_ROUTING_LAYER)"
+  "DIE_AREA $::env(DIE_AREA), CORE_AREA $::env(CORE_AREA), MAX_ROUTING_LAYER $::env(MAX_ROUTING_LAYER)"
 
 # utilization at the start of placement
 set start [odb::dbDatabase_create]
@@ -49,6 +54,17 @@ set core [$block getCoreArea]
 set aspect [expr {[$die dx] / double([$die dy])}]
 result aspect [expr {abs($aspect - $target_aspect) < 0.001}] \
   [format "die %.2f x %.2f um, ratio %.4f" [microns [$die dx]] [microns [$die dy]] $aspect]
+set outline [list [microns [$die xMin]] [microns [$die yMin]] [microns [$die xMax]] [microns [$die yMax]] \
+  [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]]]
+set frozen [concat $frozen_die $frozen_core]
+set same 1
+foreach value $outline expected $frozen {
+  if {abs($value - $expected) > 0.0005} {
+    set same 0
+  }
+}
+result outline $same [format "die and core (%s) against the frozen (%s), die area %.0f um2" \
+  [join [lmap value $outline {format %.2f $value}]] $frozen [expr {[microns [$die dx]] * [microns [$die dy]]}]]
 
 # macros by lane
 set sram_master [[ord::get_db] findMaster RM_IHPSG13_2P_256x32_c2_bm_bist]
