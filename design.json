@@ -46,7 +46,7 @@
       "+test=backpressure_truncate +case=tests/cases/backpressure_truncate.txt",
       "+test=core_reset +case=tests/cases/core_reset.txt",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+5",
-      "+test=registers",
+      "+test=registers +verilator+rand+reset+2 +verilator+seed+7",
       "+test=axi +case=tests/cases/workload.txt +verilator+seed+3"
     ]
   },

@@ -407,56 +407,125 @@ Registers of lanes at or above ``NUM_LANES`` read 0 and ignore writes.
 Requests that meet
 ------------------
 
+Where two requests can meet on one register, resource or reset, the table
+gives the outcome, or says that the order is free. The last column names the
+bench run that shows it.
+
+A register access is performed at one ``core_clk`` edge, its landing edge. The
+host cannot choose that edge. It lies after the rising edge of ``cfg_clk`` at
+which ``reg_req`` is first seen high and before ``reg_ack`` rises. The commit
+edge of a boundary is the first rising edge after the boundary sample's capture
+edge.
+
 .. list-table::
    :header-rows: 1
 
    * - Case
      - Outcome
-   * - register write of a setting while a search or an energy update runs
-     - no effect until the commit at a boundary; a search in progress uses the
-       threshold committed before its start
+     - Run
+   * - setting write whose landing edge is near the commit edge of a
+       boundary, with other settings pending
+     - A write landing at or before the commit edge holds every pending
+       setting back to a later boundary. A write landing after it lets the
+       boundary commit the settings pending before it, and waits itself. A
+       write whose ``reg_ack`` rises before the commit edge has therefore held
+       them back, and one whose ``reg_req`` is first seen after it has not. In
+       between the order is free. The write itself is never committed at that
+       boundary.
+     - ``registers``
    * - two writes of one setting before a boundary
-     - the last one is committed; every pending value waits while the newest
-       write is less than 16 samples old
+     - The last one is committed. Every pending value waits while the newest
+       write is less than 16 samples old.
+     - ``settings_midstream``
+   * - setting write while a search or an energy update runs
+     - No effect until the commit at a boundary. A search in progress uses the
+       threshold committed before its start.
+     - ``settings_midstream``
    * - low half written twice, then the high half
-     - the last low half is used
+     - The last low half is used.
+     - ``registers`` (``SEED``), ``settings_midstream`` (``THRESH``)
    * - high half written without a low half
-     - the staging value (the last low half written, or its reset value) is
-       used
+     - The staging value is used: the last low half written, or its reset
+       value.
+     - ``registers`` (``SEED``)
    * - ``acquire`` and ``stop`` pending at one commit
-     - ``stop`` wins and ``acquire`` is dropped
+     - ``stop`` wins and ``acquire`` is dropped.
+     - ``registers``
    * - ``acquire`` committed while tracking or during a dwell
-     - tracking or the dwell ends, a clear sweep starts at that boundary and a
-       new dwell starts at the next one
+     - Tracking or the dwell ends, a clear sweep starts at that boundary and a
+       new dwell starts at the next one.
+     - ``clear_midstream``
+   * - ``acquire`` committed while a search runs (at ``L`` = 2 the search of
+       the first evaluation hop runs past its end)
+     - The search is abandoned and its results are cleared. A clear sweep
+       starts at that boundary, so no decision follows until a new dwell and
+       evaluation.
+     - ``clear_midstream``
+   * - settings commit and an acquisition decision at one boundary
+     - The commit comes first. The decision and its move use the committed
+       ``HOP_LEN`` and ``STAGGER_k`` and the search results found before.
+     - ``clear_midstream``
    * - clear sweep and energy updates
-     - the updates are discarded, and windows that started before the clear
-       add nothing
+     - The updates are discarded, and windows that started before the clear
+       add nothing.
+     - ``clear_midstream``
    * - refresh and energy update of one word, one or two cycles apart
-     - the refresh sees the updated word (forwarding)
+     - The refresh sees the updated word (forwarding).
+     - ``workload``
    * - mark and space updates of one word in consecutive cycles
-     - the space update adds to the sum that includes the mark energy
-   * - a settings commit and an acquisition decision at one boundary
-     - the commit comes first; the decision uses the committed ``HOP_LEN``
-       and ``STAGGER_k``, and the search results found before
-   * - hop boundary and early-late correction
-     - cannot meet: corrections come only at ``p`` = 4
-   * - register access while the core is in reset
-     - no acknowledge until the core is out of reset; the access is then
-       performed once
-   * - core reset during an access that has not been acknowledged
-     - the access is issued again after the reset and completes once, on the
-       register values after the reset
-   * - core reset after ``reg_ack`` has risen
-     - ``reg_ack`` and ``reg_rdata`` stay until ``reg_req`` falls
-   * - cfg reset during an access
-     - ``reg_ack`` and ``reg_rdata`` go low; the access is performed at most
-       once and must be repeated by the host
-   * - ``SAMPLES_LO`` read and a sample accepted in the same cycle
-     - the order is free: the pair read is consistent (high half latched
-       with the low half)
+     - The space update adds to the sum that includes the mark energy.
+     - ``workload``
    * - energy compare of an update and a threshold commit in nearby cycles
-     - the order is free for the ``hit`` bits; the search and the decision
-       are exact in samples
+     - The order is free for the ``hit`` bits. The search and the decision are
+       exact in samples.
+     - ``settings_midstream``
+   * - hop boundary and early-late correction
+     - They cannot meet, because corrections come only at ``p`` = 4.
+     - ``workload``, ``acquire_early``
+   * - counter read (``SAMPLES_LO``, ``DROPS``, ``HOPS`` and the other
+       counters) in the cycle in which the counter steps
+     - The order is free. The read returns the count at its landing edge.
+       ``SAMPLES_HI`` returns the high half latched with the last
+       ``SAMPLES_LO`` read, so the pair is consistent.
+     - ``registers`` (no run reaches the carry into ``SAMPLES_HI``)
+   * - new request raised as ``reg_ack`` falls
+     - The request completes once with its own data. The cfg side starts it
+       only when the core's acknowledge of the last access has fallen, which
+       at the specified clocks it always has by then.
+     - ``registers``
+   * - register access while the core is in reset
+     - No acknowledge until the core is out of reset. The access is then
+       performed once.
+     - ``resets``
+   * - core reset during an access that has not been acknowledged
+     - The access is issued again after the reset and completes once, on the
+       register values after the reset.
+     - ``resets``
+   * - core reset after ``reg_ack`` has risen
+     - ``reg_ack`` and ``reg_rdata`` stay until ``reg_req`` falls.
+     - ``resets``
+   * - core reset while a byte waits on the stream (``m_axis_tvalid`` high,
+       ``m_axis_tready`` low)
+     - ``m_axis_tvalid`` falls with the reset and the byte is lost. The FIFO
+       is empty afterwards.
+     - ``core_reset``
+   * - register access while the cfg side is in reset
+     - No acknowledge until the cfg side is out of reset. The access is then
+       performed once.
+     - ``resets``
+   * - cfg reset during an access
+     - ``reg_ack`` and ``reg_rdata`` go low. The access is performed at most
+       once and must be repeated by the host.
+     - ``resets``
+   * - cfg reset while samples and packets flow
+     - The core keeps its configuration and its timing, and no sample, hop
+       command or byte is lost.
+     - ``resets``, ``core_reset``
+   * - both resets together, asserted and released in either order or at once
+     - Every register takes its reset value and any transfer in progress is
+       abandoned. An access raised as the later reset ends completes once.
+     - ``resets``
    * - output FIFO full
-     - see the specification's output FIFO rules; no byte offered with
-       ``m_axis_tvalid`` changes before it is taken
+     - See the specification's output FIFO rules. No byte offered with
+       ``m_axis_tvalid`` changes before it is taken.
+     - ``backpressure``, ``backpressure_truncate``

@@ -36,21 +36,25 @@ Bench runs
      - samples 1 to 3 cycles apart dropped and counted, a 10-symbol hop and a
        16-hop dwell with the signal 530 samples late
    * - ``clear_midstream``
-     - an acquire command committed during a dwell while updates run
+     - an acquire command committed during a dwell while updates run, then
+       while tracking, then at ``L`` = 2 while the search runs; a hop length
+       and two staggers committed at the deciding boundary
    * - ``saturation``
      - word energy saturating at 16,777,215 and dwell count at 255
        (72,856 cycles, past the workload's 50,000)
    * - ``backpressure``, ``backpressure_truncate``
      - a packet dropped whole and a packet cut short with the reserved entry
    * - ``core_reset``
-     - a 100 ns core reset in mid-traffic, then samples and register accesses
+     - a 100 ns cfg reset while a packet comes in, then a 100 ns core reset
+       while a byte waits with ``m_axis_tready`` low, then samples and
+       register accesses
    * - ``resets``
-     - core reset swept over every ``cfg_clk`` cycle of a read and a write
-       transfer, cfg reset alone, both resets together and in both orders, from
-       a random start state
+     - the reset tests below
    * - ``registers``
-     - reset values, read-back, read-only and unmapped addresses, clamped
-       writes, wide settings
+     - each reset alone from a random state, reset values, read-back,
+       read-only and unmapped addresses, clamped writes, wide settings, reads
+       raised as the last ``reg_ack`` falls, setting writes swept across the
+       commit edge of a boundary, counters read while they count
    * - ``axi``
      - random ``m_axis_tready`` on the workload's stream, AXI4-Stream rules
 
@@ -58,6 +62,62 @@ RTL assertions hold the sweep pointer advancing every cycle, the early-late
 correction reaching the NCO within 8 cycles, AXI stability and the register
 handshake. Cover points record a refresh one and two cycles after an update of
 its word.
+
+Reset tests
+-----------
+
+Both resets are applied at their minimum length of 100 ns. The bench's free
+sample stream offers a sample at every edge while the core is in reset and at
+the third edge after ``core_rst_n`` rises, the first that may accept one.
+Every hop command is checked at its edge, and the sample count is read back
+after each kind of reset. The ``resets`` and ``registers`` runs start from a
+random state (``+verilator+rand+reset+2``), and the sign-off gate-level
+simulation runs every run again from random starts and from all ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Run
+     - How
+   * - core reset alone in mid-traffic
+     - ``resets``, ``core_reset``
+     - during the sample stream and register writes, and while a packet comes
+       in with a byte waiting on ``m_axis_tready``
+   * - cfg reset alone in mid-traffic
+     - ``resets``, ``core_reset``
+     - during the sample stream, and while a packet comes in
+   * - access in the first cycle after a reset ends
+     - ``resets``, ``registers``
+     - a read raised as ``core_rst_n``, ``cfg_rst_n`` or the later of both
+       rises, so that the first ``cfg_clk`` edge after it sees the request; a
+       read raised during each reset; the first sample at the third edge
+   * - core reset alone from a random state
+     - ``registers``
+     - asserted before the first ``core_clk`` edge while the cfg side is
+       unreset and its clock held, then every reset value read
+   * - cfg reset alone from a random state
+     - ``registers``
+     - ``cfg_clk`` starts with the reset, while the core runs
+   * - both resets together from a random state
+     - ``resets``
+     - asserted and released at once before the first ``core_clk`` edge
+   * - both resets in each order
+     - ``resets``
+     - at once, 30 ns apart in either order with both at 100 ns, and one
+       nested in the other
+   * - core reset in each cycle of a transfer
+     - ``resets``
+     - 20 starts 25 ns apart over a write and over a read, from the request
+       to the fall of the core's acknowledge
+   * - cfg reset in each cycle of a transfer
+     - ``resets``
+     - 12 starts 25 ns apart over a write and over a read; some cut the
+       access and some come after ``reg_ack``, and the run fails unless both
+       happen
+   * - both resets in each cycle of a transfer
+     - ``resets``
+     - 12 starts 25 ns apart over a write, then a read raised as they end
 
 Surviving mutants
 -----------------

@@ -288,6 +288,12 @@ class Case:
         self.tx_length = 16
         self.history.clear()
 
+    def cfg_reset(self, ns):
+        if self.model.offered - self.last_access < ACCESS_SPACING:
+            raise fm.ScheduleHazard("cfg reset right after a register access")
+        self.lines.append(f"F {self.model.offered} {ns}")
+        self.last_access = self.model.offered
+
     def _snapshot(self):
         snapshot = {addr: self.model.peek(addr) for addr in fm.REGISTER_ADDRESSES}
         self.history.append(snapshot)
@@ -566,6 +572,8 @@ def clear_midstream():
     tx.restart(172)
     case = Case("clear_midstream", tx, [
         "an acquire command is committed after 2 of 4 dwell hops; the new dwell counts only its own windows",
+        "then acquire while tracking, at hop length 2 an acquire committed while the search runs,",
+        "and at hop length 4 a hop length of 3 and new staggers committed at the deciding boundary",
     ])
     case.free_ready = True
     case.run(1)
@@ -588,6 +596,57 @@ def clear_midstream():
     case.read(fm.STATUS)
     case.wait_boundaries(1)
     tx.send(packet_bits([0x96, 0x69]))
+    case.run_until(tx.idle)
+    case.run(64 * 3)
+
+    # acquire while tracking, at hop length 2 with a dwell of 1 hop
+    case.write(fm.CTRL, 0)
+    case.write(fm.HOP_LEN, 2)
+    case.write(fm.DWELL_LEN, 1)
+    case.write(fm.THRESH_LO, threshold(1) & 0xFFFF)
+    case.write(fm.THRESH_HI, threshold(1) >> 16)
+    case.write(fm.CMD, fm.ACQUIRE)
+    case.wait_state(fm.CLEAR)
+    case.read(fm.STATUS)
+
+    # the search of the first evaluation hop runs past its end, where this acquire commits
+    # The hop length of 4 lets it shrink at the later decision. The model takes the wrap of a
+    # boundary sample from the hop length before the commit, which a move past it would show.
+    case.wait_state(fm.EVAL)
+    case.write(fm.HOP_LEN, 4)
+    case.run_until(lambda: case.model.search is not None)
+    hops = case.model.hops
+    case.write(fm.CMD, fm.ACQUIRE)
+    case.wait_state(fm.CLEAR)
+    if case.model.hops != hops + 1 or case.model.acquired != 1:
+        raise AssertionError("clear_midstream: the acquire did not commit inside the search")
+    case.read(fm.STATUS)
+    case.read(fm.ACQUIRED, 1)
+
+    # hop length and staggers committed at the deciding boundary
+    case.wait_state(fm.EVAL)
+    case.run_until(lambda: case.model.search is not None)
+    lanes = [k for k, result in enumerate(case.model.search) if result[0] is not None]
+    if len(lanes) < 2:
+        raise AssertionError("clear_midstream: fewer than two lanes found the signal")
+
+    # the two lanes' staggers change places, so the first and last lanes change too
+    low, high = lanes[:2]
+    stagger = case.model.shadow["stagger"]
+    case.write(fm.HOP_LEN, 3)
+    case.write(fm.STAGGER_0 + low, stagger[high] + 5)
+    case.write(fm.STAGGER_0 + high, stagger[low] + 5)
+    hops = case.model.hops
+    case.wait_state(fm.TRACK)
+    if case.model.hops != hops + 1 or case.model.active["hop_len"] != 3:
+        raise AssertionError("clear_midstream: the settings did not commit at the decision")
+    case.read(fm.ACQ_FIRST)
+    case.read(fm.ACQ_LAST)
+    case.read(fm.ACQ_MOVE)
+    case.read(fm.PEAK_WHERE)
+    case.read(fm.STATUS)
+    case.wait_boundaries(1)
+    tx.send(packet_bits([0x3A]))
     case.run_until(tx.idle)
     case.run(64 * 3)
     case.finish(reads=(fm.ACQUIRED, fm.PACKETS, fm.HOPS))
@@ -688,7 +747,8 @@ def core_reset():
     tx = Transmitter(seed=79, amplitude=400)
     tx.restart(32)
     case = Case("core_reset", tx, [
-        "a core reset of 100 ns while a packet comes in, then samples, a write and reads right after",
+        "a cfg reset of 100 ns while the second packet comes in, then a core reset of 100 ns while its next byte",
+        "waits with tready low, then samples, a write and reads right after",
         "the signal is late by 32 samples before the reset and by 24 after it",
     ])
     case.run(1)
@@ -696,13 +756,22 @@ def core_reset():
     case.wait_state(fm.TRACK)
     case.wait_boundaries(1)
     tx.send(packet_bits([0x42]) + [0, 0] + packet_bits([0x24, 0x99, 0x66]))
-    case.run_until(lambda: case.model.packets >= 1)
     case.run_until(lambda: case.model.packet_open)
     case.run(64 * 3 + 20)
+    case.cfg_reset(100)
+    case.run(30)
+    case.read(fm.SYNCS)
+
+    # the next byte of the open packet waits with tready low when the core reset comes
+    case.ready(0)
+    case.run(64 * 10 + 20)
+    if len(case.model.fifo) != 1:
+        raise AssertionError("core_reset: no byte waits in the FIFO at the reset")
     case.remember_counters()
     case.core_reset(100, 24)
 
     case.run(1)
+    case.ready(1)
     case.write(fm.HOP_LEN, 2)
     case.read(fm.ID, fm.BLOCK_ID)
     case.read(fm.DWELL_LEN, 8)
