@@ -435,7 +435,6 @@ class FhbbModel:
         return True
 
     def _process(self, xi, xq):
-        active = self.active
         p = self.p_next
         boundary = False
         if self.first:
@@ -449,6 +448,9 @@ class FhbbModel:
         if boundary:
             p = self._boundary(p)
         self.p = p
+
+        # settings committed at a boundary apply to the boundary sample itself, in the lanes and in its wrap
+        active = self.active
         hop_length = SYMBOL * active["hop_len"]
 
         if self.state == EVAL and self.eval_count == 0 and p == 80:

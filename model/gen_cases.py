@@ -484,6 +484,7 @@ def settings_midstream():
         "first acquisition at hop length 2 (written as 0), threshold written low half first across a boundary",
         "tracking stopped in the middle of a packet, then hop length 3, new staggers and a second acquisition",
         "ESHIFT is written 14 samples before a boundary, which holds the pending hop length back by one hop",
+        "lane 0 stagger 4 to 1 committed at the boundary that starts the second dwell",
     ])
     case.run(1)
     low_thresh = threshold(2)
@@ -528,9 +529,23 @@ def settings_midstream():
         case.write(fm.STAGGER_0 + lane, 10 * lane + 4)
     case.write(fm.ELG_THRESH, 64)
     case.write(fm.CTRL, 1)
+
+    # above the energy of one window, so slot 0 of lane 0 needs both dwell windows
+    dwell_thresh = 0x038000
+    case.write(fm.THRESH_LO, dwell_thresh & 0xFFFF)
+    case.write(fm.THRESH_HI, dwell_thresh >> 16)
     case.write(fm.CMD, fm.ACQUIRE)
     case.read(fm.CMD)
+
+    # lane 0 stagger committed at the boundary that starts the dwell
+    # With the new stagger of 1 the boundary sample ends the window started in CLEAR. Taken with
+    # the stagger of 4 from before the commit, it would continue that window, and slot 0 would get
+    # only one dwell window.
+    case.wait_state(fm.CLEAR)
+    case.write(fm.STAGGER_0, 1)
     case.wait_state(fm.TRACK)
+    if case.model.acq_first != 0x8001:
+        raise AssertionError("settings_midstream: lane 0 did not find the signal in slot 0")
     case.read(fm.ACQ_FIRST)
     case.read(fm.ACQ_MOVE)
     case.read(fm.PEAK_LO)
@@ -573,7 +588,7 @@ def clear_midstream():
     case = Case("clear_midstream", tx, [
         "an acquire command is committed after 2 of 4 dwell hops; the new dwell counts only its own windows",
         "then acquire while tracking, at hop length 2 an acquire committed while the search runs,",
-        "and at hop length 4 a hop length of 3 and new staggers committed at the deciding boundary",
+        "and at hop length 2 a hop length of 3 and new staggers committed at the deciding boundary",
     ])
     case.free_ready = True
     case.run(1)
@@ -610,10 +625,7 @@ def clear_midstream():
     case.read(fm.STATUS)
 
     # the search of the first evaluation hop runs past its end, where this acquire commits
-    # The hop length of 4 lets it shrink at the later decision. The model takes the wrap of a
-    # boundary sample from the hop length before the commit, which a move past it would show.
     case.wait_state(fm.EVAL)
-    case.write(fm.HOP_LEN, 4)
     case.run_until(lambda: case.model.search is not None)
     hops = case.model.hops
     case.write(fm.CMD, fm.ACQUIRE)
@@ -624,11 +636,14 @@ def clear_midstream():
     case.read(fm.ACQUIRED, 1)
 
     # hop length and staggers committed at the deciding boundary
+    # The writes wait for the second evaluation hop, because a hop length committed at the first
+    # would end the evaluation there, before the search is done.
     case.wait_state(fm.EVAL)
     case.run_until(lambda: case.model.search is not None)
     lanes = [k for k, result in enumerate(case.model.search) if result[0] is not None]
     if len(lanes) < 2:
         raise AssertionError("clear_midstream: fewer than two lanes found the signal")
+    case.wait_boundaries(1)
 
     # the two lanes' staggers change places, so the first and last lanes change too
     low, high = lanes[:2]
@@ -640,6 +655,10 @@ def clear_midstream():
     case.wait_state(fm.TRACK)
     if case.model.hops != hops + 1 or case.model.active["hop_len"] != 3:
         raise AssertionError("clear_midstream: the settings did not commit at the decision")
+
+    # the move must carry the hop past its old length of 128 samples
+    if case.model.p + 1 < 128:
+        raise AssertionError("clear_midstream: the move ends inside the old hop length")
     case.read(fm.ACQ_FIRST)
     case.read(fm.ACQ_LAST)
     case.read(fm.ACQ_MOVE)

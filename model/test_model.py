@@ -103,6 +103,41 @@ def test_framer():
     check("sync count", model.syncs, 1)
 
 
+def test_move_after_hop_length_commit():
+    # HOP_LEN grows from 2 to 3 at the deciding boundary and lane 1 (stagger 10) finds the signal in slot 0,
+    # so the moved channel lasts 10 + 192 samples and its end is not taken from the old length of 128
+    model = fm.FhbbModel()
+    model.first = False
+    model.wrap_next = True
+    model.active["hop_len"] = 2
+    model.shadow["hop_len"] = 3
+    model.state = fm.EVAL
+    model.eval_count = 1
+    model.search = [(None, None, 0, 0)] * model.num_lanes
+    model.search[1] = (0, 0, 0, 1000)
+    boundaries = []
+    for _ in range(300):
+        model.offer_sample(4, 0, 0)
+        boundaries += [event[1] for event in model.take_events() if event[0] == "H"]
+    check("state after the decision", model.state, fm.TRACK)
+    check("boundaries around a move past the old hop length", boundaries, [0, 202])
+
+
+def test_stagger_commit_at_dwell_start():
+    # lane 0 stagger 4 to 1 committed as the dwell starts, in a window started in CLEAR: the boundary sample
+    # ends that window, so the next 64 samples are the first dwell window of slot 0
+    model = fm.FhbbModel()
+    model.first = False
+    model.wrap_next = True
+    model.state = fm.CLEAR
+    model.active["stagger"] = [4] + model.active["stagger"][1:]
+    model.shadow["stagger"] = [1] + model.shadow["stagger"][1:]
+    model.lanes[0].count = 60
+    for _ in range(65):
+        model.offer_sample(4, 511, 0)
+    check("dwell count of slot 0 after its first window", model.words[0][0] >> 24, 2)
+
+
 def replay(path, delay):
     """Run a case file through a fresh model, with every access landing delay samples late."""
     model = fm.FhbbModel()
@@ -162,7 +197,7 @@ def test_case_files():
 
 
 for test in (test_lfsr, test_nco_table, test_mixer_rounding, test_known_energy, test_fifo_rules, test_framer,
-             test_case_files):
+             test_move_after_hop_length_commit, test_stagger_commit_at_dwell_start, test_case_files):
     test()
 
 for failure in failures:
