@@ -1,64 +1,555 @@
 Integration notes
 =================
 
-``chubut_fhbb`` is a flat hard macro for the modem chip's top level. This
-note gives what the chip integrator needs beyond the interface specification.
-Figures marked as planned are not yet measured on a routed database.
+``chubut_fhbb`` is a flat hard macro of 2172.96 um by 1448.64 um for the top
+level of the modem chip. Its signals use Metal1 to Metal5, its supply grid
+ends in TopMetal1 straps over the whole core, and TopMetal2 is left to the
+chip. The chip feeds the straps from its own TopMetal2 grid, brings
+``core_clk`` in at the southwest corner and balances it against the block's
+insertion delay, and times the block through its Liberty views at the three
+corners below. What is seen at the ports is given in the interface
+specification.
 
-Outline and pins
-----------------
+Views
+-----
+
+``make views`` writes the views into ``build/views/``. They are taken from the
+flow's final database, or from another run's with ``VIEWS_FROM=FOLDER`` and
+``PARASITICS_FROM=FOLDER`` (the parasitics that sign-off extracted from that
+database). ``build/views/sources.txt`` holds the database's checksum, the
+commit of the scripts and the checksum of each view. The views described
+here, and every figure below unless another run is named, come from the
+final database of the flow run at commit 8a37271 and from sign-off's
+extraction of it.
 
 .. list-table::
    :header-rows: 1
 
-   * - Item
-     - Value
-   * - die
-     - 2172.96 um x 1448.64 um (3:2), core inset 20 um
-   * - ``core_clk``
-     - west edge, at the southwest corner
-   * - ``adc_*``, ``hop_*``, ``core_rst_n``
-     - west edge
-   * - ``m_axis_*``
-     - east edge
-   * - ``cfg_clk``, ``cfg_rst_n``, ``reg_*``
-     - north edge
-   * - ``scan_*``
-     - south edge
-   * - signal layers
-     - Metal2 to Metal5 inside the macro; pins on Metal3 (east and west) and
-       Metal4 (north and south)
-   * - supply pins
-     - ``VDD`` and ``VSS`` straps on TopMetal1 over the whole core
-   * - TopMetal2
-     - free for the chip; the macro draws nothing on it
+   * - View
+     - File
+     - Written by
+     - From
+   * - layout
+     - ``chubut_fhbb.gds``
+     - copy of the flow's ``6_final.gds``, the GDS that sign-off reads
+     - 8a37271 flow run
+   * - abstract
+     - ``chubut_fhbb.lef``
+     - ``write_abstract_lef -bloat_occupied_layers`` (``scripts/views/abstract.tcl``)
+     - 8a37271 flow run
+   * - timing models
+     - ``chubut_fhbb_slow_1p08V_125C.lib``, ``chubut_fhbb_typ_1p20V_25C.lib``,
+       ``chubut_fhbb_fast_1p32V_m40C.lib``
+     - ``write_timing_model``, one corner a session, finished by
+       ``scripts/views/finish_liberty.py``
+     - 8a37271 flow run and sign-off parasitics
+   * - netlist
+     - ``chubut_fhbb.v``
+     - copy of the flow's ``6_final.v``
+     - 8a37271 flow run
+   * - netlist with supplies, for the chip's LVS
+     - ``chubut_fhbb.pg.v``
+     - ``write_verilog -include_pwr_gnd`` without the fill cells
+     - 8a37271 flow run
+   * - parasitics
+     - ``chubut_fhbb_slow_1p08V_125C.spef``, ``chubut_fhbb_typ_1p20V_25C.spef``,
+       ``chubut_fhbb_fast_1p32V_m40C.spef``
+     - sign-off's extraction (``signoff run --only parasitics``)
+     - 8a37271 sign-off run
+   * - constraints
+     - ``chubut_fhbb.func.sdc``, ``chubut_fhbb.scan_shift.sdc``
+     - ``scripts/views/write_sdc.py`` from the mode's constraints and flat
+       timing at each corner
+     - 8a37271 flow run and sign-off parasitics
+
+The slow corner is 1.08 V and 125 C, the typical corner 1.2 V and 25 C, and
+the fast corner 1.32 V and -40 C, with the kit's fast SRAM view at -55 C,
+which is the only fast view it has. Sign-off's extraction takes the slow
+corner at maximum and the fast corner at minimum wire RC. By default ``make
+views`` runs ``signoff run --only parasitics`` on the flow's database. On the
+8a37271 database that gave SPEF files equal to those of the sign-off run, the
+date line aside.
+
+The netlist with supplies equals the one that sign-off writes for its own
+LVS. It leaves out only the fill cells, which have no signal pin.
+
+Outline and pins
+----------------
+
+The die is 2172.96 um by 1448.64 um with its origin at the southwest corner,
+and the core is inset 20 um. Signal pins are 0.2 um wide and reach 0.72 um
+into the die, on Metal3 on the west and east edges and on Metal4 on the north
+and south edges. The abstract obstructs Metal1 to Metal5 and TopMetal1 over
+the whole die and draws nothing on TopMetal2. The supply pins are the
+TopMetal1 straps themselves, and they lie inside the TopMetal1 obstruction as
+the signal pins lie inside theirs.
+
+The table is generated from the abstract LEF by ``scripts/views/pin_table.py``
+(``make pin-table``), and ``make check-views`` fails when it no longer matches
+the LEF. Positions are the centre of the pin along its edge, from the die's
+origin.
+
+.. pin table, written by scripts/views/pin_table.py from the abstract LEF (make pin-table)
+
+.. csv-table::
+   :header: Pin, Direction, Side, Layer, Position (um)
+
+   ``core_clk``, in, west, Metal3, y = 22.68
+   ``core_rst_n``, in, west, Metal3, y = 33.18
+   ``adc_q[4]``, in, west, Metal3, y = 696.78
+   ``hop_channel[2]``, out, west, Metal3, y = 698.88
+   ``adc_i[5]``, in, west, Metal3, y = 700.98
+   ``hop_channel[3]``, out, west, Metal3, y = 703.08
+   ``adc_q[3]``, in, west, Metal3, y = 705.18
+   ``adc_i[7]``, in, west, Metal3, y = 707.28
+   ``adc_i[2]``, in, west, Metal3, y = 709.38
+   ``hop_channel[4]``, out, west, Metal3, y = 711.48
+   ``hop_channel[0]``, out, west, Metal3, y = 713.58
+   ``adc_q[7]``, in, west, Metal3, y = 715.68
+   ``adc_i[6]``, in, west, Metal3, y = 717.78
+   ``adc_i[9]``, in, west, Metal3, y = 719.88
+   ``adc_q[9]``, in, west, Metal3, y = 721.98
+   ``adc_i[1]``, in, west, Metal3, y = 724.08
+   ``adc_q[6]``, in, west, Metal3, y = 726.18
+   ``adc_i[3]``, in, west, Metal3, y = 728.28
+   ``adc_i[4]``, in, west, Metal3, y = 730.38
+   ``hop_channel[5]``, out, west, Metal3, y = 732.48
+   ``adc_q[1]``, in, west, Metal3, y = 734.58
+   ``adc_i[8]``, in, west, Metal3, y = 736.68
+   ``adc_q[0]``, in, west, Metal3, y = 738.78
+   ``adc_q[5]``, in, west, Metal3, y = 740.88
+   ``adc_q[2]``, in, west, Metal3, y = 742.98
+   ``adc_q[8]``, in, west, Metal3, y = 745.08
+   ``hop_channel[1]``, out, west, Metal3, y = 747.18
+   ``adc_valid``, in, west, Metal3, y = 749.28
+   ``hop_strobe``, out, west, Metal3, y = 751.38
+   ``adc_i[0]``, in, west, Metal3, y = 753.48
+   ``reg_wdata[6]``, in, north, Metal4, x = 1033.92
+   ``reg_rdata[9]``, out, north, Metal4, x = 1036.32
+   ``reg_wdata[4]``, in, north, Metal4, x = 1038.72
+   ``reg_rdata[2]``, out, north, Metal4, x = 1041.12
+   ``reg_addr[4]``, in, north, Metal4, x = 1043.52
+   ``reg_wdata[5]``, in, north, Metal4, x = 1045.92
+   ``reg_wdata[10]``, in, north, Metal4, x = 1048.32
+   ``reg_rdata[1]``, out, north, Metal4, x = 1050.72
+   ``reg_rdata[11]``, out, north, Metal4, x = 1053.12
+   ``reg_addr[5]``, in, north, Metal4, x = 1055.52
+   ``reg_addr[0]``, in, north, Metal4, x = 1057.92
+   ``reg_wdata[9]``, in, north, Metal4, x = 1060.32
+   ``reg_wdata[13]``, in, north, Metal4, x = 1062.72
+   ``reg_wdata[1]``, in, north, Metal4, x = 1065.12
+   ``reg_wdata[12]``, in, north, Metal4, x = 1067.52
+   ``reg_req``, in, north, Metal4, x = 1069.92
+   ``reg_rdata[6]``, out, north, Metal4, x = 1072.32
+   ``cfg_rst_n``, in, north, Metal4, x = 1074.72
+   ``reg_rdata[13]``, out, north, Metal4, x = 1077.12
+   ``reg_rdata[0]``, out, north, Metal4, x = 1079.52
+   ``reg_wdata[11]``, in, north, Metal4, x = 1081.92
+   ``reg_wdata[14]``, in, north, Metal4, x = 1084.32
+   ``reg_rdata[10]``, out, north, Metal4, x = 1086.72
+   ``reg_ack``, out, north, Metal4, x = 1089.12
+   ``reg_addr[1]``, in, north, Metal4, x = 1091.52
+   ``reg_addr[2]``, in, north, Metal4, x = 1093.92
+   ``reg_addr[3]``, in, north, Metal4, x = 1096.32
+   ``reg_wdata[0]``, in, north, Metal4, x = 1098.72
+   ``reg_addr[6]``, in, north, Metal4, x = 1101.12
+   ``reg_addr[7]``, in, north, Metal4, x = 1103.52
+   ``reg_wdata[2]``, in, north, Metal4, x = 1105.92
+   ``reg_rdata[8]``, out, north, Metal4, x = 1108.32
+   ``reg_rdata[12]``, out, north, Metal4, x = 1110.72
+   ``reg_rdata[14]``, out, north, Metal4, x = 1113.12
+   ``reg_rdata[15]``, out, north, Metal4, x = 1115.52
+   ``reg_rdata[5]``, out, north, Metal4, x = 1117.92
+   ``reg_rdata[3]``, out, north, Metal4, x = 1120.32
+   ``reg_rdata[4]``, out, north, Metal4, x = 1122.72
+   ``reg_rdata[7]``, out, north, Metal4, x = 1125.12
+   ``reg_wdata[15]``, in, north, Metal4, x = 1127.52
+   ``reg_we``, in, north, Metal4, x = 1129.92
+   ``reg_wdata[8]``, in, north, Metal4, x = 1132.32
+   ``reg_wdata[3]``, in, north, Metal4, x = 1134.72
+   ``reg_wdata[7]``, in, north, Metal4, x = 1137.12
+   ``cfg_clk``, in, north, Metal4, x = 1139.52
+   ``m_axis_tdata[0]``, out, east, Metal3, y = 713.58
+   ``m_axis_tready``, in, east, Metal3, y = 715.68
+   ``m_axis_tdata[6]``, out, east, Metal3, y = 717.78
+   ``m_axis_tvalid``, out, east, Metal3, y = 719.88
+   ``m_axis_tdata[4]``, out, east, Metal3, y = 721.98
+   ``m_axis_tlast``, out, east, Metal3, y = 724.08
+   ``m_axis_tdata[3]``, out, east, Metal3, y = 726.18
+   ``m_axis_tdata[5]``, out, east, Metal3, y = 728.28
+   ``m_axis_tdata[1]``, out, east, Metal3, y = 730.38
+   ``m_axis_tdata[7]``, out, east, Metal3, y = 732.48
+   ``m_axis_tdata[2]``, out, east, Metal3, y = 734.58
+   ``scan_en``, in, south, Metal4, x = 873.12
+   ``scan_in[0]``, in, south, Metal4, x = 875.52
+   ``scan_in[1]``, in, south, Metal4, x = 877.92
+   ``scan_in[2]``, in, south, Metal4, x = 880.32
+   ``scan_in[3]``, in, south, Metal4, x = 882.72
+   ``scan_in[4]``, in, south, Metal4, x = 885.12
+   ``scan_in[5]``, in, south, Metal4, x = 887.52
+   ``scan_in[6]``, in, south, Metal4, x = 889.92
+   ``scan_in[7]``, in, south, Metal4, x = 892.32
+   ``scan_in[8]``, in, south, Metal4, x = 894.72
+   ``scan_out[0]``, out, south, Metal4, x = 897.12
+   ``scan_out[1]``, out, south, Metal4, x = 899.52
+   ``scan_out[2]``, out, south, Metal4, x = 901.92
+   ``scan_out[3]``, out, south, Metal4, x = 904.32
+   ``scan_out[4]``, out, south, Metal4, x = 906.72
+   ``scan_out[5]``, out, south, Metal4, x = 909.12
+   ``scan_out[6]``, out, south, Metal4, x = 911.52
+   ``scan_out[7]``, out, south, Metal4, x = 913.92
+   ``scan_out[8]``, out, south, Metal4, x = 916.32
+   ``scan_mode``, in, south, Metal4, x = 1086.72
+
+``VDD`` is 28 vertical straps on TopMetal1, 2.2 um wide, centred from x = 71.56 to 2112.76 um at a pitch of 75.60 um.
+
+``VSS`` is 29 vertical straps on TopMetal1, 2.2 um wide, centred from x = 33.76 to 2150.56 um at a pitch of 75.60 um.
+
+.. end of the pin table
 
 Power
 -----
 
-The macro's supplies are its TopMetal1 straps. The chip's TopMetal2 straps
-cross them, and the drop analysis feeds the grid at points that stand for
-those crossings. The static drop limit of 3% per rail is the macro's own: at
-the chip level the drop in the chip's grid adds to it, so the chip's share must
-be budgeted separately.
+The block is fed only through its TopMetal1 straps. The chip's TopMetal2
+straps run east to west across the block, one of each rail at least every
+150 um, and each joins every TopMetal1 strap of its rail where it crosses it.
+The drop analysis assumed that. It fed each rail at 252 points, at
+y = 97.68 + 150 j um (j = 0 to 8) on 28 straps of the rail, as the sign-off
+configuration lists them under its power sources. These are every ``VDD``
+strap and every ``VSS`` strap but the easternmost, at x = 2150.56 um, which
+the chip may feed as well. The chip's straps of
+the two rails sit apart in y by a strap's width and spacing, which moves the
+feed points that far.
 
-Clocks and resets
------------------
+Two TopMetal2 lines that run side by side for more than 50 um must be 5 um
+apart where one of them is wider than 5 um (the kit's rule TM2.bR). This
+holds for the chip's straps and rings over and around the block, so a VDD and
+a VSS strap that cross the block side by side need 5 um between them if
+either is wider than 5 um.
 
-``core_clk`` (144 MHz) and ``cfg_clk`` (40 MHz) are asynchronous. The planned
-core_clk insertion delay is at most 2.7 ns with at most 0.6 ns of skew at the
-slow corner, to match the synthesizer's timing. Both resets are asynchronous,
-active low and at least 100 ns long; the core reset must reach the macro while
-``cfg_clk`` runs, so that the register port sees it. In scan mode both clocks
-run at 25 MHz, ``scan_mode`` holds the clock gates on and bypasses the reset
-synchronizers, and ``scan_en`` selects shift.
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Worst static drop
+     - At
+   * - ``VDD``
+     - 2.64 mV (0.22%)
+     - ``clock_spine_0_buffer``, (36.2, 374.7) um
+   * - ``VSS``
+     - 1.47 mV (0.12%)
+     - ``clkbuf_leaf_31_clock_tap_1_2``, (902.4, 922.0) um
+
+The figures are sign-off's ``ir`` check on the 8a37271 database, at the
+typical corner and 1.2 V, with the 101.8 mW that its ``power`` check found
+over the bench's sustained workload, about 85 mA. The specification's limit of
+3% per rail counts from the chip's supply to the cells, and the block's drop
+adds to the drop of the chip's grid at the feed points. The block's share is
+0.3% of each rail, which covers its measured drop, so the chip's grid must
+hold its own drop at every feed point over the block to 2.7%. A later
+database must be measured again against that share.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Domain
+   * - ``core_clk``
+     - west edge, southwest corner
+     - 6.944 ns (144 MHz)
+     - everything but the cfg side of the register port
+   * - ``cfg_clk``
+     - north edge
+     - 25 ns (40 MHz)
+     - the cfg side of the register port, asynchronous to ``core_clk``
+
+Every port budget counts from the mean clock arrival at the block's
+registers, and the chip balances its clock against that mean. The mean is
+taken as sign-off takes it, midway between early and late arrival and
+averaged over the registers of the clock. The early and late arrivals are
+those of the register nearest the mean, which the budgets use as their
+reference. Latest and earliest sink are late arrivals over all 8,106 sinks of
+``core_clk`` (8,094 flip-flops and the 12 SRAM clock pins). Every figure
+counts from the clock edge at the port through the ``sg13g2_buf_4`` that
+drives it, with the 5% derates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``core_clk`` mean (early, late)
+     - ``core_clk`` latest sink
+     - ``core_clk`` earliest sink
+     - ``core_clk`` skew
+     - ``cfg_clk`` mean (early, late)
+   * - slow
+     - 1.681 ns (1.597, 1.765)
+     - 2.180 ns
+     - 1.570 ns
+     - 0.610 ns
+     - 0.501 ns (0.476, 0.526)
+   * - typical
+     - 1.118 ns (1.062, 1.174)
+     - 1.446 ns
+     - 1.074 ns
+     - 0.372 ns
+     - 0.313 ns (0.298, 0.329)
+   * - fast
+     - 0.796 ns (0.757, 0.836)
+     - 1.021 ns
+     - 0.754 ns
+     - 0.267 ns
+     - 0.206 ns (0.196, 0.217)
+
+The means come from the flat timing that ``make views`` runs at each corner
+(``scripts/views/boundary.tcl``) and equal sign-off's ``clock_latency_ns``
+at the slow corner. The sinks come from ``scripts/clock_tree_check.tcl`` on
+the 8a37271 database with sign-off's parasitics and the libraries of each
+corner. Against the specification's limits at the slow corner, the insertion
+of 2.180 ns is within 2.7 ns, and the skew of 0.610 ns is 0.010 ns over
+0.6 ns. That miss stands in the pending list.
+
+The chip's clock must reach the block's ``core_clk`` pin earlier than the
+registers that exchange data with the block, by the mean insertion of the
+corner (1.681 ns at the slow corner). The Liberty views also carry the
+insertion as ``min_clock_tree_path`` and ``max_clock_tree_path``, without
+derates, from the earliest and latest register: 1.472 and 2.053 ns at the
+slow corner, 1.008 and 1.362 ns at the typical corner, 0.708 and 0.963 ns at
+the fast corner. A tree builder that balances against the latest of these
+runs the block's registers about 0.4 ns early against the budgets.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Shortest assertion
+     - Release
+   * - ``core_rst_n``
+     - ``core_clk``
+     - 100 ns
+     - through a two-flop ``reset_sync`` on ``core_clk``
+   * - ``cfg_rst_n``
+     - ``cfg_clk``
+     - 100 ns
+     - through a two-flop ``reset_sync`` on ``cfg_clk``
+
+Both resets are active low and asserted asynchronously. They may be asserted
+together or apart, in either order, and released in either order. Each is
+released by edges of its own clock, so that clock must run when the reset
+rises. The core reset's 100 ns covers two ``cfg_clk`` periods, so that the
+cfg side of the register port always sees it. After the core reset rises the
+block clears its SRAMs for 256 cycles, accepts a sample at the third rising
+edge at the earliest and acknowledges a register access only once the core
+is ready.
+
+The reset ports have no arc in the Liberty views. The constraints bound each
+from its port to its synchronizer to one period of its domain, with the clock
+latency left out. In ``scan_mode`` the synchronizers are bypassed and the
+reset ports reach every flip-flop.
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop. The chains are stitched by location
+after placement, and none mixes clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Input, output
+     - Clock
+     - Flip-flops
+   * - 0 to 6
+     - ``scan_in[k]``, ``scan_out[k]``
+     - ``core_clk``
+     - 1,012 each
+   * - 7
+     - ``scan_in[7]``, ``scan_out[7]``
+     - ``core_clk``
+     - 1,010
+   * - 8
+     - ``scan_in[8]``, ``scan_out[8]``
+     - ``cfg_clk``
+     - 70
+
+To shift, ``scan_mode`` and ``scan_en`` are held high and both clocks run at
+40 ns (25 MHz). ``scan_mode`` forces every clock gate on and passes the reset
+ports straight to the flip-flops, so both resets must stay high while
+shifting. ``scripts/scan_shift.sh`` shifted all nine chains
+of the 8a37271 database with both clocks in phase and found every chain's
+length and data (8,164 scan flip-flops). Scan ports have a budget of 25% of
+the 40 ns period, in and out, against the mean arrival of the chain's clock,
+and the ``scan_shift`` constraints carry the insertion at each corner as the
+functional ones do. In functional operation ``scan_en`` and ``scan_mode``
+are held low. ``scan_out[k]`` then shows the last flip-flop of its chain and
+toggles with it.
+
+Port budgets
+------------
+
+The budgets are the interface specification's, given in its Ports section.
+They count from the mean clock arrival at the block's registers. Counted
+from the clock edge at the block's pin, an input budget grows by the
+insertion and an output budget shrinks by it. The integration constraints
+write them so, with the late insertion in setup and the early one in hold.
+At the slow corner the ADC samples must therefore arrive at the pins within
+2.8 + 1.765 = 4.565 ns of the ``core_clk`` edge at the block's pin.
+
+The slacks below are flat timing of the 8a37271 database as sign-off times it
+(the functional constraints on sign-off's parasitics, one corner a session),
+from ``make check-views``. Every input is driven by ``sg13g2_buf_4`` and
+every output drives 20 fF. Setup is worst at the slow corner and hold at the
+fast corner for every interface.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - Budget
+     - Worst setup slack, slow
+     - Worst hold slack, fast
+   * - ADC samples in (``adc_*``)
+     - ``core_clk``
+     - 2.8 ns
+     - 1.668 ns (``adc_valid``)
+     - 0.107 ns (``adc_i[8]``)
+   * - hop command out (``hop_*``)
+     - ``core_clk``
+     - 3.1 ns
+     - 1.801 ns (``hop_channel[4]``)
+     - 0.346 ns (``hop_channel[5]``)
+   * - MAC stream in (``m_axis_tready``)
+     - ``core_clk``
+     - 3.5 ns
+     - 0.426 ns
+     - 0.247 ns
+   * - MAC stream out
+     - ``core_clk``
+     - 3.5 ns
+     - 1.777 ns (``m_axis_tdata[4]``)
+     - 0.210 ns (``m_axis_tdata[1]``)
+   * - register port in
+     - ``cfg_clk``
+     - 10 ns
+     - 12.065 ns (``reg_req``)
+     - 0.132 ns (``reg_wdata[6]``)
+   * - register port out
+     - ``cfg_clk``
+     - 10 ns
+     - 13.702 ns (``reg_rdata[3]``)
+     - 0.174 ns (``reg_ack``)
+   * - scan in, functional mode
+     - chain's clock
+     - 25% of the period
+     - 3.791 ns (``scan_in[6]``)
+     - 0.071 ns (``scan_in[2]``)
+   * - scan out, functional mode
+     - chain's clock
+     - 25% of the period
+     - 2.868 ns (``scan_out[4]``)
+     - 0.253 ns (``scan_out[1]``)
 
 Timing views
 ------------
 
-Port budgets are counted from the mean clock arrival at the macro's registers:
-2.8 ns into the ADC inputs, 3.1 ns out on the hop command, 3.5 ns in and out on
-the MAC stream, 10 ns on the register port against ``cfg_clk``, and 25% of the
-period on the scan ports. The constraints are ``constraints/chubut_fhbb.func.sdc``
-and ``constraints/chubut_fhbb.scan_shift.sdc``. The hand-off views (GDS, LEF,
-Liberty at the slow and fast corners, netlist, SPEF) are not yet built.
+The Liberty views model the functional mode, one corner each, and must be
+read one corner a session. They are written by ``write_timing_model`` in a
+session with only that corner's libraries and parasitics, from the functional
+constraints without ``set_driving_cell``, which would count the driving
+cell's delay into every arc. Each input gets instead the slew that
+``sg13g2_buf_4`` gives it in flat timing.
+
+``write_timing_model`` leaves out the timing derates. The setup and hold
+values are therefore replaced by the margins of the same checks measured in
+flat timing with the block's 5% derates, from the block's pins and without
+clock uncertainty. The clock-to-output tables stay without derates, indexed
+by the load from 1 fF to 1.2 pF, and take the chip's derate like any other
+cell. The reset inputs carry no arc, and ``scan_en`` and ``scan_mode`` none,
+as they are held low in this mode. An input's capacitance includes the
+block's own wire from the pin to its first cell, up to 51 fF on the ADC
+inputs. The area is the die's, and the leakage is that of the whole block at
+the corner: 77.9 uW slow, 16.9 uW typical and 37.2 uW fast. The views
+carry no internal power, and the block's power over the sustained workload is
+101.8 mW at the typical corner. ``VDD`` and ``VSS`` are supply pins.
+
+The integration constraints are the block's own for each mode with the
+budgets counted from the clock edge at the port. They source no other file.
+The insertion of both clocks at the three corners stands near the top, and a
+session selects its corner with ``set corner slow``, ``typ`` or ``fast``
+before reading them (slow when unset). The register port's crossings inside
+the block are applied only where the block's netlist is loaded, so the same
+file serves the block read through its Liberty view.
+
+``make check-views`` reads each Liberty view with the abstract LEF into a
+wrapper that has the block's ports, applies the functional integration
+constraints, and compares the setup and hold slack of all 100 ports that have
+a budget with flat timing of the block. The tolerance is 0.05 ns, because the
+model's lumped pin capacitance loads the boundary driver more than the routed
+net does in flat timing. It also times the block's netlist with each
+integration constraint file alone, which must give the slack of the block's
+own constraints within 0.001 ns in both modes. Besides timing it compares the
+ports, directions and widths of the RTL top, both netlists, the LEF and each
+Liberty view, holds the LEF to the frozen die, the floorplan's pin sides and
+layers, the obstructions and the supply pins, reads the GDS's top cell and
+TopMetal2, and compares the pin table above with the LEF. It runs four
+single-threaded sessions at a time and takes about 3 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Largest difference, views against flat
+     - Views optimistic by at most
+   * - slow
+     - 0.044 ns (setup of ``adc_i[9]``, pessimistic)
+     - 0.027 ns (setup of register port and scan inputs, hold of ADC inputs)
+   * - typical
+     - 0.023 ns
+     - 0.016 ns
+   * - fast
+     - 0.012 ns
+     - 0.010 ns
+
+``make check-views`` passed on the views of the 8a37271 database, where the
+integration constraints gave the block's own slack to within 0.0001 ns. It
+failed, as it should, on copies of the views with one fault each: a LEF
+with a height of 1500 um, a slow Liberty view without ``adc_valid``, a slow
+view with the setup and hold values of ``write_timing_model`` left without
+derates (up to 0.175 ns more slack than flat timing), and functional
+constraints with the late slow insertion of ``core_clk`` 0.05 ns too large.
+
+Not covered
+-----------
+
+The views have not been through a chip flow, a chip-level DRC or LVS. There
+is no Liberty view of the ``scan_shift`` mode, whose timing needs the netlist,
+the parasitics and the ``scan_shift`` constraints. The drop and power figures
+are at the typical corner only.
+
+What the integrator must not do
+-------------------------------
+
+- Draw or route on Metal1 to Metal5 or TopMetal1 over the block.
+- Feed the block from its edge only, or at a pitch over 150 um, without a new
+  drop analysis.
+- Run TopMetal2 lines side by side for over 50 um at less than 5 um apart
+  where one is wider than 5 um, in straps and rings too.
+- Take more than 2.7% of either rail in its own grid at the feed points over
+  the block.
+- Balance ``core_clk`` against anything but the mean insertion of the corner.
+- Derate the setup and hold values of the Liberty views, which already carry
+  the block's derates, or load two corners of them in one session.
+- Release a reset with its clock stopped, or assert one for less than 100 ns.
+- Leave ``scan_en`` or ``scan_mode`` high or floating in functional
+  operation, or rely on ``scan_out`` being constant there.
