@@ -43,6 +43,7 @@ step cases_current python3 model/gen_cases.py --check
 step signoff_function signoff_verdict "$out/signoff_function.txt" \
     run signoff/chubut_fhbb.toml --only lock,design,bench,mutants,coverage -j 8 --out "$out/signoff_function"
 step fourstate scripts/fourstate.sh
+step proofs make proofs
 
 # flow through global placement
 step flow_place make ci-flow
