@@ -20,7 +20,7 @@ STAMP = mkdir -p $(@D)/logs && sha256sum $(filter-out FORCE,$^) > $@.new && \
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 run = $(OPENROAD) flow/$(1).tcl 2>&1 | tee $(FLOW_DIR)/logs/$(1).log
 
-.PHONY: synth floorplan pdn place cts route final signoff ci-flow check-floorplan FORCE
+.PHONY: synth floorplan pdn place cts route eco final signoff ci-flow check-floorplan FORCE
 
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_2_floorplan.odb
@@ -28,6 +28,7 @@ pdn: $(FLOW_DIR)/2_3_pdn.odb
 place: $(FLOW_DIR)/3_5_place_dp.odb
 cts: $(FLOW_DIR)/4_cts.odb
 route: $(FLOW_DIR)/5_route.odb
+eco: $(FLOW_DIR)/5_3_eco.odb
 final: $(FLOW_DIR)/6_final.gds
 ci-flow: $(FLOW_DIR)/3_3_place_gp.odb
 
@@ -80,14 +81,23 @@ $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/clock_tree.sum
 	$(call run,clock_tree)
 
 # routing
-$(FLOW_DIR)/route.sum: flow/route.tcl $(FLOW_DIR)/4_cts.odb flow/load.tcl flow/config.mk $(SDC_FILE) FORCE
+$(FLOW_DIR)/route.sum: flow/route.tcl flow/layer_rc.tcl $(FLOW_DIR)/4_cts.odb flow/load.tcl flow/config.mk $(SDC_FILE) FORCE
 	@$(STAMP)
 
 $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/route.sum
 	$(call run,route)
 
+# repair on the routed database, timed at every sign-off corner
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                       $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+$(FLOW_DIR)/eco.sum: flow/eco.tcl $(FLOW_DIR)/5_route.odb flow/load.tcl flow/config.mk $(SDC_FILE) FORCE
+	@$(STAMP)
+
+$(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/eco.sum
+	CORNERS="$(ECO_CORNERS)" $(call run,eco)
+
 # final database, netlist and GDS
-$(FLOW_DIR)/finish.sum: flow/finish.tcl $(FLOW_DIR)/5_route.odb flow/load.tcl flow/config.mk $(SDC_FILE) FORCE
+$(FLOW_DIR)/finish.sum: flow/finish.tcl $(FLOW_DIR)/5_3_eco.odb flow/load.tcl flow/config.mk $(SDC_FILE) FORCE
 	@$(STAMP)
 
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/finish.sum
@@ -112,6 +122,9 @@ signoff: final
 	SPEF=$$(ls $(SIGNOFF_OUT)/parasitics/slow*.spef 2>/dev/null | head -1) $(MAKE) clock-tree-check || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) topmetal2 || status=1; \
+	$(MAKE) loop-slack || status=1; \
+	$(MAKE) views PARASITICS_FROM=$(SIGNOFF_OUT)/parasitics || status=1; \
+	$(MAKE) check-views PARASITICS_FROM=$(SIGNOFF_OUT)/parasitics || status=1; \
 	exit $$status
 
 # floorplan and scan targets
@@ -120,3 +133,6 @@ check-floorplan: scripts/check_floorplan.tcl $(PLACED) $(FLOW_DIR)/2_3_pdn.odb
 	  $(OPENROAD) $< 2>&1 | tee $(FLOW_DIR)/logs/check_floorplan.log
 
 include checks.mk
+include views.mk
+include formal.mk
+include reports.mk

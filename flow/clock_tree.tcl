@@ -148,13 +148,10 @@ foreach pin [concat $gate_pins $sram_pins] {
   $pin connect $trunk
 }
 
-# leaf trees under the taps, under every clock gate and for cfg_clk
+# leaf trees under the taps and for cfg_clk
 set leaf_nets {}
 foreach buffer $taps {
   lappend leaf_nets [[[$buffer findITerm X] getNet] getName]
-}
-foreach pin $gate_pins {
-  lappend leaf_nets [[[[$pin getInst] findITerm GCLK] getNet] getName]
 }
 lappend leaf_nets [[[$block findBTerm cfg_clk] getNet] getName]
 
@@ -164,6 +161,85 @@ clock_tree_synthesis -clk_nets [join $leaf_nets " "] \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) -apply_ndr none
+
+# Below each clock gate, one buffer beside the gate drives a tree of fanout
+# 8, cut in halves along the wider spread of its sinks. The tree builder's
+# binary trees put five buffer levels under a gate of 128 registers, which
+# made the gated registers the latest sinks by 0.4 ns.
+proc split_sinks {items size} {
+  set count [llength $items]
+  set groups [expr {int(ceil(double($count) / $size))}]
+  if {$groups <= 1} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set x_spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set y_spread [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set ordered [lsort -integer -index [expr {$x_spread >= $y_spread ? 0 : 1}] $items]
+  set cut [expr {int(round(double($count) * ($groups / 2) / $groups))}]
+  return [concat [split_sinks [lrange $ordered 0 [expr {$cut - 1}]] $size] \
+    [split_sinks [lrange $ordered $cut end] $size]]
+}
+
+proc build_gated_tree {gate tag} {
+  set size $::env(CTS_CLUSTER_SIZE)
+  set gclk [$gate findITerm GCLK]
+  set net [$gclk getNet]
+  if {[load_count $net] <= 1} {
+    return 0
+  }
+  lassign [pin_location $gclk] gate_x gate_y
+  set root [place_buffer clock_gated_${tag} $::env(CTS_TRUNK_BUFFER) $gate_x $gate_y]
+  set root_net [[$root findITerm X] getNet]
+  foreach pin [$net getITerms] {
+    if {[[$pin getMTerm] getIoType] eq "INPUT"} {
+      $pin disconnect
+      $pin connect $root_net
+    }
+  }
+  [$root findITerm A] connect $net
+  set count 1
+  set level 0
+  while {[load_count $root_net] > $size} {
+    set items {}
+    foreach pin [$root_net getITerms] {
+      if {[[$pin getMTerm] getIoType] eq "INPUT"} {
+        lappend items [concat [pin_location $pin] [list $pin]]
+      }
+    }
+    set index 0
+    foreach group [split_sinks $items $size] {
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach item $group {
+        set sum_x [expr {$sum_x + [lindex $item 0]}]
+        set sum_y [expr {$sum_y + [lindex $item 1]}]
+      }
+      set buffer [place_buffer clock_gated_${tag}_${level}_$index $::env(CTS_ROOT_BUFFER) \
+        [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+      set group_net [[$buffer findITerm X] getNet]
+      foreach item $group {
+        set pin [lindex $item 2]
+        $pin disconnect
+        $pin connect $group_net
+      }
+      [$buffer findITerm A] connect $root_net
+      incr index
+      incr count
+    }
+    incr level
+  }
+  return $count
+}
+
+set gated_count 0
+set gate_index 0
+foreach pin $gate_pins {
+  incr gated_count [build_gated_tree [$pin getInst] $gate_index]
+  incr gate_index
+}
+puts "clock tree: $gated_count buffers below [llength $gate_pins] clock gates"
 
 # each clock gate hangs on the nearest tap with a free load, which puts it at
 # the level of the leaf tree roots

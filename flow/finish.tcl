@@ -1,6 +1,6 @@
 source flow/load.tcl
 
-load_database 5_route.odb
+load_database 5_3_eco.odb
 set ::clock_tree_built 1
 read_constraints
 

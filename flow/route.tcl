@@ -3,6 +3,12 @@ source flow/load.tcl
 load_database 4_cts.odb
 set ::clock_tree_built 1
 read_constraints
+
+# Global-route estimates take the resistance and capacitance per layer that
+# sign-off's extraction gives. The platform's figures put a tenth of the via
+# resistance, half the Metal5 capacitance and up to six times the Metal2
+# resistance on each net.
+source flow/layer_rc.tcl
 set_wire_rc -clock -layers $::env(CTS_WIRE_LAYERS)
 
 # Signals use Metal2 to Metal5, and the clock nets keep to the layers on
@@ -35,7 +41,7 @@ puts "global route, before timing repair:"
 report_tns
 report_wns
 report_worst_slack -min
-repair_design
+repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
@@ -47,6 +53,9 @@ global_route -end_incremental -congestion_report_file $reports/congestion_repair
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns $::env(SETUP_REPAIR_TNS) -max_passes 10000
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations
+
+# sizing for timing can leave a driver too weak for its net
+repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
@@ -78,11 +87,7 @@ detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1
 set pass 0
 while {[check_antennas -report_file $reports/route_antennas.rpt] && $pass < $::env(ANTENNA_PASSES)} {
   incr pass
-  remove_fillers
-  repair_antennas $::env(ANTENNA_DIODE) -ratio_margin 10 -diode_only
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1
+  antenna_pass $reports/route_antennas.rpt route
 }
 global_connect
 

@@ -1,0 +1,160 @@
+source flow/load.tcl
+
+load_database 5_route.odb
+set ::clock_tree_built 1
+read_constraints
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set block [ord::get_db_block]
+set reports $::env(FLOW_DIR)/reports
+file mkdir $reports
+
+# Parasitics are extracted from the routed wires as sign-off extracts them,
+# with the wire capacitance of each corner set by the SPEF's unit.
+proc extract_corners {name} {
+  set raw $::env(FLOW_DIR)/$name.spef
+  write_db $::env(FLOW_DIR)/$name.odb
+  exec env EXTRACT_DB=$::env(FLOW_DIR)/$name.odb EXTRACT_SPEF=$raw \
+    openroad -exit -no_init -threads $::env(NUM_CORES) flow/extract.tcl > $::env(FLOW_DIR)/logs/extract_$name.log 2>@1
+  foreach corner $::env(CORNERS) {
+    set factor [dict get $::wire_capacitance_factors $corner]
+    exec sed -e "s/^\\*C_UNIT 1 PF\$/*C_UNIT $factor PF/" $raw > $::env(FLOW_DIR)/${name}_$corner.spef
+    read_spef -corner $corner $::env(FLOW_DIR)/${name}_$corner.spef
+  }
+}
+
+proc report_round {title} {
+  puts "eco: $title"
+  report_tns
+  report_wns
+  report_checks -path_delay max -group_path_count 10 -format end
+  report_checks -path_delay max -fields {fanout cap slew} -digits 3
+  foreach corner $::env(CORNERS) {
+    puts [format "worst hold slack, %s corner: %.4f" $corner [sta::worst_slack -min -corner $corner]]
+  }
+  report_check_types -max_slew -max_capacitance -violators
+}
+
+# cell master, place and orientation, and the nets on each pin
+proc snapshot {} {
+  set cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set names {}
+    foreach pin [$inst getITerms] {
+      set net [$pin getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend names [$net getName]
+      }
+    }
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $names]
+  }
+  return $cells
+}
+
+# Nets of new, resized, moved and removed cells lose their wires, so that the
+# router connects them again. Everything else keeps its routing.
+proc destroy_touched_wires {before} {
+  set block [ord::get_db_block]
+  set touched [dict create]
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {[dict exists $before $name] && [lrange [dict get $before $name] 0 2] eq $now} continue
+    incr changed
+    foreach pin [$inst getITerms] {
+      set net [$pin getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+  set removed 0
+  dict for {name cell} $before {
+    if {[$block findInst $name] ne "NULL"} continue
+    incr removed
+    foreach net_name [lindex $cell 3] {
+      dict set touched $net_name 1
+    }
+  }
+  set destroyed 0
+  foreach net_name [dict keys $touched] {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "eco: $changed new, resized or moved cells, $removed removed, $destroyed nets to route again"
+  return $changed
+}
+
+proc route_with_antennas {tag} {
+  set reports $::env(FLOW_DIR)/reports
+  detailed_route -output_drc $reports/eco_${tag}_drc.rpt -droute_end_iter 64 -verbose 1
+  set pass 0
+  while {[check_antennas -report_file $reports/eco_${tag}_antennas.rpt] && $pass < $::env(ECO_ANTENNA_PASSES)} {
+    incr pass
+    antenna_pass $reports/eco_${tag}_antennas.rpt eco_$tag
+  }
+}
+
+extract_corners eco_routed
+report_round "routed, before repair"
+
+# Each round repairs on the extracted parasitics, routes the touched nets
+# again and extracts once more. A repaired net keeps its old parasitics
+# until then, so a second round sees what the first one left.
+set rounds 2
+for {set round 1} {$round <= $rounds} {incr round} {
+  set before [snapshot]
+  remove_fillers
+  global_route -start_incremental
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+
+  # sizing first, and buffers only on the paths that sizing leaves failing
+  repair_timing -setup -repair_tns 100 -max_passes 10000 -skip_pin_swap \
+    -skip_buffering -skip_gate_cloning -skip_buffer_removal
+  if {[sta::worst_slack -max] < 0} {
+    repair_timing -setup -repair_tns 100 -max_passes 10000 -skip_pin_swap -skip_gate_cloning
+  }
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+  # only new and resized cells are legalized
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  check_placement -verbose
+
+  set changed [destroy_touched_wires $before]
+  global_route -end_incremental -congestion_report_file $reports/congestion_eco_$round.rpt
+  filler_placement $::env(FILL_CELLS)
+  check_placement -verbose
+  global_connect
+  route_with_antennas $round
+  global_connect
+
+  extract_corners eco_round_$round
+  report_round "round $round, routed and extracted"
+  if {!$changed} break
+  if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0
+      && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} break
+}
+
+report_design_area
+write_db $::env(FLOW_DIR)/5_3_eco.odb

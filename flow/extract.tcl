@@ -1,0 +1,6 @@
+# Extraction rewrites the wires that it reads, and the detailed router then
+# stops on them (DRT-1010), so it runs on a copy of the database.
+read_db $::env(EXTRACT_DB)
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(EXTRACT_SPEF)
