@@ -12,6 +12,15 @@ set block [ord::get_db_block]
 set reports $::env(FLOW_DIR)/reports
 file mkdir $reports
 
+# Reloaded, the router rips up the double-width trunk and spines and leaves
+# them open (sign-off's parasitics then join no load to clock_root). Without
+# the rule it keeps their wires, which stay legal.
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
 # Parasitics are extracted from the routed wires as sign-off extracts them,
 # with the wire capacitance of each corner set by the SPEF's unit.
 proc extract_corners {name} {
@@ -24,6 +33,31 @@ proc extract_corners {name} {
     exec sed -e "s/^\\*C_UNIT 1 PF\$/*C_UNIT $factor PF/" $raw > $::env(FLOW_DIR)/${name}_$corner.spef
     read_spef -corner $corner $::env(FLOW_DIR)/${name}_$corner.spef
   }
+}
+
+# Setup and hold TNS over the corners, and a tenth of a nanosecond for each
+# pin over its slew or capacitance limit and each net over the antenna ratio.
+# A round that scores below the database it started from is not kept.
+proc open_drivers {} {
+  utl::teeStringBegin
+  report_parasitic_annotation
+  set log [utl::teeStringEnd]
+  if {![regexp {Found (\d+) partially unannotated drivers} $log -> count]} {
+    error "eco: no parasitic annotation report"
+  }
+  return $count
+}
+
+proc round_score {antennas} {
+  if {[open_drivers] > $::open_before} {
+    puts "eco: [open_drivers] drivers with an open net, the round is not kept"
+    return -1e9
+  }
+  set score [sta::total_negative_slack -max]
+  foreach corner $::env(CORNERS) {
+    set score [expr {$score + [sta::total_negative_slack -min -corner $corner]}]
+  }
+  return [expr {$score - 0.1 * ([sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + $antennas)}]
 }
 
 proc report_round {title} {
@@ -98,14 +132,19 @@ proc route_with_antennas {tag} {
   set reports $::env(FLOW_DIR)/reports
   detailed_route -output_drc $reports/eco_${tag}_drc.rpt -droute_end_iter 64 -verbose 1
   set pass 0
-  while {[check_antennas -report_file $reports/eco_${tag}_antennas.rpt] && $pass < $::env(ECO_ANTENNA_PASSES)} {
+  while {[set antennas [check_antennas -report_file $reports/eco_${tag}_antennas.rpt]] && $pass < $::env(ECO_ANTENNA_PASSES)} {
     incr pass
     antenna_pass $reports/eco_${tag}_antennas.rpt eco_$tag
   }
+  return $antennas
 }
 
 extract_corners eco_routed
 report_round "routed, before repair"
+set ::open_before [open_drivers]
+set best eco_routed
+set best_score [round_score [check_antennas -report_file $reports/eco_routed_antennas.rpt]]
+puts [format "eco: score %.3f before repair" $best_score]
 
 # Each round repairs on the extracted parasitics, routes the touched nets
 # again and extracts once more. A repaired net keeps its old parasitics
@@ -146,15 +185,22 @@ for {set round 1} {$round <= $rounds} {incr round} {
   filler_placement $::env(FILL_CELLS)
   check_placement -verbose
   global_connect
-  route_with_antennas $round
+  set antennas [route_with_antennas $round]
   global_connect
 
   extract_corners eco_round_$round
   report_round "round $round, routed and extracted"
+  set score [round_score $antennas]
+  puts [format "eco: score %.3f after round %d" $score $round]
+  if {$score > $best_score} {
+    set best eco_round_$round
+    set best_score $score
+  }
   if {!$changed} break
   if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0
       && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} break
 }
 
 report_design_area
-write_db $::env(FLOW_DIR)/5_3_eco.odb
+puts "eco: $best kept"
+file copy -force $::env(FLOW_DIR)/$best.odb $::env(FLOW_DIR)/5_3_eco.odb
