@@ -35,6 +35,12 @@ proc extract_corners {name} {
   }
 }
 
+# Diodes count as loads, so every net that they join reads a fanout of 9
+# against the limit of 8, and repair_design split such nets with one-drive
+# buffers. Fanout is left to sign-off, and new buffers are of drive 4 or more.
+set_max_fanout 1000 [current_design]
+set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+
 # Setup and hold TNS over the corners, and a tenth of a nanosecond for each
 # pin over its slew or capacitance limit and each net over the antenna ratio.
 # A round that scores below the database it started from is not kept.
@@ -156,12 +162,11 @@ for {set round 1} {$round <= $rounds} {incr round} {
   global_route -start_incremental
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 
-  # sizing first, and buffers only on the paths that sizing leaves failing
+  # Setup is repaired by sizing only. A new net has no parasitics until it is
+  # routed and extracted, so the resizer chose buffers for wire-free nets: a
+  # buffering round took the reset tree of lane 5 from +0.23 to -1.79 ns.
   repair_timing -setup -repair_tns 100 -max_passes 10000 -skip_pin_swap \
     -skip_buffering -skip_gate_cloning -skip_buffer_removal
-  if {[sta::worst_slack -max] < 0} {
-    repair_timing -setup -repair_tns 100 -max_passes 10000 -skip_pin_swap -skip_gate_cloning
-  }
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
   # only new and resized cells are legalized
