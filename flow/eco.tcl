@@ -35,10 +35,7 @@ proc extract_corners {name} {
   }
 }
 
-# Diodes count as loads, so every net that they join reads a fanout of 9
-# against the limit of 8, and repair_design split such nets with one-drive
-# buffers. Fanout is left to sign-off, and new buffers are of drive 4 or more.
-set_max_fanout 1000 [current_design]
+# New buffers are of drive 4 or more.
 set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
 
 # Setup and hold TNS over the corners, and a tenth of a nanosecond for each
@@ -160,7 +157,10 @@ for {set round 1} {$round <= $rounds} {incr round} {
   set before [snapshot]
   remove_fillers
   global_route -start_incremental
-  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+  # Diodes count as loads, so every net that they join reads a fanout of 9
+  # against the limit of 8, and repair_design split the reset tree's nets
+  # (1,231 endpoints then failed). Slew and capacitance are repaired by the
+  # sizing below, and fanout is left to sign-off.
 
   # Setup is repaired by sizing only. A new net has no parasitics until it is
   # routed and extracted, so the resizer chose buffers for wire-free nets: a
