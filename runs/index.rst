@@ -108,3 +108,33 @@ use ideal clocks and placement parasitics, before timing repair.
      - 0 (KLayout, main and extra rules)
      - 1,173,933 cells without SRAMs (75,994 cells)
      - ``second_full_pass.rst``
+   * - fixed outline, placement
+     - 7a370fe
+     - detailed placement
+     - -0.11
+     - -0.12
+     - -0.39
+     - not routed
+     - not run
+     - 1,639,733 with SRAMs
+     - ``closure.rst``
+   * - route B: gated subtrees of fanout 8, layer RC fitted to sign-off
+     - 4181dd8 (route stage before the antenna change)
+     - routing, extracted as sign-off
+     - -0.50
+     - -13.26
+     - -0.0084
+     - 0
+     - 0 router markers
+     -
+     - ``closure.rst``
+   * - release run, routed-database repair by sizing
+     - 26dfadc, clean checkout
+     - sign-off
+     - -0.202
+     - -0.718
+     - +0.0213
+     - 0
+     - 0 (KLayout, main and extra rules)
+     - 1,133,534 cells without SRAMs (73,079 cells)
+     - ``closure.rst``
