@@ -95,8 +95,9 @@ First review
        over every sink, SRAM clock pins included.
      - Clock insertion and skew script at every stage from the clock tree on,
        failing above 2.7 ns or 0.6 ns. On the routed database of 8a37271
-       it reads 2.180 ns and 0.610 ns, a skew miss of 0.010 ns that stands in
-       ``signoff/pending`` (``runs/second_full_pass.rst``).
+       it read 2.180 ns and 0.610 ns. With fanout-8 trees under the clock
+       gates it reads 1.917 ns and 0.511 ns on the final database of the
+       release run of 26dfadc (``runs/closure.rst``).
    * - 10
      - At six lanes a stagger of 8 k left window offsets 41 to 63 uncovered.
      - minor
@@ -113,18 +114,20 @@ First review
      - serious
      - SRAM clocks balanced with the lane registers; hold is repaired by
        delay after each input register, about 1.2 ns of the loop's budget.
-     - Hold at every corner in the full sign-off run of 8a37271: -0.0245 ns
-       on three SRAM data pins at the fast corner and -0.0049 ns on one
-       address pin at the typical corner, still open; +0.009 ns at the slow
-       corner. The skew script reads 0.610 ns on that database.
+     - Hold at every corner in sign-off. At 8a37271 it missed by -0.0245 ns
+       on three SRAM data pins at the fast corner and -0.0049 ns at the
+       typical corner. The routed-database repair times hold at all three
+       corners, and the release run of 26dfadc passes with +0.150, +0.079
+       and +0.021 ns (``runs/closure.rst``).
    * - 13
      - The outline was sized before scan replacement, giving 54.5% with scan
        flops in, and 3:2 was applied to the core, not the die.
      - serious
      - The core is sized from the scan-replaced netlist at 52%, and 3:2 is
        applied to the die.
-     - The floorplan check at the start of placement, in CI: 52.59% on the
-       placement of a61cb77, the tie cells included.
+     - The floorplan check at the start of placement, in CI: 52.59% with the
+       tie cells. The outline is now fixed in the flow at the frozen die, and
+       the check holds the die and core to it.
    * - 14
      - The SRAM pin map and enable timing were wrong.
      - minor
@@ -137,7 +140,8 @@ First review
      - minor
      - Corrected; the trunk is budgeted to that corner.
      - The insertion script: 2.180 ns over every sink on the routed database
-       of 8a37271, the latest sink in lane 0 of the west column.
+       of 8a37271, and 1.917 ns on the final database of the release run of
+       26dfadc.
    * - 16
      - Samples closer than four cycles were flagged but processed, so dumps
        came faster than the schedule allows.

@@ -284,9 +284,23 @@ were judged on its own extraction, which matched sign-off's:
      - 10
      - 2
 
-On the routed database, before repair, ``scripts/clock_tree_check.tcl`` read
-core_clk insertion 1.927 ns and skew 0.520 ns over 8,106 sinks (8a37271:
-2.180 ns and 0.610 ns). Sign-off's power report puts 24.0 mW of the 93.6 mW
+``signoff run`` in ``make signoff`` gave SIGNOFF OPEN: 27 checks passed, and
+antenna, slack and electrical failed on their pending rows. On the final
+database and sign-off's slow-corner SPEF, ``scripts/clock_tree_check.tcl``
+read core_clk insertion 1.917 ns and skew 0.511 ns over 8,106 sinks, a pass
+(8a37271: 2.180 ns and 0.610 ns; 1.927 ns and 0.520 ns on the routed
+database before repair). The other scripts of ``make signoff`` passed as
+well: scan shift on 9 of 9 chains (8,164 flops), no TopMetal2 shape, the
+accumulate loop met in every lane with no exception (worst +0.046 ns, lane 4,
+``upd_from_sum_qq`` to ``sum_q[6]``), and the views and their check (100
+ports within 0.05 ns of flat timing at three corners). ``make signoff``
+exited 0, since its sign-off verdict was OPEN.
+
+After the run, a picture target given that build folder as ``FLOW_DIR`` from
+another checkout found the stamps' paths changed and rebuilt synthesis to the
+tree stage there before it was stopped; the final database, GDS, sign-off
+outputs and views of the run were not touched, but the earlier stage
+databases in that folder are no longer the run's. Sign-off's power report puts 24.0 mW of the 93.6 mW
 typical-corner workload power in the clock network (8a37271: 101.8 mW in
 all). The placed cell area fell from 1,173,933 to 1,133,534 um2.
 

@@ -13,9 +13,10 @@ block from its own 40 MHz clock.
 ![routed design](runs/images/6_final.jpg)
 
 The design is **not signed off**. `make signoff` from a clean checkout of
-commit 26dfadc (an empty `build/`) rebuilt every stage to GDS and ended with
-SIGNOFF FAIL: setup misses by 0.202 ns on 4 endpoints at the slow corner, 10
-pins on two nets are over the slew limit, and two nets break the antenna
+commit 26dfadc (an empty `build/`) rebuilt every stage to GDS, and its
+sign-off run ended with SIGNOFF OPEN (27 checks passed; antenna, slack and
+electrical open), and the project's scripts all passed: setup misses by 0.202 ns on 4 endpoints at the slow corner,
+10 pins on two nets are over the slew limit, and two nets break the antenna
 ratio. Hold passes at every corner, and so do DRC, LVS, the power grid and
 every function check. Each miss stands in `signoff/pending` with its figure,
 its cause and the attempts made. Later commits add only records and
@@ -41,9 +42,9 @@ fixes that led to it.
 | hold, every corner | slack >= 0 | +0.150 ns slow, +0.079 ns typical, +0.021 ns fast | signoff, `slack` |
 | slew and capacitance | Liberty limits | **10 pins over the slew limit** on 2 nets (worst 2.817 ns against 2.507); capacitance met | signoff, `electrical` |
 | antenna | ratio 200 | **2 nets over**: 261 on Metal2, 328 on Metal4 | signoff, `antenna` |
-| core_clk insertion / skew | 2.7 ns / 0.6 ns | see the project's script, `make signoff` log | `scripts/clock_tree_check.tcl` |
+| core_clk insertion / skew | 2.7 ns / 0.6 ns | 1.917 ns / 0.511 ns over 8,106 sinks, slow corner, sign-off's parasitics | `scripts/clock_tree_check.tcl` |
 | clock-pin slew, typical corner | 150 ps | 96.0 ps | signoff, `clocks` |
-| accumulate loop, every lane | setup met, no exception | see the loop-slack row of `runs/closure.rst` | `scripts/loop_slack.tcl` |
+| accumulate loop, every lane | setup met, no exception | met in all 6 lanes, worst +0.046 ns (lane 4) | `scripts/loop_slack.tcl` |
 | static IR drop per rail | 3% | 0.21% (252 feed points a rail at 150 um) | signoff, `ir` |
 | power over the workload | (recorded) | 93.6 mW at the typical corner, 24.0 mW of it in the clock network | signoff, `power` |
 | port budgets | 2.8 / 3.1 / 3.5 / 10 ns | met; port skew 0.288 ns | signoff, `clocks` |
@@ -53,8 +54,9 @@ fixes that led to it.
 | mutants | 85% all, 70% control | 90% (27 of 30), 90% (18 of 20); the 5 survivors proved equivalent per unit | signoff, `mutants`; `make proofs` |
 | LVS, equivalence, gate-level simulation | clean | pass | signoff |
 | DRC, kit's deck with the extra rules | no marker | 0 markers | signoff, `drc` |
-| scan chains | 9 chains shift | see the scan-shift row of `runs/closure.rst` | `scripts/scan_shift.sh` |
-| TopMetal2 free | no shape | see `runs/closure.rst` | `scripts/check_topmetal2.py` |
+| scan chains | 9 chains shift | 9 of 9 pass, 8,164 scan flops | `scripts/scan_shift.sh` |
+| TopMetal2 free | no shape | none | `scripts/check_topmetal2.py` |
+| hand-off views | check passes | GDS, LEF, Liberty at 3 corners, netlists, SPEF, SDC; 100 ports within 0.05 ns of flat timing | `make views`, `make check-views` |
 
 ## Open items
 
