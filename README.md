@@ -83,6 +83,26 @@ fixes that led to it.
 - The proof of the port A survivor rests on one system assumption (no energy
   update during a search), checked by a bench replay, not proved.
 
+## Release 1.0
+
+Release 1.0 stands on `make signoff NUM_CORES=8` run on a clean checkout of
+commit 26dfadc with an empty `build/`. The flow's inputs are unchanged in the
+commits after it, which add records, figures and documents.
+
+- Verdict: **not signed off**. The sign-off run in `make signoff` gave
+  SIGNOFF OPEN (27 checks passed; antenna, slack and electrical open on their
+  `signoff/pending` rows), and `signoff run --release` on the same database
+  gave SIGNOFF FAIL with the same three and `record`, whose figures were then
+  renewed in `runs/signoff.csv`. Every project script passed.
+- Views, built by `make views` from that run's final database and checked by
+  `make check-views` (`doc/integration.rst`): GDS, abstract LEF, Liberty at
+  the slow, typical and fast corners, the netlist and a copy with supply
+  pins, SPEF for each sign-off corner, and integration SDC for `func` and
+  `scan_shift`. They are built under `build/views/` and not committed.
+- Open, with reasons in `signoff/pending` and `runs/closure.rst`: setup
+  -0.202 ns on 4 endpoints (a rebuffer chain from the routing stage's repair),
+  10 slew pins on two nets, and two antenna nets.
+
 ## Use
 
 The tools are those installed on this machine: the `signoff` command (the
