@@ -19,8 +19,13 @@ flow's final database, or from another run's with ``VIEWS_FROM=FOLDER`` and
 database). ``build/views/sources.txt`` holds the database's checksum, the
 commit of the scripts and the checksum of each view. The views described
 here, and every figure below unless another run is named, come from the
-final database of the flow run at commit 8a37271 and from sign-off's
-extraction of it.
+release run, ``make signoff`` from a clean checkout at commit 26dfadc, from
+the final database of its flow and from sign-off's extraction of it. The
+database's SHA-256 checksum is
+``50ccd47d7086ed5e2f8247548e987b820a7d1434c5af73feb76849b860d1820c``.
+Sign-off of that run ended OPEN on setup, slew and antenna misses, which
+stand in the pending list, so the views carry a database that is not signed
+off.
 
 .. list-table::
    :header-rows: 1
@@ -32,35 +37,35 @@ extraction of it.
    * - layout
      - ``chubut_fhbb.gds``
      - copy of the flow's ``6_final.gds``, the GDS that sign-off reads
-     - 8a37271 flow run
+     - 26dfadc release run
    * - abstract
      - ``chubut_fhbb.lef``
      - ``write_abstract_lef -bloat_occupied_layers`` (``scripts/views/abstract.tcl``)
-     - 8a37271 flow run
+     - 26dfadc release run
    * - timing models
      - ``chubut_fhbb_slow_1p08V_125C.lib``, ``chubut_fhbb_typ_1p20V_25C.lib``,
        ``chubut_fhbb_fast_1p32V_m40C.lib``
      - ``write_timing_model``, one corner a session, finished by
        ``scripts/views/finish_liberty.py``
-     - 8a37271 flow run and sign-off parasitics
+     - 26dfadc release run and its sign-off parasitics
    * - netlist
      - ``chubut_fhbb.v``
      - copy of the flow's ``6_final.v``
-     - 8a37271 flow run
+     - 26dfadc release run
    * - netlist with supplies, for the chip's LVS
      - ``chubut_fhbb.pg.v``
      - ``write_verilog -include_pwr_gnd`` without the fill cells
-     - 8a37271 flow run
+     - 26dfadc release run
    * - parasitics
      - ``chubut_fhbb_slow_1p08V_125C.spef``, ``chubut_fhbb_typ_1p20V_25C.spef``,
        ``chubut_fhbb_fast_1p32V_m40C.spef``
      - sign-off's extraction (``signoff run --only parasitics``)
-     - 8a37271 sign-off run
+     - 26dfadc release run's sign-off
    * - constraints
      - ``chubut_fhbb.func.sdc``, ``chubut_fhbb.scan_shift.sdc``
      - ``scripts/views/write_sdc.py`` from the mode's constraints and flat
        timing at each corner
-     - 8a37271 flow run and sign-off parasitics
+     - 26dfadc release run and its sign-off parasitics
 
 The slow corner is 1.08 V and 125 C, the typical corner 1.2 V and 25 C, and
 the fast corner 1.32 V and -40 C, with the kit's fast SRAM view at -55 C,
@@ -68,10 +73,12 @@ which is the only fast view it has. Sign-off's extraction takes the slow
 corner at maximum and the fast corner at minimum wire RC. By default ``make
 views`` runs ``signoff run --only parasitics`` on the flow's database. On the
 8a37271 database that gave SPEF files equal to those of the sign-off run, the
-date line aside.
+date line aside. The release run named sign-off's parasitics folder with
+``PARASITICS_FROM``, so its SPEF views are copies of sign-off's own files.
 
-The netlist with supplies equals the one that sign-off writes for its own
-LVS. It leaves out only the fill cells, which have no signal pin.
+The netlist with supplies is identical to the one that sign-off wrote for
+its own LVS in the release run. It leaves out only the fill cells, which have
+no signal pin.
 
 Outline and pins
 ----------------
@@ -87,7 +94,8 @@ the signal pins lie inside theirs.
 The table is generated from the abstract LEF by ``scripts/views/pin_table.py``
 (``make pin-table``), and ``make check-views`` fails when it no longer matches
 the LEF. Positions are the centre of the pin along its edge, from the die's
-origin.
+origin. The abstract of the release run is identical to that of the 8a37271
+run, so no pin or strap has moved.
 
 .. pin table, written by scripts/views/pin_table.py from the abstract LEF (make pin-table)
 
@@ -234,15 +242,15 @@ either is wider than 5 um.
      - Worst static drop
      - At
    * - ``VDD``
-     - 2.64 mV (0.22%)
+     - 2.53 mV (0.21%)
      - ``clock_spine_0_buffer``, (36.2, 374.7) um
    * - ``VSS``
-     - 1.47 mV (0.12%)
-     - ``clkbuf_leaf_31_clock_tap_1_2``, (902.4, 922.0) um
+     - 1.12 mV (0.09%)
+     - ``_192464_``, (78.8, 574.2) um
 
-The figures are sign-off's ``ir`` check on the 8a37271 database, at the
-typical corner and 1.2 V, with the 101.8 mW that its ``power`` check found
-over the bench's sustained workload, about 85 mA. The specification's limit of
+The figures are sign-off's ``ir`` check in the 26dfadc release run, at the
+typical corner and 1.2 V, with the 93.6 mW that its ``power`` check found
+over the bench's sustained workload, about 78 mA. The specification's limit of
 3% per rail counts from the chip's supply to the cells, and the block's drop
 adds to the drop of the chip's grid at the feed points. The block's share is
 0.3% of each rail, which covers its measured drop, so the chip's grid must
@@ -288,40 +296,41 @@ drives it, with the 5% derates.
      - ``core_clk`` skew
      - ``cfg_clk`` mean (early, late)
    * - slow
-     - 1.681 ns (1.597, 1.765)
-     - 2.180 ns
-     - 1.570 ns
-     - 0.610 ns
-     - 0.501 ns (0.476, 0.526)
+     - 1.468 ns (1.395, 1.542)
+     - 1.917 ns
+     - 1.405 ns
+     - 0.511 ns
+     - 0.502 ns (0.478, 0.528)
    * - typical
-     - 1.118 ns (1.062, 1.174)
-     - 1.446 ns
-     - 1.074 ns
-     - 0.372 ns
-     - 0.313 ns (0.298, 0.329)
+     - 0.989 ns (0.939, 1.038)
+     - 1.300 ns
+     - 0.925 ns
+     - 0.375 ns
+     - 0.314 ns (0.299, 0.330)
    * - fast
-     - 0.796 ns (0.757, 0.836)
-     - 1.021 ns
-     - 0.754 ns
-     - 0.267 ns
-     - 0.206 ns (0.196, 0.217)
+     - 0.707 ns (0.672, 0.742)
+     - 0.946 ns
+     - 0.649 ns
+     - 0.297 ns
+     - 0.207 ns (0.197, 0.218)
 
 The means come from the flat timing that ``make views`` runs at each corner
 (``scripts/views/boundary.tcl``) and equal sign-off's ``clock_latency_ns``
 at the slow corner. The sinks come from ``scripts/clock_tree_check.tcl`` on
-the 8a37271 database with sign-off's parasitics and the libraries of each
-corner. Against the specification's limits at the slow corner, the insertion
-of 2.180 ns is within 2.7 ns, and the skew of 0.610 ns is 0.010 ns over
-0.6 ns. That miss stands in the pending list.
+the release database with sign-off's parasitics and the libraries of each
+corner, and at the slow corner they equal what ``make signoff`` printed.
+Against the specification's limits at the slow corner, the insertion of
+1.917 ns is within 2.7 ns and the skew of 0.511 ns is within 0.6 ns.
 
 The chip's clock must reach the block's ``core_clk`` pin earlier than the
 registers that exchange data with the block, by the mean insertion of the
-corner (1.681 ns at the slow corner). The Liberty views also carry the
+corner (1.468 ns at the slow corner). The Liberty views also carry the
 insertion as ``min_clock_tree_path`` and ``max_clock_tree_path``, without
-derates, from the earliest and latest register: 1.472 and 2.053 ns at the
-slow corner, 1.008 and 1.362 ns at the typical corner, 0.708 and 0.963 ns at
+derates, from the earliest and latest register: 1.315 and 1.802 ns at the
+slow corner, 0.866 and 1.223 ns at the typical corner, 0.608 and 0.891 ns at
 the fast corner. A tree builder that balances against the latest of these
-runs the block's registers about 0.4 ns early against the budgets.
+runs the block's registers about 0.33 ns early against the budgets at the
+slow corner.
 
 Resets
 ------
@@ -386,7 +395,7 @@ To shift, ``scan_mode`` and ``scan_en`` are held high and both clocks run at
 40 ns (25 MHz). ``scan_mode`` forces every clock gate on and passes the reset
 ports straight to the flip-flops, so both resets must stay high while
 shifting. ``scripts/scan_shift.sh`` shifted all nine chains
-of the 8a37271 database with both clocks in phase and found every chain's
+of the release database with both clocks in phase and found every chain's
 length and data (8,164 scan flip-flops). Scan ports have a budget of 25% of
 the 40 ns period, in and out, against the mean arrival of the chain's clock,
 and the ``scan_shift`` constraints carry the insertion at each corner as the
@@ -403,12 +412,12 @@ from the clock edge at the block's pin, an input budget grows by the
 insertion and an output budget shrinks by it. The integration constraints
 write them so, with the late insertion in setup and the early one in hold.
 At the slow corner the ADC samples must therefore arrive at the pins within
-2.8 + 1.765 = 4.565 ns of the ``core_clk`` edge at the block's pin.
+2.8 + 1.542 = 4.342 ns of the ``core_clk`` edge at the block's pin.
 
-The slacks below are flat timing of the 8a37271 database as sign-off times it
+The slacks below are flat timing of the release database as sign-off times it
 (the functional constraints on sign-off's parasitics, one corner a session),
-from ``make check-views``. Every input is driven by ``sg13g2_buf_4`` and
-every output drives 20 fF. Setup is worst at the slow corner and hold at the
+from ``make check-views`` in the release run. Every input is driven by
+``sg13g2_buf_4`` and every output drives 20 fF. Setup is worst at the slow corner and hold at the
 fast corner for every interface.
 
 .. list-table::
@@ -422,43 +431,43 @@ fast corner for every interface.
    * - ADC samples in (``adc_*``)
      - ``core_clk``
      - 2.8 ns
-     - 1.668 ns (``adc_valid``)
-     - 0.107 ns (``adc_i[8]``)
+     - 2.124 ns (``adc_valid``)
+     - 0.103 ns (``adc_i[8]``)
    * - hop command out (``hop_*``)
      - ``core_clk``
      - 3.1 ns
-     - 1.801 ns (``hop_channel[4]``)
-     - 0.346 ns (``hop_channel[5]``)
+     - 1.642 ns (``hop_channel[4]``)
+     - 0.357 ns (``hop_channel[5]``)
    * - MAC stream in (``m_axis_tready``)
      - ``core_clk``
      - 3.5 ns
-     - 0.426 ns
-     - 0.247 ns
+     - 0.480 ns
+     - 0.187 ns
    * - MAC stream out
      - ``core_clk``
      - 3.5 ns
-     - 1.777 ns (``m_axis_tdata[4]``)
-     - 0.210 ns (``m_axis_tdata[1]``)
+     - 1.701 ns (``m_axis_tvalid``)
+     - 0.275 ns (``m_axis_tdata[2]``)
    * - register port in
      - ``cfg_clk``
      - 10 ns
-     - 12.065 ns (``reg_req``)
-     - 0.132 ns (``reg_wdata[6]``)
+     - 12.212 ns (``reg_req``)
+     - 0.130 ns (``reg_wdata[6]``)
    * - register port out
      - ``cfg_clk``
      - 10 ns
-     - 13.702 ns (``reg_rdata[3]``)
-     - 0.174 ns (``reg_ack``)
+     - 13.704 ns (``reg_rdata[2]``)
+     - 0.175 ns (``reg_ack``)
    * - scan in, functional mode
      - chain's clock
      - 25% of the period
-     - 3.791 ns (``scan_in[6]``)
-     - 0.071 ns (``scan_in[2]``)
+     - 3.817 ns (``scan_in[6]``)
+     - 0.071 ns (``scan_in[7]``)
    * - scan out, functional mode
      - chain's clock
      - 25% of the period
-     - 2.868 ns (``scan_out[4]``)
-     - 0.253 ns (``scan_out[1]``)
+     - 3.127 ns (``scan_out[6]``)
+     - 0.252 ns (``scan_out[1]``)
 
 Timing views
 ------------
@@ -479,9 +488,9 @@ cell. The reset inputs carry no arc, and ``scan_en`` and ``scan_mode`` none,
 as they are held low in this mode. An input's capacitance includes the
 block's own wire from the pin to its first cell, up to 51 fF on the ADC
 inputs. The area is the die's, and the leakage is that of the whole block at
-the corner: 77.9 uW slow, 16.9 uW typical and 37.2 uW fast. The views
+the corner: 73.0 uW slow, 15.9 uW typical and 35.5 uW fast. The views
 carry no internal power, and the block's power over the sustained workload is
-101.8 mW at the typical corner. ``VDD`` and ``VSS`` are supply pins.
+93.6 mW at the typical corner. ``VDD`` and ``VSS`` are supply pins.
 
 The integration constraints are the block's own for each mode with the
 budgets counted from the clock edge at the port. They source no other file.
@@ -521,13 +530,15 @@ single-threaded sessions at a time and takes about 3 minutes.
      - 0.012 ns
      - 0.010 ns
 
-``make check-views`` passed on the views of the 8a37271 database, where the
-integration constraints gave the block's own slack to within 0.0001 ns. It
-failed, as it should, on copies of the views with one fault each: a LEF
+The table is from ``make check-views`` in the release run, which passed,
+and in which the integration constraints gave the block's own slack to within
+0.0001 ns in both modes at every corner. On the views of the 8a37271
+database the check failed, as it should, on copies with one fault each: a LEF
 with a height of 1500 um, a slow Liberty view without ``adc_valid``, a slow
 view with the setup and hold values of ``write_timing_model`` left without
 derates (up to 0.175 ns more slack than flat timing), and functional
 constraints with the late slow insertion of ``core_clk`` 0.05 ns too large.
+These faults were not tried again on the release views.
 
 Not covered
 -----------
