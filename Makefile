@@ -81,7 +81,7 @@ $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/clock_tree.sum
 	$(call run,clock_tree)
 
 # routing
-$(FLOW_DIR)/route.sum: flow/route.tcl flow/layer_rc.tcl $(FLOW_DIR)/4_cts.odb flow/load.tcl flow/config.mk $(SDC_FILE) FORCE
+$(FLOW_DIR)/route.sum: flow/route.tcl flow/antenna.tcl flow/layer_rc.tcl $(FLOW_DIR)/4_cts.odb flow/load.tcl flow/config.mk $(SDC_FILE) FORCE
 	@$(STAMP)
 
 $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/route.sum
@@ -90,7 +90,7 @@ $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/route.sum
 # repair on the routed database, timed at every sign-off corner
 export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                        $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
-$(FLOW_DIR)/eco.sum: flow/eco.tcl $(FLOW_DIR)/5_route.odb flow/load.tcl flow/config.mk $(SDC_FILE) FORCE
+$(FLOW_DIR)/eco.sum: flow/eco.tcl flow/antenna.tcl flow/extract.tcl $(FLOW_DIR)/5_route.odb flow/load.tcl flow/config.mk $(SDC_FILE) FORCE
 	@$(STAMP)
 
 $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/eco.sum

@@ -1,4 +1,5 @@
 source flow/load.tcl
+source flow/antenna.tcl
 
 load_database 5_route.odb
 set ::clock_tree_built 1
