@@ -431,10 +431,31 @@ dict for {net pins} $slow_clock_pins {
 }
 puts "clock tree: $slew_count buffers for clock pins still over [expr {$::env(CTS_SINK_SLEW_AIM) * 1000}] ps"
 
+# worst setup slack of the paths that the sinks of a leaf driver launch
+proc launch_slack {driver} {
+  set worst 1e9
+  foreach pin [$driver getITerms] {
+    if {[$pin isOutputSignal]} {
+      set net [$pin getNet]
+    }
+  }
+  foreach pin [$net getITerms] {
+    if {[$pin getInst] eq $driver} continue
+    foreach output [get_pins -of_objects [get_cells [[$pin getInst] getName]] -filter "direction == output"] {
+      set slack [get_property $output slack_max]
+      if {$slack ne "" && $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+
 # Every leaf driver whose sinks still come early gets a buffer ahead of it,
 # until every sink lies within the skew target of the latest.
 estimate_parasitics -placement
 set delay_count 0
+set spared [dict create]
 for {set round 0} {$round <= $::env(CTS_BALANCE_ROUNDS)} {incr round} {
   set earliest 1e9
   set latest -1e9
@@ -456,6 +477,15 @@ for {set round 0} {$round <= $::env(CTS_BALANCE_ROUNDS)} {incr round} {
   if {![llength $early] || $round == $::env(CTS_BALANCE_ROUNDS)} break
   foreach name $early {
     set inst $leaf_inst($name)
+
+    # A delay buffer ahead of a leaf also delays every path that its sinks
+    # launch. Where one of those paths is short of setup slack and the leaf
+    # already lies within the skew limit, the buffer is left out.
+    if {[dict get $leaf_arrival $name] >= $latest - $::env(CTS_SKEW_LIMIT) &&
+        [launch_slack $inst] < $::env(CTS_LAUNCH_SLACK)} {
+      dict set spared $name 1
+      continue
+    }
     set input [$inst findITerm A]
     if {$input eq "NULL"} {
       set input [$inst findITerm CLK]
@@ -468,7 +498,7 @@ for {set round 0} {$round <= $::env(CTS_BALANCE_ROUNDS)} {incr round} {
   }
   estimate_parasitics -placement
 }
-puts "clock tree: $delay_count balance buffers"
+puts "clock tree: $delay_count balance buffers, [dict size $spared] leaves left early to spare a launch path"
 
 write_db $::env(FLOW_DIR)/4_1_cts_tree.odb
 

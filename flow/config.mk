@@ -28,6 +28,10 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
 
+# Repair inserts buffers of drive 4 or more only. With sg13g2_buf_1 allowed,
+# timing repair at global route strung 29 of them on one net (3.2 ns).
+export REPAIR_DONT_USE = sg13g2_buf_1 sg13g2_buf_2
+
 # floorplan
 # The outline was frozen with the RTL: 52% starting utilization of the
 # scan-replaced netlist on a 3:2 die, on a 0.96 um step.
@@ -82,6 +86,10 @@ export CTS_BALANCE_BUFFER = sg13g2_buf_4
 export CTS_BALANCE_ROUNDS = 5
 export CTS_SINK_SLEW_AIM = 0.15
 export CTS_SKEW_TARGET = 0.45
+# a leaf within the skew limit gets no delay buffer where one of its sinks
+# launches a path with less setup slack than this
+export CTS_SKEW_LIMIT = 0.5
+export CTS_LAUNCH_SLACK = 0.4
 export SETUP_REPAIR_TNS = 100
 export HOLD_SLACK_MARGIN = 0.05
 

@@ -13,12 +13,12 @@ proc load_netlist {netlist} {
   }
   read_verilog $netlist
   link_design $::env(DESIGN_NAME)
-  set_dont_use $::env(DONT_USE_CELLS)
+  set_dont_use [concat $::env(DONT_USE_CELLS) $::env(REPAIR_DONT_USE)]
 }
 
 proc load_database {name} {
   read_db $::env(FLOW_DIR)/$name
-  set_dont_use $::env(DONT_USE_CELLS)
+  set_dont_use [concat $::env(DONT_USE_CELLS) $::env(REPAIR_DONT_USE)]
 }
 
 # a warning while the SDC is read means a name that matches nothing or an
@@ -136,6 +136,18 @@ proc rebuffer_chains {} {
     }
   }
   return $names
+}
+
+# chained rebuffer cells, and those of them on a failing setup path
+proc report_chains {title} {
+  set chains [rebuffer_chains]
+  set failing 0
+  foreach name $chains {
+    if {[get_property [get_pins $name/X] slack_max] < 0} {
+      incr failing
+    }
+  }
+  puts "chains, $title: [llength $chains] chained rebuffer cells, $failing on failing paths"
 }
 
 proc repair_setup {tns_percent} {

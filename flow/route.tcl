@@ -54,6 +54,7 @@ global_route -end_incremental -congestion_report_file $reports/congestion_repair
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns $::env(SETUP_REPAIR_TNS) -max_passes 10000
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations
+report_chains "global route"
 
 # sizing for timing can leave a driver too weak for its net
 repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
