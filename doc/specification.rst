@@ -587,6 +587,23 @@ corner, counted over every sink, SRAM clock pins included. A stock tree on the
 trial placement gave 3.9 ns, so the trunk and spines are built on the upper
 metals with strong buffers.
 
+Repair buffers. Timing and electrical repair insert sg13g2_buf_4 and larger
+only. At the slow corner sg13g2_buf_1 takes 0.59 ns to drive 108 fF (about
+750 um of Metal3), against about 0.29 ns for sg13g2_buf_4, which costs
+7.3 um2 more. A repair step that may use the weakest buffer isolates one
+critical sink at a time and strings buffers along a long net: the routing
+stage of release 1.0 left 29 sg13g2_buf_1 in a row (about 3.2 ns) on its
+worst path. Hold repair is not limited in this way, because it uses the delay
+cells.
+
+Clock balancing. Each leaf whose sinks are earlier than the skew target of
+0.45 ns allows gets a delay buffer ahead of it. A delay buffer on the launch
+side of a path costs that path its delay, so a leaf that already lies within
+0.48 ns of the latest sink keeps its timing where one of its sinks launches a
+path with less than 0.4 ns of setup slack at placement. The difference to the
+0.6 ns skew limit covers the change from the placement estimate to the routed
+tree (0.06 ns in release 1.0).
+
 Power. At the typical corner about 30 mW of SRAM reads and 20 to 30 mW of logic
 and clock, about 50 mA at 1.2 V. The refresh does not write, which saves about
 38 mW of SRAM write power (33 pJ a write at the typical corner). The drop limit

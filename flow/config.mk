@@ -88,7 +88,7 @@ export CTS_SINK_SLEW_AIM = 0.15
 export CTS_SKEW_TARGET = 0.45
 # a leaf within the skew limit gets no delay buffer where one of its sinks
 # launches a path with less setup slack than this
-export CTS_SKEW_LIMIT = 0.5
+export CTS_SKEW_LIMIT = 0.48
 export CTS_LAUNCH_SLACK = 0.4
 export SETUP_REPAIR_TNS = 100
 export HOLD_SLACK_MARGIN = 0.05
