@@ -593,8 +593,8 @@ only. At the slow corner sg13g2_buf_1 takes 0.59 ns to drive 108 fF (about
 7.3 um2 more. A repair step that may use the weakest buffer isolates one
 critical sink at a time and strings buffers along a long net: the routing
 stage of release 1.0 left 29 sg13g2_buf_1 in a row (about 3.2 ns) on its
-worst path. Hold repair is not limited in this way, because it uses the delay
-cells.
+worst path. Hold repair chooses among the remaining buffers and the kit's
+delay cells.
 
 Clock balancing. Each leaf whose sinks are earlier than the skew target of
 0.45 ns allows gets a delay buffer ahead of it. A delay buffer on the launch
