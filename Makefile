@@ -20,13 +20,14 @@ STAMP = mkdir -p $(@D)/logs && sha256sum $(filter-out FORCE,$^) > $@.new && \
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 run = $(OPENROAD) flow/$(1).tcl 2>&1 | tee $(FLOW_DIR)/logs/$(1).log
 
-.PHONY: synth floorplan pdn place cts route eco final signoff ci-flow check-floorplan FORCE
+.PHONY: synth floorplan pdn place cts grt route eco final signoff ci-flow check-floorplan FORCE
 
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_2_floorplan.odb
 pdn: $(FLOW_DIR)/2_3_pdn.odb
 place: $(FLOW_DIR)/3_5_place_dp.odb
 cts: $(FLOW_DIR)/4_cts.odb
+grt: $(FLOW_DIR)/5_1_grt.odb
 route: $(FLOW_DIR)/5_route.odb
 eco: $(FLOW_DIR)/5_3_eco.odb
 final: $(FLOW_DIR)/6_final.gds
@@ -81,11 +82,17 @@ $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/clock_tree.sum
 	$(call run,clock_tree)
 
 # routing
-$(FLOW_DIR)/route.sum: flow/route.tcl flow/antenna.tcl flow/layer_rc.tcl $(FLOW_DIR)/4_cts.odb flow/load.tcl flow/config.mk $(SDC_FILE) FORCE
+$(FLOW_DIR)/route.sum: flow/route.tcl flow/layer_rc.tcl $(FLOW_DIR)/4_cts.odb flow/load.tcl flow/config.mk $(SDC_FILE) FORCE
 	@$(STAMP)
 
-$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/route.sum
+$(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/route.sum
 	$(call run,route)
+
+$(FLOW_DIR)/detail_route.sum: flow/detail_route.tcl flow/antenna.tcl $(FLOW_DIR)/5_1_grt.odb flow/load.tcl flow/config.mk FORCE
+	@$(STAMP)
+
+$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/detail_route.sum
+	$(call run,detail_route)
 
 # repair on the routed database, timed at every sign-off corner
 export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \

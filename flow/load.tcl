@@ -16,6 +16,15 @@ proc load_netlist {netlist} {
   set_dont_use [concat $::env(DONT_USE_CELLS) $::env(REPAIR_DONT_USE)]
 }
 
+proc connect_supplies {} {
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD!$}
+  add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDDARRAY!$}
+  add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS!$}
+  global_connect
+}
+
 proc load_database {name} {
   read_db $::env(FLOW_DIR)/$name
   set_dont_use [concat $::env(DONT_USE_CELLS) $::env(REPAIR_DONT_USE)]

@@ -4,12 +4,7 @@ load_database 2_2_floorplan.odb
 read_constraints
 
 # supply nets
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD!$}
-add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDDARRAY!$}
-add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS!$}
-global_connect
+connect_supplies
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid, with the TopMetal1 straps as the block's supply pins

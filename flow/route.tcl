@@ -75,25 +75,5 @@ report_wns
 report_worst_slack -min
 report_clock_skew -setup
 write_db $::env(FLOW_DIR)/5_1_grt.odb
-
-# Fill cells go in before detailed routing, which then routes around them.
-# Decap cells are left out because they break M1.b next to some cells.
-filler_placement $::env(FILL_CELLS)
-check_placement -verbose
-global_connect
-
-detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1
-
-# antennas that detailed routing left are repaired, and the changed nets
-# routed again
-set pass 0
-while {[check_antennas -report_file $reports/route_antennas.rpt] && $pass < $::env(ANTENNA_PASSES)} {
-  incr pass
-  antenna_pass $reports/route_antennas.rpt route
-}
-global_connect
-
-report_design_area
-write_db $::env(FLOW_DIR)/5_route.odb
-
-save_image -width 2000 $::env(FLOW_DIR)/5_route.png
+write_def $::env(FLOW_DIR)/5_1_grt.def
+write_guides $::env(FLOW_DIR)/5_1_grt.guide
