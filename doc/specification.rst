@@ -587,14 +587,17 @@ corner, counted over every sink, SRAM clock pins included. A stock tree on the
 trial placement gave 3.9 ns, so the trunk and spines are built on the upper
 metals with strong buffers.
 
-Repair buffers. Timing and electrical repair insert sg13g2_buf_4 and larger
-only. At the slow corner sg13g2_buf_1 takes 0.59 ns to drive 108 fF (about
-750 um of Metal3), against about 0.29 ns for sg13g2_buf_4, which costs
-7.3 um2 more. A repair step that may use the weakest buffer isolates one
-critical sink at a time and strings buffers along a long net: the routing
-stage of release 1.0 left 29 sg13g2_buf_1 in a row (about 3.2 ns) on its
-worst path. Hold repair chooses among the remaining buffers and the kit's
-delay cells.
+Repair buffers. From global route on, timing and electrical repair insert
+sg13g2_buf_4 and larger only. At the slow corner sg13g2_buf_1 takes 0.59 ns
+to drive 108 fF (about 750 um of Metal3), against about 0.29 ns for
+sg13g2_buf_4, which costs 7.3 um2 more. A repair step that may use the
+weakest buffer isolates one critical sink at a time and strings buffers along
+a long net: the routing stage of release 1.0 left 29 sg13g2_buf_1 in a row
+(about 3.2 ns) on its worst path, and no later stage removed them. Placement
+and clock-tree repair keep every buffer, because each of them removes its
+chains and repairs again by sizing, and with the limit placement ended at
+-0.60 ns instead of -0.11 ns (see the run records). Hold repair chooses among
+the allowed buffers and the kit's delay cells.
 
 Clock balancing. Each leaf whose sinks are earlier than the skew target of
 0.45 ns allows gets a delay buffer ahead of it. A delay buffer on the launch

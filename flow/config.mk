@@ -28,8 +28,9 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
 
-# Repair inserts buffers of drive 4 or more only. With sg13g2_buf_1 allowed,
-# timing repair at global route strung 29 of them on one net (3.2 ns).
+# Repair from global route on inserts buffers of drive 4 or more only. With
+# sg13g2_buf_1 allowed, timing repair at global route strung 29 of them on one
+# net (3.2 ns).
 export REPAIR_DONT_USE = sg13g2_buf_1 sg13g2_buf_2
 
 # floorplan

@@ -13,7 +13,7 @@ proc load_netlist {netlist} {
   }
   read_verilog $netlist
   link_design $::env(DESIGN_NAME)
-  set_dont_use [concat $::env(DONT_USE_CELLS) $::env(REPAIR_DONT_USE)]
+  set_dont_use $::env(DONT_USE_CELLS)
 }
 
 proc connect_supplies {} {
@@ -27,7 +27,7 @@ proc connect_supplies {} {
 
 proc load_database {name} {
   read_db $::env(FLOW_DIR)/$name
-  set_dont_use [concat $::env(DONT_USE_CELLS) $::env(REPAIR_DONT_USE)]
+  set_dont_use $::env(DONT_USE_CELLS)
 }
 
 # a warning while the SDC is read means a name that matches nothing or an

@@ -2,6 +2,7 @@ source flow/load.tcl
 source flow/antenna.tcl
 
 load_database 4_cts.odb
+set_dont_use $::env(REPAIR_DONT_USE)
 set ::clock_tree_built 1
 read_constraints
 
