@@ -106,7 +106,5 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # repair on the routed database, at every sign-off corner
 export ECO_CORNERS = slow typ fast
-export ECO_SLEW_MARGIN = 5
-export ECO_CAP_MARGIN = 5
 export ECO_HOLD_MARGIN = 0.02
 export ECO_ANTENNA_PASSES = 3

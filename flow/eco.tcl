@@ -38,23 +38,65 @@ proc extract_corners {name} {
 
 # New buffers are of drive 4 or more.
 set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+proc dont_use {cell} {
+  foreach pattern [concat $::env(DONT_USE_CELLS) sg13g2_buf_1 sg13g2_buf_2] {
+    if {[string match $pattern $cell]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# names in timing reports carry no escapes
+proc find_iterm {name} {
+  return [[ord::get_db_block] findITerm [string map {[ \\[ ] \\]} $name]]
+}
+
+# A driver without parasitics is expected only where its output has no load:
+# the tree builder's dummy loads (clkload*), whose output is left unconnected,
+# and synthesized cells whose output nothing reads. Any other one, like a
+# partially annotated net, is an open net.
+proc open_drivers {} {
+  utl::redirectStringBegin
+  report_parasitic_annotation -report_unannotated
+  set log [utl::redirectStringEnd]
+  if {![regexp {Found (\d+) unannotated drivers} $log -> unannotated]
+      || ![regexp {Found (\d+) partially unannotated drivers} $log -> partial]} {
+    error "eco: no parasitic annotation report"
+  }
+  set dummy 0
+  set unloaded 0
+  set loaded {}
+  foreach line [split $log "\n"] {
+    if {![regexp {^\s+(\S+)$} $line -> name]} continue
+    set iterm [find_iterm $name]
+    if {$iterm eq "NULL"} {
+      lappend loaded $name
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      incr dummy
+    } elseif {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      incr unloaded
+    } else {
+      lappend loaded $name
+    }
+  }
+  if {$dummy + $unloaded + [llength $loaded] != $unannotated} {
+    error "eco: [expr {$dummy + $unloaded + [llength $loaded]}] of $unannotated unannotated drivers read"
+  }
+  puts "eco: $unannotated drivers without parasitics, $dummy without a net, $unloaded without a load, [llength $loaded] with loads [lrange $loaded 0 9]; $partial partially annotated"
+  return [expr {$partial + [llength $loaded]}]
+}
 
 # Setup and hold TNS over the corners, and a tenth of a nanosecond for each
 # pin over its slew or capacitance limit and each net over the antenna ratio.
 # A round that scores below the database it started from is not kept.
-proc open_drivers {} {
-  utl::teeStringBegin
-  report_parasitic_annotation
-  set log [utl::teeStringEnd]
-  if {![regexp {Found (\d+) partially unannotated drivers} $log -> count]} {
-    error "eco: no parasitic annotation report"
-  }
-  return $count
-}
-
 proc round_score {antennas} {
-  if {[open_drivers] > $::open_before} {
-    puts "eco: [open_drivers] drivers with an open net, the round is not kept"
+  set open [open_drivers]
+  if {$open > $::open_before} {
+    puts "eco: $open drivers with an open net, the round is not kept"
     return -1e9
   }
   set score [sta::total_negative_slack -max]
@@ -74,6 +116,9 @@ proc report_round {title} {
     puts [format "worst hold slack, %s corner: %.4f" $corner [sta::worst_slack -min -corner $corner]]
   }
   report_check_types -max_slew -max_capacitance -violators
+  set chained [llength [rebuffer_chains]]
+  puts "eco: $chained chained rebuffer cells"
+  return $chained
 }
 
 # cell master, place and orientation, and the nets on each pin
@@ -92,9 +137,8 @@ proc snapshot {} {
   return $cells
 }
 
-# Nets of new, resized, moved and removed cells lose their wires, so that the
-# router connects them again. Everything else keeps its routing.
-proc destroy_touched_wires {before} {
+# nets of new, resized, moved and removed cells
+proc touched_nets {before} {
   set block [ord::get_db_block]
   set touched [dict create]
   set changed 0
@@ -118,18 +162,155 @@ proc destroy_touched_wires {before} {
       dict set touched $net_name 1
     }
   }
-  set destroyed 0
+  set nets {}
   foreach net_name [dict keys $touched] {
     set net [$block findNet $net_name]
-    if {$net eq "NULL"} continue
+    if {$net ne "NULL"} {
+      lappend nets $net
+    }
+  }
+  puts "eco: $changed new, resized or moved cells and $removed removed cells touch [llength $nets] nets"
+  return [list [expr {$changed + $removed}] $nets]
+}
+
+# The incremental global router removes the wires of every net that it
+# routes again, which covers the touched nets. Any touched net that kept its
+# wire loses it here, so that the detailed router connects it again.
+proc destroy_touched_wires {nets} {
+  set destroyed 0
+  foreach net $nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
       incr destroyed
     }
   }
-  puts "eco: $changed new, resized or moved cells, $removed removed, $destroyed nets to route again"
-  return $changed
+  puts "eco: [expr {[llength $nets] - $destroyed}] of [llength $nets] touched nets lost their wires in global routing, $destroyed more here"
+}
+
+# Chained rebuffer cells come from the routing stage's timing repair. They
+# are removed by hand, because remove_buffers stops the incremental global
+# router on the merged nets (GRT-0703), and ahead of it the router leaves the
+# merged nets without a route. Each load of a removed cell moves to the
+# cell's input net.
+proc remove_chains {} {
+  set block [ord::get_db_block]
+  set names [rebuffer_chains]
+  set removed 0
+  foreach name $names {
+    set inst [$block findInst $name]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    if {[llength [$output getBTerms]] || [$inst isDoNotTouch]} continue
+    foreach pin [$output getITerms] {
+      if {[$pin getInst] ne $inst} {
+        $pin disconnect
+        $pin connect $input
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr removed
+  }
+  puts "eco: $removed of [llength $names] chained rebuffer cells removed"
+}
+
+# pins over their slew or capacitance limit at any corner
+proc electrical_pins {} {
+  set pins {}
+  foreach corner $::env(CORNERS) {
+    utl::redirectStringBegin
+    report_check_types -max_slew -max_capacitance -violators -corner $corner
+    set log [utl::redirectStringEnd]
+    foreach line [split $log "\n"] {
+      if {![regexp {\(VIOLATED\)} $line]} continue
+      if {![regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)$} $line -> name]} {
+        error "eco: unread violation line: $line"
+      }
+      lappend pins $name
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+# Each net with a pin over its slew or capacitance limit gets a stronger
+# driver of the same function, or where the driver has no larger size, one
+# buffer of drive 4 beside it. A new net has no parasitics until it is
+# routed and extracted, so the next round judges the change.
+proc repair_electrical {pins} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set nets [dict create]
+  foreach name $pins {
+    set iterm [find_iterm $name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      puts "eco: $name is no longer in the design"
+      continue
+    }
+    dict set nets [[$iterm getNet] getName] [$iterm getNet]
+  }
+  set sized 0
+  set buffered 0
+  set skipped {}
+  dict for {net_name net} $nets {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [$net getSigType] eq "CLOCK"} {
+      lappend skipped $net_name
+      continue
+    }
+
+    # Reset nets that carry antenna diodes are left out. The diodes count as
+    # loads, so the resizer reads these nets over the fanout limit and split
+    # them once (1,231 endpoints then failed setup), and a buffer routes the
+    # whole net again, which can undo the antenna repair that placed them.
+    set diodes 0
+    set resets 0
+    foreach pin [$net getITerms] {
+      if {[[[$pin getInst] getMaster] getName] eq $::env(ANTENNA_DIODE)} {
+        incr diodes
+      }
+      if {[[$pin getMTerm] getName] eq "RESET_B"} {
+        incr resets
+      }
+    }
+    if {$diodes && $resets} {
+      lappend skipped $net_name
+      continue
+    }
+
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    set larger {}
+    if {[regexp {^(.+)_(\d+)$} $master -> family size]} {
+      foreach cell [get_lib_cells -quiet ${family}_*] {
+        set candidate [get_name $cell]
+        if {![regexp "^[string map {. \\.} $family]_(\\d+)\$" $candidate -> drive] || $drive <= $size} continue
+        if {![dont_use $candidate]} {
+          lappend larger [list $drive $candidate]
+        }
+      }
+    }
+    if {[llength $larger]} {
+      set larger [lsort -integer -index 0 $larger]
+      set choice [lindex $larger end 1]
+      foreach entry $larger {
+        if {[lindex $entry 0] >= 4} {
+          set choice [lindex $entry 1]
+          break
+        }
+      }
+      $inst swapMaster [[ord::get_db] findMaster $choice]
+      puts "eco: $net_name, driver [$inst getName] $master sized to $choice"
+      incr sized
+    } else {
+      lassign [$inst getLocation] x y
+      set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -net $net_name -buffer_name electrical_buffer \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]]
+      puts "eco: $net_name, driver [$inst getName] $master, [get_full_name $buffer] (sg13g2_buf_4) at the driver"
+      incr buffered
+    }
+  }
+  puts "eco: [dict size $nets] nets over a slew or capacitance limit, $sized drivers sized, $buffered buffers, [llength $skipped] left out [lrange $skipped 0 9]"
 }
 
 proc route_with_antennas {tag} {
@@ -144,7 +325,7 @@ proc route_with_antennas {tag} {
 }
 
 extract_corners eco_routed
-report_round "routed, before repair"
+set chained(eco_routed) [report_round "routed, before repair"]
 set ::open_before [open_drivers]
 set best eco_routed
 set best_score [round_score [check_antennas -report_file $reports/eco_routed_antennas.rpt]]
@@ -155,13 +336,12 @@ puts [format "eco: score %.3f before repair" $best_score]
 # until then, so a second round sees what the first one left.
 set rounds 2
 for {set round 1} {$round <= $rounds} {incr round} {
-  set before [snapshot]
   remove_fillers
+  set before [snapshot]
+  set pins [electrical_pins]
   global_route -start_incremental
-  # Diodes count as loads, so every net that they join reads a fanout of 9
-  # against the limit of 8, and repair_design split the reset tree's nets
-  # (1,231 endpoints then failed). Slew and capacitance are repaired by the
-  # sizing below, and fanout is left to sign-off.
+  remove_chains
+  repair_electrical $pins
 
   # Setup is repaired by sizing only. A new net has no parasitics until it is
   # routed and extracted, so the resizer chose buffers for wire-free nets: a
@@ -186,8 +366,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
   check_placement -verbose
 
-  set changed [destroy_touched_wires $before]
+  lassign [touched_nets $before] changed nets
   global_route -end_incremental -congestion_report_file $reports/congestion_eco_$round.rpt
+  destroy_touched_wires $nets
   filler_placement $::env(FILL_CELLS)
   check_placement -verbose
   global_connect
@@ -195,7 +376,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   global_connect
 
   extract_corners eco_round_$round
-  report_round "round $round, routed and extracted"
+  set chained(eco_round_$round) [report_round "round $round, routed and extracted"]
   set score [round_score $antennas]
   puts [format "eco: score %.3f after round %d" $score $round]
   if {$score > $best_score} {
@@ -208,5 +389,5 @@ for {set round 1} {$round <= $rounds} {incr round} {
 }
 
 report_design_area
-puts "eco: $best kept"
+puts "eco: $best kept, with $chained($best) chained rebuffer cells against $chained(eco_routed) before the stage"
 file copy -force $::env(FLOW_DIR)/$best.odb $::env(FLOW_DIR)/5_3_eco.odb
