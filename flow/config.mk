@@ -107,4 +107,5 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 # repair on the routed database, at every sign-off corner
 export ECO_CORNERS = slow typ fast
 export ECO_HOLD_MARGIN = 0.02
+export ECO_PATH_SLEW = 0.8
 export ECO_ANTENNA_PASSES = 3

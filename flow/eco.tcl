@@ -233,6 +233,24 @@ proc electrical_pins {} {
   return [lsort -unique $pins]
 }
 
+# Drivers on failing setup paths whose output slew at the slow corner is
+# over ECO_PATH_SLEW. A single-size gate on a long net stays under the slew
+# limit and sizing cannot help it, yet its slew also costs the capture flop
+# setup time (sg13g2_xnor2_1 at 121 fF, 1.56 ns of slew and 0.64 ns of setup
+# in release 1.0).
+proc slow_path_pins {} {
+  set pins {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0 -corner slow] {
+    foreach pin [[$path_end path] pins] {
+      if {[get_property $pin direction] eq "output" && [get_property $pin slew_max] > $::env(ECO_PATH_SLEW)} {
+        lappend pins [get_full_name $pin]
+      }
+    }
+  }
+  puts "eco: [llength [lsort -unique $pins]] drivers on failing paths over $::env(ECO_PATH_SLEW) ns of slew"
+  return [lsort -unique $pins]
+}
+
 # Each net with a pin over its slew or capacitance limit gets a stronger
 # driver of the same function, or where the driver has no larger size, one
 # buffer of drive 4 beside it. A new net has no parasitics until it is
@@ -310,7 +328,7 @@ proc repair_electrical {pins} {
       incr buffered
     }
   }
-  puts "eco: [dict size $nets] nets over a slew or capacitance limit, $sized drivers sized, $buffered buffers, [llength $skipped] left out [lrange $skipped 0 9]"
+  puts "eco: [dict size $nets] nets over a slew or capacitance limit or slow on a failing path, $sized drivers sized, $buffered buffers, [llength $skipped] left out [lrange $skipped 0 9]"
 }
 
 proc route_with_antennas {tag} {
@@ -338,7 +356,7 @@ set rounds 2
 for {set round 1} {$round <= $rounds} {incr round} {
   remove_fillers
   set before [snapshot]
-  set pins [electrical_pins]
+  set pins [concat [electrical_pins] [slow_path_pins]]
   global_route -start_incremental
   remove_chains
   repair_electrical $pins
