@@ -33,20 +33,27 @@ loop-slack:
 	ODB=$(LOOP_ODB) SPEF=$(SLOW_SPEF) $(OPENROAD) scripts/loop_slack.tcl 2>&1 | tee $(REPORTS_DIR)/loop_slack.log
 
 # pictures for the run records: units coloured over the placement, and the
-# global router's usage per gcell
+# global router's usage per gcell. A picture names its stage and the commit
+# of the checkout that ran the flow, marked dirty where files differ from it;
+# PICTURE_COMMIT names another run's commit.
 IMAGES_DIR ?= runs/images
+PICTURE_COMMIT ?= $(shell git describe --always --dirty --abbrev=7)
+own_database = @case "$$(realpath -s $(1))" in "$(CURDIR)"/*) ;; \
+	*) echo "picture: FAIL, $(1) lies outside this checkout, so its commit is not known"; exit 1 ;; esac
 UNIT_ODB ?= $(FLOW_DIR)/6_final.odb
 UNIT_NAME = $(basename $(notdir $(UNIT_ODB)))
 unit-picture:
+	$(call own_database,$(UNIT_ODB))
 	mkdir -p $(REPORTS_DIR) $(IMAGES_DIR)
 	ODB=$(UNIT_ODB) CELLS=$(REPORTS_DIR)/units_$(UNIT_NAME).tsv $(OPENROAD) scripts/unit_picture.tcl 2>&1 | \
 	  tee $(REPORTS_DIR)/unit_picture.log
 	$(PYTHON_EXE) scripts/unit_picture.py $(REPORTS_DIR)/units_$(UNIT_NAME).tsv $(IMAGES_DIR)/units_$(UNIT_NAME).png \
-	  --title "$(UNIT_ODB)" 2>&1 | tee $(REPORTS_DIR)/units_$(UNIT_NAME).txt
+	  --stage $(UNIT_NAME) --commit "$(PICTURE_COMMIT)" 2>&1 | tee $(REPORTS_DIR)/units_$(UNIT_NAME).txt
 
 CONGESTION_ODB ?= $(FLOW_DIR)/5_1_grt.odb
 CONGESTION_NAME = $(basename $(notdir $(CONGESTION_ODB)))
 congestion-picture:
+	$(call own_database,$(CONGESTION_ODB))
 	mkdir -p $(REPORTS_DIR) $(IMAGES_DIR)
 	ODB=$(CONGESTION_ODB) HEATMAP=$(REPORTS_DIR)/congestion_$(CONGESTION_NAME).csv \
 	  OUTLINES=$(REPORTS_DIR)/congestion_$(CONGESTION_NAME).outlines \
@@ -55,4 +62,4 @@ congestion-picture:
 	tail -1 $(REPORTS_DIR)/congestion_picture.log | grep -q '^congestion_picture: gcell usage written'
 	$(PYTHON_EXE) scripts/congestion_picture.py $(REPORTS_DIR)/congestion_$(CONGESTION_NAME).csv \
 	  $(REPORTS_DIR)/congestion_$(CONGESTION_NAME).outlines $(IMAGES_DIR)/congestion_$(CONGESTION_NAME).png \
-	  --title "$(CONGESTION_ODB)" 2>&1 | tee $(REPORTS_DIR)/congestion_$(CONGESTION_NAME).txt
+	  --stage $(CONGESTION_NAME) --commit "$(PICTURE_COMMIT)" 2>&1 | tee $(REPORTS_DIR)/congestion_$(CONGESTION_NAME).txt

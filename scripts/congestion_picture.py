@@ -7,6 +7,11 @@ from pathlib import Path
 import klayout.db as db
 import klayout.lay as lay
 
+# stage of the flow by database name
+STAGES = {"3_3_place_gp": "global placement", "3_5_place_dp": "detailed placement", "4_cts": "clock tree",
+          "5_1_grt": "global route", "5_route": "detailed route", "5_3_eco": "routed-database repair",
+          "6_final": "final database"}
+
 # upper bound of each band in percent of capacity, and its colour
 BANDS = [(20, 0x2B83BA), (40, 0x64B5CD), (60, 0xABDDA4), (70, 0xE6F598), (80, 0xFEE08B),
          (90, 0xFDAE61), (100, 0xF46D43), (float("inf"), 0x9E0142)]
@@ -55,7 +60,8 @@ def main():
     parser.add_argument("outlines")
     parser.add_argument("image")
     parser.add_argument("--width", type=int, default=1600)
-    parser.add_argument("--title", default="")
+    parser.add_argument("--stage", required=True)
+    parser.add_argument("--commit", required=True)
     arguments = parser.parse_args()
 
     outlines = read_outlines(arguments.outlines)
@@ -116,8 +122,7 @@ def main():
     top.shapes(text_layer).insert(generator.text("SRAM, Metal1-4 blocked", layout.dbu, height * 0.8).moved(
         db.DVector(left + 1.5 * height, y + 0.1 * height).to_itype(layout.dbu)))
     notes = ["global route usage per gcell", "Metal2 to Metal5, after the flow's", "layer adjustments"]
-    if arguments.title:
-        notes.insert(0, arguments.title)
+    notes.insert(0, f"{STAGES.get(arguments.stage, arguments.stage)}, commit {arguments.commit}")
     for row, note in enumerate(notes):
         y = die[3] - (len(BANDS) + 2.5 + row) * 1.6 * height
         top.shapes(text_layer).insert(generator.text(note, layout.dbu, height * 0.6).moved(

@@ -9,6 +9,11 @@ from pathlib import Path
 import klayout.db as db
 import klayout.lay as lay
 
+# stage of the flow by database name
+STAGES = {"3_3_place_gp": "global placement", "3_5_place_dp": "detailed placement", "4_cts": "clock tree",
+          "5_1_grt": "global route", "5_route": "detailed route", "5_3_eco": "routed-database repair",
+          "6_final": "final database"}
+
 FRONT_END = ("u_adc_capture", "u_hop_sequencer", "u_dehop_nco", "u_dehop_mixer")
 BACK_END = ("u_slicer_framer", "u_axis_out")
 REGISTER_PORT = ("u_reg_port", "u_reg_file", "u_cfg_rst_sync")
@@ -48,6 +53,7 @@ def read_cells(path):
         fail(f"cannot read {path}")
     die = None
     cells = {}
+    regions = defaultdict(list)
     for line in open(path):
         fields = line.rstrip("\n").split("\t")
         if len(fields) < 7:
@@ -58,41 +64,54 @@ def read_cells(path):
         if name == "die":
             die = box
             continue
-        cells[name] = {"kind": kind, "master": master, "box": box, "nets": [net.replace("\\", "") for net in fields[7:]]}
+        if kind == "region":
+            regions[name.replace("_", " ")].append(box)
+            continue
+        nets = [net.replace("\\", "") for net in fields[7:]]
+        cells[name] = {"kind": kind, "master": master, "box": box, "nets": [net.removeprefix("out:") for net in nets],
+                       "drives": {net[4:] for net in nets if net.startswith("out:")}}
     if die is None or not cells:
         fail(f"{path}: no die outline or no cells")
-    return die, cells
+    return die, cells, regions
 
 
-# An unnamed gate takes the unit of the named cells nearest to it over signal
-# nets, breadth first; at equal distance the unit with the most neighbours wins.
+# An unnamed gate takes the unit of the named cells nearest to it that it
+# drives, as the RTL writes the logic ahead of a register in the register's
+# module, and a gate that drives none the unit of its nearest neighbours.
+# Only nets of up to fanout_limit pins count, and at equal distance the unit
+# with the most nets to the gate wins.
 def assign(cells, fanout_limit):
     members = defaultdict(list)
+    drivers = defaultdict(list)
     for name, cell in cells.items():
         if cell["kind"] == "physical" or CLOCK_CELL.match(name):
             continue
         for net in cell["nets"]:
             if not net.startswith("clock:"):
                 members[net].append(name)
+        for net in cell["drives"]:
+            drivers[net].append(name)
     units = {}
     for name, cell in cells.items():
         if cell["kind"] != "physical" and not CLOCK_CELL.match(name):
             unit = unit_of(name)
             if unit:
                 units[name] = unit
-    frontier = set(units)
-    while frontier:
-        votes = defaultdict(Counter)
-        for name in frontier:
-            for net in cells[name]["nets"]:
-                if net.startswith("clock:") or len(members[net]) > fanout_limit:
-                    continue
-                for neighbour in members[net]:
-                    if neighbour not in units:
-                        votes[neighbour][units[name]] += 1
-        for name, counter in votes.items():
-            units[name] = max(sorted(counter.items()), key=lambda item: item[1])[0]
-        frontier = set(votes)
+    for neighbours in (lambda name, net: drivers[net] if net not in cells[name]["drives"] else [],
+                       lambda name, net: members[net]):
+        frontier = set(units)
+        while frontier:
+            votes = defaultdict(Counter)
+            for name in frontier:
+                for net in cells[name]["nets"]:
+                    if net.startswith("clock:") or len(members[net]) > fanout_limit:
+                        continue
+                    for neighbour in neighbours(name, net):
+                        if neighbour not in units:
+                            votes[neighbour][units[name]] += 1
+            for name, counter in votes.items():
+                units[name] = max(sorted(counter.items()), key=lambda item: item[1])[0]
+            frontier = set(votes)
     return units
 
 
@@ -114,10 +133,11 @@ def main():
     parser.add_argument("image")
     parser.add_argument("--width", type=int, default=1600)
     parser.add_argument("--fanout-limit", type=int, default=16)
-    parser.add_argument("--title", default="")
+    parser.add_argument("--stage", required=True)
+    parser.add_argument("--commit", required=True)
     arguments = parser.parse_args()
 
-    die, cells = read_cells(arguments.cells)
+    die, cells, regions = read_cells(arguments.cells)
     units = assign(cells, arguments.fanout_limit)
     srams = {unit_of(name): cell["box"] for name, cell in cells.items() if cell["kind"] == "macro"}
     lanes = sorted({unit for unit in units.values() if unit.startswith("lane ")}, key=lambda unit: int(unit.split()[1]))
@@ -186,6 +206,12 @@ def main():
     frame = layout.layer(2, 0)
     text_layer = layout.layer(3, 0)
     top.shapes(outline).insert(db.DBox(*die))
+    # region outlines in the unit's colour
+    outlines = {}
+    for group, boxes in regions.items():
+        outlines[group] = layout.layer(200 + len(outlines), 0)
+        for box in boxes:
+            top.shapes(outlines[group]).insert(db.DBox(*box))
     hatches = {}
     for lane, box in srams.items():
         hatches[lane] = layout.layer(100 + len(hatches), 0)
@@ -201,10 +227,12 @@ def main():
         label = f"{group} ({len(groups[group])} cells)" + (" and SRAM" if group in srams else "")
         top.shapes(text_layer).insert(generator.text(label, layout.dbu, height * 0.8).moved(
             db.DVector(left + 1.5 * height, y + 0.1 * height).to_itype(layout.dbu)))
-    notes = ["unnamed gates take the unit of the nearest", f"named cells over nets of up to {arguments.fanout_limit} pins",
+    notes = ["unnamed gates take the unit of the nearest", "named cells that they drive, over nets",
+             f"of up to {arguments.fanout_limit} pins",
              "SRAMs hatched in their lane colour"]
-    if arguments.title:
-        notes.insert(0, arguments.title)
+    if regions:
+        notes.append("placement regions outlined in their unit colour")
+    notes.insert(0, f"{STAGES.get(arguments.stage, arguments.stage)}, commit {arguments.commit}")
     for row, note in enumerate(notes):
         y = die[3] - (len(order) + 1.5 + row) * 1.6 * height
         top.shapes(text_layer).insert(generator.text(note, layout.dbu, height * 0.6).moved(
@@ -220,6 +248,7 @@ def main():
     number = {index: layout.get_info(index).layer for index in layout.layer_indexes()}
     styles = {number[layers[group]]: (colour[group], 0) for group in order}
     styles.update({number[layer]: (colour.get(lane, 0x808080), 5) for lane, layer in hatches.items()})
+    styles.update({number[layer]: (colour.get(group, 0x808080), 1) for group, layer in outlines.items()})
     styles[number[outline]] = (0x000000, 1)
     styles[number[frame]] = (0x000000, 1)
     styles[number[text_layer]] = (0x000000, 0)

@@ -19,7 +19,16 @@ set die [$block getDieArea]
 puts $table [join [list die outline - [expr {[$die xMin] * $units}] [expr {[$die yMin] * $units}] \
   [expr {[$die xMax] * $units}] [expr {[$die yMax] * $units}]] \t]
 
-# one line a placed instance: name, class, box in um, then its signal nets
+# placement regions, one line a box
+foreach region [$block getRegions] {
+  foreach box [$region getBoundaries] {
+    puts $table [join [list [$region getName] region - [expr {[$box xMin] * $units}] [expr {[$box yMin] * $units}] \
+      [expr {[$box xMax] * $units}] [expr {[$box yMax] * $units}]] \t]
+  }
+}
+
+# one line a placed instance: name, class, box in um, then its signal nets,
+# those that it drives marked
 foreach inst [$block getInsts] {
   if {![$inst isPlaced]} continue
   set master [$inst getMaster]
@@ -37,7 +46,9 @@ foreach inst [$block getInsts] {
     set net [$iterm getNet]
     if {$net eq "NULL"} continue
     set type [$net getSigType]
-    if {$type eq "SIGNAL"} {
+    if {$type eq "SIGNAL" && [$iterm isOutputSignal]} {
+      lappend nets "out:[$net getName]"
+    } elseif {$type eq "SIGNAL"} {
       lappend nets [$net getName]
     } elseif {$type eq "CLOCK"} {
       lappend nets "clock:[$net getName]"
