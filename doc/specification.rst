@@ -550,6 +550,14 @@ routing exists only in the west band, the spine and the east band, because
 the SRAMs block Metal1 to Metal4. The dehopped sample bus leaves the west band
 along both bands and is registered once in the spine before the east lanes.
 
+No placement region holds a unit. A trial gave every lane a fence beside its
+own SRAM and the other units fences by their ports, which kept 99% of each
+lane's cells in place. It lost 0.7 ns at placement and 1.1 ns at global
+route, mostly because the placer of this OpenROAD cannot run timing-driven
+with regions (see the run records). Without regions, part of a lane spreads
+away from its SRAM, and 35 to 67% of a lane's cells lie nearer another lane's
+SRAM.
+
 The grid is Metal1 rails, Metal5 straps across the SRAMs' Metal4 power stripes,
 and TopMetal1 straps over the whole core, which are the block's supply pins.
 Nothing is drawn on TopMetal2.
