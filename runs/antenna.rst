@@ -54,7 +54,8 @@ Each trial loaded a database of the release run of 26dfadc and ran the passes
 of ``flow/antenna.tcl`` as changed here (on fb59a78) with 3 threads. The
 replay of the routing stage started from its global-route database
 (``5_1_grt.odb``) and ran the stage's filler placement, detailed routing and
-pass loop in one session, as ``flow/route.tcl`` does. The other two trials
+pass loop in one session, as ``flow/route.tcl`` did at fb59a78 (detailed
+routing is now the stage of ``flow/detail_route.tcl``). The other two trials
 reloaded a routed database and cleared the trunk's double-width rule first, as
 the repair stage does. Detailed routing took 36 minutes, and each pass 12 to
 13.

@@ -138,3 +138,93 @@ use ideal clocks and placement parasitics, before timing repair.
      - 0 (KLayout, main and extra rules)
      - 1,133,534 cells without SRAMs (73,079 cells)
      - ``closure.rst``
+   * - replay of the routing stage from the release's clock-tree database
+     - c34f953
+     - detailed route, two antenna passes
+     - -0.65
+     - -7.48
+     -
+     - 0
+     - 14,529 first-pass router markers against 14,459
+     -
+     - ``repeatability.rst``
+   * - detailed routing from DEF and sorted guides, twice (drtA, drtB)
+     - 66bbefd
+     - detailed route, two antenna passes
+     -
+     -
+     -
+     - 0
+     - equal in both runs
+     -
+     - ``repeatability.rst``
+   * - ABC speed script (``ABC_AREA = 0``)
+     - c34f953
+     - detailed placement
+     - -0.59
+     - -11.57
+     - -0.44
+     - not routed
+     - not run
+     - 1,699,131 with SRAMs
+     - ``synthesis_mapping.rst``
+   * - repair buffers of drive 4 and up at every stage
+     - d99c0fc
+     - clock tree
+     - -0.56
+     - -7.26
+     -
+     - not routed
+     - not run
+     -
+     - ``repair_buffers.rst``
+   * - repair buffers of drive 4 and up from global route on
+     - 8a69344 (working tree), release 1.0 clock-tree database
+     - global route
+     - -0.36
+     - -7.20
+     -
+     - 0
+     - not run
+     -
+     - ``repair_buffers.rst``
+   * - launch leaves spared in clock balancing
+     - f304fe9, release 1.0 placement
+     - clock tree
+     - -0.28
+     - -3.30
+     - +0.04
+     - not routed
+     - not run
+     -
+     - ``repair_buffers.rst``
+   * - placement regions, final trial
+     - fb59a78 with the trial's changes
+     - global route
+     - -1.61
+     - -195.30
+     - -0.13
+     - 0
+     - not run
+     -
+     - ``regions.rst``
+   * - repair stage with chain removal and the slew step, release 1.0 routed database
+     - fb59a78 with the stage's changes
+     - repair stage, extracted as sign-off
+     - -0.20
+     - -0.20
+     - +0.0211
+     - 0
+     - 0 router markers
+     - 1,710,408 with SRAMs
+     - ``repair_stage.rst``
+   * - antenna pass at the failing gate, replay from the release's global-route database
+     - fb59a78 with the pass's changes
+     - detailed route, two antenna passes
+     -
+     -
+     -
+     - 0
+     - 0 router markers, 0 antenna nets in sign-off's check
+     -
+     - ``antenna.rst``
