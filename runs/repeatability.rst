@@ -62,5 +62,13 @@ routes. Two runs of that stage at 4 threads from the same files
 Both runs were stopped there, to free the cores, so their final databases
 were not compared.
 
+At 8 threads the stage of the release 1.1 run (b24d038) was run a second time
+from that run's 5_1_grt.def and guides (``exp/drt8``). Both logs give the
+same violations in every iteration (14286, 3211, 2163, 86, 9, 9, 0), 32 nets
+in the one antenna pass, and none after it, and the two routed databases
+write byte-identical DEF, wires included (78,573,942 bytes). Placement, the
+clock tree and global route of that run gave release 1.0's figures again
+(placement -0.11 / -0.12 ns before the clock tree changes took effect).
+
 The stages after detailed routing read its database in a new session, so
 they inherit its order.
