@@ -351,8 +351,10 @@ puts [format "eco: score %.3f before repair" $best_score]
 
 # Each round repairs on the extracted parasitics, routes the touched nets
 # again and extracts once more. A repaired net keeps its old parasitics
-# until then, so a second round sees what the first one left.
-set rounds 2
+# until then, so the next round sees what the last one left. The release 1.1
+# run ended its second round 5 ps short on one endpoint, which a third round
+# repaired.
+set rounds 4
 for {set round 1} {$round <= $rounds} {incr round} {
   remove_fillers
   set before [snapshot]
