@@ -85,6 +85,12 @@ had left on the worst path, at 0.88 ns of slew. Sign-off then read:
          fail setup_slack_ns: -0.005184, recorded as -0.20232 (within 0.139)
    SIGNOFF FAIL chubut_fhbb (not signed off): 26 passed; failed: antenna, electrical, record; open: slack
 
+The project's scripts in that run all passed: core_clk insertion 1.898 ns
+and skew 0.513 ns over 8,106 sinks, scan shift on 9 of 9 chains, no shape on
+TopMetal2, the accumulate loop met in all six lanes (worst +0.101 ns, lane
+4), and the views with their check (100 ports within 0.05 ns of flat timing
+at three corners).
+
 Antenna and slew had nothing left to fail, and the record held release 1.0's
 figures. ``signoff run --record --only
 size,placement,exceptions,constrained,slack,power,routing`` on the same
