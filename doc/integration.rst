@@ -18,14 +18,20 @@ flow's final database, or from another run's with ``VIEWS_FROM=FOLDER`` and
 ``PARASITICS_FROM=FOLDER`` (the parasitics that sign-off extracted from that
 database). ``build/views/sources.txt`` holds the database's checksum, the
 commit of the scripts and the checksum of each view. The views described
-here, and every figure below unless another run is named, come from the
-release run, ``make signoff`` from a clean checkout at commit 26dfadc, from
-the final database of its flow and from sign-off's extraction of it. The
-database's SHA-256 checksum is
-``50ccd47d7086ed5e2f8247548e987b820a7d1434c5af73feb76849b860d1820c``.
-Sign-off of that run ended OPEN on setup, slew and antenna misses, which
-stand in the pending list, so the views carry a database that is not signed
-off.
+here, and every figure below unless another run is named, come from the run
+of release 1.1, ``make signoff`` from a clean checkout at commit b24d038,
+from the final database of its flow and from sign-off's extraction of it.
+The database's SHA-256 checksum is
+``0e4b68f6c7e8fd6e25a8a1ba492a9112d621f3df06d48d927bfc1de83b494138``.
+
+Sign-off of that run ended FAIL, so the views carry a database that is not
+signed off. Setup at the slow corner missed by 0.005 ns at one endpoint
+(``gen_lane[4].u_accum.peak_energy_q[2]``), which stands in the pending list
+as an open check. The antenna and electrical checks passed on the layout and
+failed only because their pending rows no longer match a miss. The record
+check failed because the setup slack and the count of excepted endpoints
+differ from the recorded figures, which are those of release 1.0 (commit
+26dfadc).
 
 .. list-table::
    :header-rows: 1
@@ -37,35 +43,35 @@ off.
    * - layout
      - ``chubut_fhbb.gds``
      - copy of the flow's ``6_final.gds``, the GDS that sign-off reads
-     - 26dfadc release run
+     - release 1.1 run (b24d038)
    * - abstract
      - ``chubut_fhbb.lef``
      - ``write_abstract_lef -bloat_occupied_layers`` (``scripts/views/abstract.tcl``)
-     - 26dfadc release run
+     - release 1.1 run (b24d038)
    * - timing models
      - ``chubut_fhbb_slow_1p08V_125C.lib``, ``chubut_fhbb_typ_1p20V_25C.lib``,
        ``chubut_fhbb_fast_1p32V_m40C.lib``
      - ``write_timing_model``, one corner a session, finished by
        ``scripts/views/finish_liberty.py``
-     - 26dfadc release run and its sign-off parasitics
+     - release 1.1 run (b24d038) and its sign-off parasitics
    * - netlist
      - ``chubut_fhbb.v``
      - copy of the flow's ``6_final.v``
-     - 26dfadc release run
+     - release 1.1 run (b24d038)
    * - netlist with supplies, for the chip's LVS
      - ``chubut_fhbb.pg.v``
      - ``write_verilog -include_pwr_gnd`` without the fill cells
-     - 26dfadc release run
+     - release 1.1 run (b24d038)
    * - parasitics
      - ``chubut_fhbb_slow_1p08V_125C.spef``, ``chubut_fhbb_typ_1p20V_25C.spef``,
        ``chubut_fhbb_fast_1p32V_m40C.spef``
      - sign-off's extraction (``signoff run --only parasitics``)
-     - 26dfadc release run's sign-off
+     - sign-off of the release 1.1 run (b24d038)
    * - constraints
      - ``chubut_fhbb.func.sdc``, ``chubut_fhbb.scan_shift.sdc``
      - ``scripts/views/write_sdc.py`` from the mode's constraints and flat
        timing at each corner
-     - 26dfadc release run and its sign-off parasitics
+     - release 1.1 run (b24d038) and its sign-off parasitics
 
 The slow corner is 1.08 V and 125 C, the typical corner 1.2 V and 25 C, and
 the fast corner 1.32 V and -40 C, with the kit's fast SRAM view at -55 C,
@@ -73,12 +79,14 @@ which is the only fast view it has. Sign-off's extraction takes the slow
 corner at maximum and the fast corner at minimum wire RC. By default ``make
 views`` runs ``signoff run --only parasitics`` on the flow's database. On the
 8a37271 database that gave SPEF files equal to those of the sign-off run, the
-date line aside. The release run named sign-off's parasitics folder with
-``PARASITICS_FROM``, so its SPEF views are copies of sign-off's own files.
+date line aside. The release 1.1 run named sign-off's parasitics folder
+with ``PARASITICS_FROM``, so its SPEF views are byte for byte sign-off's own
+files. Its layout and netlist views are likewise equal to the flow's
+``6_final.gds`` and ``6_final.v``.
 
 The netlist with supplies is identical to the one that sign-off wrote for
-its own LVS in the release run. It leaves out only the fill cells, which have
-no signal pin.
+its own LVS in the release 1.1 run. It leaves out only the fill cells, which
+have no signal pin.
 
 Outline and pins
 ----------------
@@ -94,8 +102,9 @@ the signal pins lie inside theirs.
 The table is generated from the abstract LEF by ``scripts/views/pin_table.py``
 (``make pin-table``), and ``make check-views`` fails when it no longer matches
 the LEF. Positions are the centre of the pin along its edge, from the die's
-origin. The abstract of the release run is identical to that of the 8a37271
-run, so no pin or strap has moved.
+origin. The abstract of release 1.1 holds the same lines as that of release
+1.0 (26dfadc), with the supply pins listed first, so no pin, strap or
+obstruction has moved and the table is unchanged.
 
 .. pin table, written by scripts/views/pin_table.py from the abstract LEF (make pin-table)
 
@@ -242,17 +251,19 @@ either is wider than 5 um.
      - Worst static drop
      - At
    * - ``VDD``
-     - 2.53 mV (0.21%)
+     - 2.51 mV (0.21%)
      - ``clock_spine_0_buffer``, (36.2, 374.7) um
    * - ``VSS``
-     - 1.12 mV (0.09%)
-     - ``_192464_``, (78.8, 574.2) um
+     - 1.10 mV (0.09%)
+     - ``_179556_``, (87.0, 574.3) um
 
-The figures are sign-off's ``ir`` check in the 26dfadc release run, at the
+The figures are sign-off's ``ir`` check in the release 1.1 run, at the
 typical corner and 1.2 V, with the 93.6 mW that its ``power`` check found
-over the bench's sustained workload, about 78 mA. The specification's limit of
-3% per rail counts from the chip's supply to the cells, and the block's drop
-adds to the drop of the chip's grid at the feed points. The block's share is
+over the bench's sustained workload, about 78 mA. The worst ``VDD`` drop is
+shared by 14 cells of one row near the west edge at y = 374 um, and the
+table names one of them. The specification's limit of 3% per rail counts
+from the chip's supply to the cells, and the block's drop adds to the drop
+of the chip's grid at the feed points. The block's share is
 0.3% of each rail, which covers its measured drop, so the chip's grid must
 hold its own drop at every feed point over the block to 2.7%. A later
 database must be measured again against that share.
@@ -296,38 +307,39 @@ drives it, with the 5% derates.
      - ``core_clk`` skew
      - ``cfg_clk`` mean (early, late)
    * - slow
-     - 1.468 ns (1.395, 1.542)
-     - 1.917 ns
-     - 1.405 ns
-     - 0.511 ns
-     - 0.502 ns (0.478, 0.528)
+     - 1.458 ns (1.385, 1.531)
+     - 1.898 ns
+     - 1.385 ns
+     - 0.513 ns
+     - 0.501 ns (0.476, 0.526)
    * - typical
-     - 0.989 ns (0.939, 1.038)
-     - 1.300 ns
+     - 0.980 ns (0.931, 1.029)
+     - 1.288 ns
      - 0.925 ns
-     - 0.375 ns
-     - 0.314 ns (0.299, 0.330)
+     - 0.363 ns
+     - 0.314 ns (0.298, 0.329)
    * - fast
-     - 0.707 ns (0.672, 0.742)
-     - 0.946 ns
-     - 0.649 ns
-     - 0.297 ns
-     - 0.207 ns (0.197, 0.218)
+     - 0.700 ns (0.665, 0.735)
+     - 0.944 ns
+     - 0.645 ns
+     - 0.299 ns
+     - 0.207 ns (0.197, 0.217)
 
 The means come from the flat timing that ``make views`` runs at each corner
 (``scripts/views/boundary.tcl``) and equal sign-off's ``clock_latency_ns``
 at the slow corner. The sinks come from ``scripts/clock_tree_check.tcl`` on
-the release database with sign-off's parasitics and the libraries of each
-corner, and at the slow corner they equal what ``make signoff`` printed.
-Against the specification's limits at the slow corner, the insertion of
-1.917 ns is within 2.7 ns and the skew of 0.511 ns is within 0.6 ns.
+the release 1.1 database with sign-off's parasitics and the libraries of
+each corner, and at the slow corner they equal what ``make signoff``
+printed. Against the specification's limits at the slow corner, the
+insertion of 1.898 ns is within 2.7 ns and the skew of 0.513 ns is within
+0.6 ns.
 
 The chip's clock must reach the block's ``core_clk`` pin earlier than the
 registers that exchange data with the block, by the mean insertion of the
-corner (1.468 ns at the slow corner). The Liberty views also carry the
+corner (1.458 ns at the slow corner). The Liberty views also carry the
 insertion as ``min_clock_tree_path`` and ``max_clock_tree_path``, without
-derates, from the earliest and latest register: 1.315 and 1.802 ns at the
-slow corner, 0.866 and 1.223 ns at the typical corner, 0.608 and 0.891 ns at
+derates, from the earliest and latest register: 1.295 and 1.784 ns at the
+slow corner, 0.866 and 1.211 ns at the typical corner, 0.604 and 0.889 ns at
 the fast corner. A tree builder that balances against the latest of these
 runs the block's registers about 0.33 ns early against the budgets at the
 slow corner.
@@ -394,8 +406,8 @@ after placement, and none mixes clocks.
 To shift, ``scan_mode`` and ``scan_en`` are held high and both clocks run at
 40 ns (25 MHz). ``scan_mode`` forces every clock gate on and passes the reset
 ports straight to the flip-flops, so both resets must stay high while
-shifting. ``scripts/scan_shift.sh`` shifted all nine chains
-of the release database with both clocks in phase and found every chain's
+shifting. ``scripts/scan_shift.sh`` shifted all nine chains of
+the release 1.1 database with both clocks in phase and found every chain's
 length and data (8,164 scan flip-flops). Scan ports have a budget of 25% of
 the 40 ns period, in and out, against the mean arrival of the chain's clock,
 and the ``scan_shift`` constraints carry the insertion at each corner as the
@@ -412,13 +424,13 @@ from the clock edge at the block's pin, an input budget grows by the
 insertion and an output budget shrinks by it. The integration constraints
 write them so, with the late insertion in setup and the early one in hold.
 At the slow corner the ADC samples must therefore arrive at the pins within
-2.8 + 1.542 = 4.342 ns of the ``core_clk`` edge at the block's pin.
+2.8 + 1.531 = 4.331 ns of the ``core_clk`` edge at the block's pin.
 
-The slacks below are flat timing of the release database as sign-off times it
-(the functional constraints on sign-off's parasitics, one corner a session),
-from ``make check-views`` in the release run. Every input is driven by
-``sg13g2_buf_4`` and every output drives 20 fF. Setup is worst at the slow corner and hold at the
-fast corner for every interface.
+The slacks below are flat timing of the release 1.1 database as sign-off
+times it (the functional constraints on sign-off's parasitics, one corner a
+session), from ``make check-views`` in the release 1.1 run. Every input is
+driven by ``sg13g2_buf_4`` and every output drives 20 fF. Setup is worst at
+the slow corner and hold at the fast corner for every interface.
 
 .. list-table::
    :header-rows: 1
@@ -431,43 +443,43 @@ fast corner for every interface.
    * - ADC samples in (``adc_*``)
      - ``core_clk``
      - 2.8 ns
-     - 2.124 ns (``adc_valid``)
-     - 0.103 ns (``adc_i[8]``)
+     - 2.156 ns (``adc_valid``)
+     - 0.100 ns (``adc_i[8]``)
    * - hop command out (``hop_*``)
      - ``core_clk``
      - 3.1 ns
-     - 1.642 ns (``hop_channel[4]``)
-     - 0.357 ns (``hop_channel[5]``)
+     - 1.612 ns (``hop_strobe``)
+     - 0.336 ns (``hop_channel[5]``)
    * - MAC stream in (``m_axis_tready``)
      - ``core_clk``
      - 3.5 ns
-     - 0.480 ns
+     - 0.471 ns
      - 0.187 ns
    * - MAC stream out
      - ``core_clk``
      - 3.5 ns
-     - 1.701 ns (``m_axis_tvalid``)
-     - 0.275 ns (``m_axis_tdata[2]``)
+     - 1.733 ns (``m_axis_tdata[4]``)
+     - 0.268 ns (``m_axis_tdata[1]``)
    * - register port in
      - ``cfg_clk``
      - 10 ns
-     - 12.212 ns (``reg_req``)
-     - 0.130 ns (``reg_wdata[6]``)
+     - 12.337 ns (``reg_req``)
+     - 0.130 ns (``reg_wdata[13]``)
    * - register port out
      - ``cfg_clk``
      - 10 ns
-     - 13.704 ns (``reg_rdata[2]``)
-     - 0.175 ns (``reg_ack``)
+     - 13.711 ns (``reg_rdata[2]``)
+     - 0.176 ns (``reg_ack``)
    * - scan in, functional mode
      - chain's clock
      - 25% of the period
-     - 3.817 ns (``scan_in[6]``)
-     - 0.071 ns (``scan_in[7]``)
+     - 3.806 ns (``scan_in[6]``)
+     - 0.074 ns (``scan_in[2]``)
    * - scan out, functional mode
      - chain's clock
      - 25% of the period
-     - 3.127 ns (``scan_out[6]``)
-     - 0.252 ns (``scan_out[1]``)
+     - 2.942 ns (``scan_out[4]``)
+     - 0.268 ns (``scan_out[1]``)
 
 Timing views
 ------------
@@ -488,7 +500,7 @@ cell. The reset inputs carry no arc, and ``scan_en`` and ``scan_mode`` none,
 as they are held low in this mode. An input's capacitance includes the
 block's own wire from the pin to its first cell, up to 51 fF on the ADC
 inputs. The area is the die's, and the leakage is that of the whole block at
-the corner: 73.0 uW slow, 15.9 uW typical and 35.5 uW fast. The views
+the corner: 73.2 uW slow, 15.9 uW typical and 35.5 uW fast. The views
 carry no internal power, and the block's power over the sustained workload is
 93.6 mW at the typical corner. ``VDD`` and ``VSS`` are supply pins.
 
@@ -522,7 +534,8 @@ single-threaded sessions at a time and takes about 3 minutes.
      - Views optimistic by at most
    * - slow
      - 0.044 ns (setup of ``adc_i[9]``, pessimistic)
-     - 0.027 ns (setup of register port and scan inputs, hold of ADC inputs)
+     - 0.027 ns (hold of ``adc_i[9]``, and 0.026 ns on setup of register port
+       and scan inputs)
    * - typical
      - 0.023 ns
      - 0.016 ns
@@ -530,7 +543,7 @@ single-threaded sessions at a time and takes about 3 minutes.
      - 0.012 ns
      - 0.010 ns
 
-The table is from ``make check-views`` in the release run, which passed,
+The table is from ``make check-views`` in the release 1.1 run, which passed,
 and in which the integration constraints gave the block's own slack to within
 0.0001 ns in both modes at every corner. On the views of the 8a37271
 database the check failed, as it should, on copies with one fault each: a LEF
@@ -538,7 +551,7 @@ with a height of 1500 um, a slow Liberty view without ``adc_valid``, a slow
 view with the setup and hold values of ``write_timing_model`` left without
 derates (up to 0.175 ns more slack than flat timing), and functional
 constraints with the late slow insertion of ``core_clk`` 0.05 ns too large.
-These faults were not tried again on the release views.
+These faults were not tried again on the views of release 1.0 or 1.1.
 
 Not covered
 -----------
