@@ -66,9 +66,12 @@ At 8 threads the stage of the release 1.1 run (b24d038) was run a second time
 from that run's 5_1_grt.def and guides (``exp/drt8``). Both logs give the
 same violations in every iteration (14286, 3211, 2163, 86, 9, 9, 0), 32 nets
 in the one antenna pass, and none after it, and the two routed databases
-write byte-identical DEF, wires included (78,573,942 bytes). Placement, the
-clock tree and global route of that run gave release 1.0's figures again
-(placement -0.11 / -0.12 ns before the clock tree changes took effect).
+write byte-identical DEF, wires included (78,573,942 bytes).
+
+The two clean runs of release 1.1 (b24d038 and ce8bf8c, whose flows differ
+only in the repair stage's round count) also wrote byte-identical DEF of
+their routed databases. Their synthesized netlists differ only in the source
+paths that synthesis writes into attributes.
 
 The stages after detailed routing read its database in a new session, so
 they inherit its order.
