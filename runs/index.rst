@@ -228,3 +228,23 @@ use ideal clocks and placement parasitics, before timing repair.
      - 0 router markers, 0 antenna nets in sign-off's check
      -
      - ``antenna.rst``
+   * - release 1.1 flow, first clean run
+     - b24d038, clean checkout
+     - sign-off
+     - -0.005
+     - -0.005
+     - +0.0216
+     - 0
+     - 0 (KLayout, main and extra rules)
+     - 1,134,074 cells without SRAMs (72,948 cells)
+     - ``release_1_1.rst``
+   * - release 1.1
+     - ce8bf8c, clean checkout (records of 066cf58)
+     - sign-off, ``--release``
+     - +0.023
+     - 0.00
+     - +0.0216
+     - 0
+     - 0
+     - 1,134,076 cells without SRAMs (72,948 cells)
+     - ``release_1_1.rst``
