@@ -96,8 +96,8 @@ First review
      - Clock insertion and skew script at every stage from the clock tree on,
        failing above 2.7 ns or 0.6 ns. On the routed database of 8a37271
        it read 2.180 ns and 0.610 ns. With fanout-8 trees under the clock
-       gates it reads 1.917 ns and 0.511 ns on the final database of the
-       release run of 26dfadc (``runs/closure.rst``).
+       gates it reads 1.898 ns and 0.513 ns on the final database of the
+       release 1.1 run of ce8bf8c (``runs/release_1_1.rst``).
    * - 10
      - At six lanes a stagger of 8 k left window offsets 41 to 63 uncovered.
      - minor
@@ -117,8 +117,8 @@ First review
      - Hold at every corner in sign-off. At 8a37271 it missed by -0.0245 ns
        on three SRAM data pins at the fast corner and -0.0049 ns at the
        typical corner. The routed-database repair times hold at all three
-       corners, and the release run of 26dfadc passes with +0.150, +0.079
-       and +0.021 ns (``runs/closure.rst``).
+       corners, and the release 1.1 run of ce8bf8c passes with +0.143,
+       +0.077 and +0.022 ns (``runs/release_1_1.rst``).
    * - 13
      - The outline was sized before scan replacement, giving 54.5% with scan
        flops in, and 3:2 was applied to the core, not the die.
@@ -140,8 +140,8 @@ First review
      - minor
      - Corrected; the trunk is budgeted to that corner.
      - The insertion script: 2.180 ns over every sink on the routed database
-       of 8a37271, and 1.917 ns on the final database of the release run of
-       26dfadc.
+       of 8a37271, and 1.898 ns on the final database of the release 1.1 run
+       of ce8bf8c.
    * - 16
      - Samples closer than four cycles were flagged but processed, so dumps
        came faster than the schedule allows.

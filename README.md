@@ -12,15 +12,14 @@ block from its own 40 MHz clock.
 
 ![routed design](runs/images/6_final.jpg)
 
-The design is **not signed off**. `make signoff` from a clean checkout of
-commit 26dfadc (an empty `build/`) rebuilt every stage to GDS, and its
-sign-off run ended with SIGNOFF OPEN (27 checks passed; antenna, slack and
-electrical open), and the project's scripts all passed: setup misses by 0.202 ns on 4 endpoints at the slow corner,
-10 pins on two nets are over the slew limit, and two nets break the antenna
-ratio. Hold passes at every corner, and so do DRC, LVS, the power grid and
-every function check. Each miss stands in `signoff/pending` with its figure,
-its cause and the attempts made. Later commits add only records and
-documents, so the figures below stand for them too.
+Release 1.1 is **signed off**. `make signoff NUM_CORES=8` from a clean
+checkout of commit ce8bf8c (an empty `build/`) rebuilt every stage to GDS; its
+sign-off run ended with SIGNOFF PASS, every project script passed, and
+`signoff run --release` on the same database gave SIGNOFF PASS (30 checks
+passed). Setup, hold, slew, capacitance and antennas are met at every corner,
+and so are DRC, LVS, the power grid and every function check.
+`signoff/pending` is empty. Later commits add only records and documents, so
+the figures below stand for them too.
 
 The RTL is frozen at commit 02ef7ea (the RTL of this tree). A later RTL change
 needs a reason from a report, a review or a failing test, named in its commit
@@ -28,28 +27,27 @@ message.
 
 ## Targets and results
 
-Figures come from `make signoff` on a clean checkout of 26dfadc unless the
-row says otherwise; `runs/closure.rst` is the record of that run and of the
-fixes that led to it.
+Figures come from `make signoff NUM_CORES=8` on a clean checkout of ce8bf8c
+(release 1.1, `runs/release_1_1.rst`) unless the row says otherwise.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| cell count | about 32,000 (ceiling 64,000 logic cells) | 59,497 logic cells after synthesis at six lanes, buffers and ties aside; 73,079 placed cells | signoff, `size`, `placement` |
+| cell count | about 32,000 (ceiling 64,000 logic cells) | 59,497 logic cells after synthesis at six lanes, buffers and ties aside; 72,948 placed cells | signoff, `size`, `placement` |
 | outline | 3,147,000 to 3,148,500 um2, 3:2 | 2172.96 x 1448.64 um, 3,147,837 um2 | signoff, `goals`; `make check-floorplan` |
 | starting utilization | 52% | 52.59% with the tie cells | `make check-floorplan` |
 | placed setup, ideal clocks, slow corner | -0.35 ns or better | -0.11 ns (TNS -0.12 ns) after placement repair | `make place` |
-| setup, slow corner, with parasitics | slack >= 0 | **-0.202 ns** on 4 of 16,756 endpoints (TNS -0.718 ns) | signoff, `slack` |
-| hold, every corner | slack >= 0 | +0.150 ns slow, +0.079 ns typical, +0.021 ns fast | signoff, `slack` |
-| slew and capacitance | Liberty limits | **10 pins over the slew limit** on 2 nets (worst 2.817 ns against 2.507); capacitance met | signoff, `electrical` |
-| antenna | ratio 200 | **2 nets over**: 261 on Metal2, 328 on Metal4 | signoff, `antenna` |
-| core_clk insertion / skew | 2.7 ns / 0.6 ns | 1.917 ns / 0.511 ns over 8,106 sinks, slow corner, sign-off's parasitics | `scripts/clock_tree_check.tcl` |
-| clock-pin slew, typical corner | 150 ps | 96.0 ps | signoff, `clocks` |
-| accumulate loop, every lane | setup met, no exception | met in all 6 lanes, worst +0.046 ns (lane 4) | `scripts/loop_slack.tcl` |
-| static IR drop per rail | 3% | 0.21% (252 feed points a rail at 150 um) | signoff, `ir` |
+| setup, slow corner, with parasitics | slack >= 0 | **met**, worst +0.023 ns (`u_reg_file.thresh_active_q[3]` to lane 2 `s2_margin_q[23]`) | signoff, `slack` |
+| hold, every corner | slack >= 0 | +0.143 ns slow, +0.077 ns typical, +0.022 ns fast | signoff, `slack` |
+| slew and capacitance | Liberty limits | met at every corner; worst slew 2.428 ns against 2.507, worst capacitance 299 fF against 300 | signoff, `electrical` |
+| antenna | ratio 200 | 0 nets over | signoff, `antenna` |
+| core_clk insertion / skew | 2.7 ns / 0.6 ns | 1.898 ns / 0.513 ns over 8,106 sinks, slow corner, sign-off's parasitics | `scripts/clock_tree_check.tcl` |
+| clock-pin slew, typical corner | 150 ps | 86.1 ps | signoff, `clocks` |
+| accumulate loop, every lane | setup met, no exception | met in all 6 lanes, worst +0.101 ns (lane 4) | `scripts/loop_slack.tcl` |
+| static IR drop per rail | 3% | 0.21% VDD, 0.09% VSS (252 feed points a rail at 150 um) | signoff, `ir` |
 | power over the workload | (recorded) | 93.6 mW at the typical corner, 24.0 mW of it in the clock network | signoff, `power` |
-| port budgets | 2.8 / 3.1 / 3.5 / 10 ns | met; port skew 0.288 ns | signoff, `clocks` |
+| port budgets | 2.8 / 3.1 / 3.5 / 10 ns | met; port skew 0.284 ns | signoff, `clocks` |
 | sustained throughput | 100% of samples | 100% (`bench_sample_throughput_pct`) | signoff, `bench` |
-| bit-exact against the model | every run | 12 of 12 runs pass | signoff, `bench` |
+| bit-exact against the model | every run | every run passes (16 of 16 items) | signoff, `bench` |
 | coverage | 90% lines and branches | 100% lines, 99.6% branches | signoff, `coverage` |
 | mutants | 85% all, 70% control | 90% (27 of 30), 90% (18 of 20); the 5 survivors proved equivalent per unit | signoff, `mutants`; `make proofs` |
 | LVS, equivalence, gate-level simulation | clean | pass | signoff |
@@ -58,26 +56,60 @@ fixes that led to it.
 | TopMetal2 free | no shape | none | `scripts/check_topmetal2.py` |
 | hand-off views | check passes | GDS, LEF, Liberty at 3 corners, netlists, SPEF, SDC; 100 ports within 0.05 ns of flat timing | `make views`, `make check-views` |
 
+## Release 1.1
+
+Release 1.1 stands on `make signoff NUM_CORES=8` run on a clean clone of
+ce8bf8c with an empty `build/`. Before the run reached its sign-off step
+its clone was moved on to 066cf58, which changes only `runs/signoff.csv`
+(renewed with `--record` from the first clean run, at b24d038) and
+`signoff/pending` (emptied). Every stage ran once. The flow took about an
+hour from synthesis to GDS on 8 threads, and sign-off about three quarters of an hour.
+
+- Verdict: **signed off**. The sign-off run in `make signoff` gave SIGNOFF
+  PASS, every project script passed (clock insertion and skew, scan shift on 9
+  of 9 chains, TopMetal2, the accumulate loop in every lane, the views and
+  their check), and `signoff run --release` on the same database gave SIGNOFF
+  PASS.
+- Changes since release 1.0, each with its run record:
+  - detailed routing is a stage of its own, started from the global-route
+    DEF and name-sorted guides, so that a run repeats
+    (`runs/repeatability.rst`);
+  - repair from global route on inserts buffers of drive 4 and up only, and
+    clock balancing leaves a launch leaf early where its paths are short of
+    slack (`runs/repair_buffers.rst`);
+  - the repair stage removes rebuffer chains, repairs slew and capacitance,
+    and buffers or sizes slow drivers on failing paths, in up to four rounds
+    (`runs/repair_stage.rst`);
+  - the antenna pass places a diode at the failing gate and lifts long
+    Metal2 runs to Metal4 (`runs/antenna.rst`);
+  - judged and not adopted: ABC's speed script (`runs/synthesis_mapping.rst`)
+    and placement regions (`runs/regions.rst`).
+- The first clean run, at b24d038, missed setup by 0.005 ns on one endpoint
+  after two repair rounds, and passed every other check on the layout
+  (`runs/release_1_1.rst`). The two runs wrote the same routed database.
+- Views: `make views` and `make check-views` in the run (`doc/integration.rst`,
+  whose figures come from the views of the b24d038 run).
+
 ## Open items
 
-- Setup misses by 0.202 ns on 4 endpoints. The worst path runs through a
-  chain of 29 `rebuffer` cells (`sg13g2_buf_1`, about 3.2 ns) that the routing
-  stage's timing repair strung on it. The chains are kept at global route,
-  because removing them there stopped the router (GRT-0703), and the
-  routed-database repair sizes cells but does not yet remove chains.
-- Ten pins on two nets are over the slew limit. The routed-database repair
-  leaves out `repair_design`, because that command split the diode-loaded nets
-  of the reset tree and broke 1,231 endpoints; slew is left to the routing
-  stage's repair.
-- Two nets break the antenna ratio after the routing stage's five passes and
-  three passes in each round of the routed-database repair.
-- `signoff run --release` on the same database gave SIGNOFF FAIL: antenna,
-  slack and electrical as above, and `record`, whose figures were recorded at
-  8a37271 and have moved since (the record is renewed in `runs/signoff.csv`).
-- The placement of each lane's correlator logic spreads over its band:
-  33 to 64% of a lane's cells lie nearer another lane's SRAM, while each
-  accumulate unit stays within about 100 um of its own
-  (`runs/images/units_3_5_place_dp.png`). No region or guide was tried.
+- No placement region holds a lane. A trial of fences for every unit kept
+  99% of each lane's cells beside its SRAM but lost 0.7 ns at placement and
+  1.1 ns at global route, because this OpenROAD's placer cannot run
+  timing-driven with regions (`runs/regions.rst`). Part of each lane still
+  spreads away from its SRAM (`runs/images/units_3_5_place_dp.png`).
+- The correlator lanes keep ripple-carry adders: ABC's area script recovers
+  area down to the deepest cone of the design, and its speed script was
+  slower and broke the 52% starting utilization (`runs/synthesis_mapping.rst`).
+- The repair stage clears the double-width rule of the clock trunk and
+  spines, and its detailed routing writes them back at the default width
+  (0.2 um). The clock figures above come from that final database
+  (`runs/repair_stage.rst`).
+- 367 synthesized cells drive nothing (bits of the RTL's kept prefix-tree
+  wires that the next level does not read), and 287 dummy loads of the clock
+  tree builder have no output net.
+- Two clean runs repeat each other through detailed routing byte for byte
+  (`runs/repeatability.rst`); the repair stage and sign-off were compared
+  between runs only through their logs.
 - The cell count is 1.9 times the estimate at the smallest lane count that
   the requirements accept (`runs/synthesis_eight_lanes.rst`).
 - The proof of the port A survivor rests on one system assumption (no energy
@@ -85,23 +117,15 @@ fixes that led to it.
 
 ## Release 1.0
 
-Release 1.0 stands on `make signoff NUM_CORES=8` run on a clean checkout of
-commit 26dfadc with an empty `build/`. The flow's inputs are unchanged in the
-commits after it, which add records, figures and documents.
-
-- Verdict: **not signed off**. The sign-off run in `make signoff` gave
-  SIGNOFF OPEN (27 checks passed; antenna, slack and electrical open on their
-  `signoff/pending` rows), and `signoff run --release` on the same database
-  gave SIGNOFF FAIL with the same three and `record`, whose figures were then
-  renewed in `runs/signoff.csv`. Every project script passed.
-- Views, built by `make views` from that run's final database and checked by
-  `make check-views` (`doc/integration.rst`): GDS, abstract LEF, Liberty at
-  the slow, typical and fast corners, the netlist and a copy with supply
-  pins, SPEF for each sign-off corner, and integration SDC for `func` and
-  `scan_shift`. They are built under `build/views/` and not committed.
-- Open, with reasons in `signoff/pending` and `runs/closure.rst`: setup
-  -0.202 ns on 4 endpoints (a rebuffer chain from the routing stage's repair),
-  10 slew pins on two nets, and two antenna nets.
+Release 1.0 stood on `make signoff` of commit 26dfadc. It was not signed off:
+setup missed by 0.202 ns on 4 endpoints, 10 pins on two nets were over the
+slew limit, and two nets broke the antenna ratio. Its routing stage had run
+in a build folder where the repair stage then ran again at later commits,
+and a clean checkout of c34f953, whose flow inputs were the same, did not
+repeat its figures after global route (setup -0.236 ns, one slew net, three
+antenna nets, and a `record` failure). The cause was the detailed router's
+dependence on the order of the database's objects (`runs/repeatability.rst`).
+Its record is `runs/closure.rst`.
 
 ## Use
 
@@ -118,7 +142,7 @@ kit in `$PDK_ROOT`. The model and its generator need only Python 3.
 | `make model-check` | the model's self-checks and a check that `tests/cases/` matches the generator |
 | `make fourstate` | four-state Icarus simulation: no control output unknown after reset |
 | `make proofs` | equivalence proofs of the surviving mutants (SBY), and the bench check of their one assumption |
-| `make signoff` | everything above, then the clock tree, routing, the routed-database repair, GDS, the signoff command, the project's own scripts and the hand-off views (about three and a half hours on 8 threads) |
+| `make signoff` | everything above, then the clock tree, routing, the routed-database repair, GDS, the signoff command, the project's own scripts and the hand-off views (about two hours on 8 threads) |
 | `make views`, `make check-views` | the hand-off views of `doc/integration.rst` from the final database, and their check |
 | `make loop-slack`, `make clock-tree-check` | the accumulate loop's setup in every lane, and core_clk insertion and skew, on sign-off's parasitics |
 | `make correlation`, `make unit-picture`, `make congestion-picture` | the flow's estimate against sign-off's extraction, and the pictures in `runs/images` |
