@@ -18,20 +18,22 @@ flow's final database, or from another run's with ``VIEWS_FROM=FOLDER`` and
 ``PARASITICS_FROM=FOLDER`` (the parasitics that sign-off extracted from that
 database). ``build/views/sources.txt`` holds the database's checksum, the
 commit of the scripts and the checksum of each view. The views described
-here, and every figure below unless another run is named, come from the run
-of release 1.1, ``make signoff`` from a clean checkout at commit b24d038,
-from the final database of its flow and from sign-off's extraction of it.
-The database's SHA-256 checksum is
+here, and every figure below unless another run is named, come from the
+first clean run of the release 1.1 flow, ``make signoff`` from a clean
+checkout at commit b24d038, from the final database of its flow and from
+sign-off's extraction of it. The database's SHA-256 checksum is
 ``0e4b68f6c7e8fd6e25a8a1ba492a9112d621f3df06d48d927bfc1de83b494138``.
 
-Sign-off of that run ended FAIL, so the views carry a database that is not
-signed off. Setup at the slow corner missed by 0.005 ns at one endpoint
-(``gen_lane[4].u_accum.peak_energy_q[2]``), which stands in the pending list
-as an open check. The antenna and electrical checks passed on the layout and
-failed only because their pending rows no longer match a miss. The record
-check failed because the setup slack and the count of excepted endpoints
-differ from the recorded figures, which are those of release 1.0 (commit
-26dfadc).
+That run missed setup by 0.005 ns at one endpoint
+(``gen_lane[4].u_accum.peak_energy_q[2]``). The release 1.1 database comes
+from the second clean run, at ce8bf8c, whose repair stage ran one more round
+and resized one cell on that path. Its own views were built and checked in its
+``make signoff`` (database checksum
+``455ea5321cfd0d71da05d9b2a63656ac49bed4a8ce9ce950417d102ebd0f2df0``), and
+``make check-views`` passed on them, but the figures of this document were
+not taken again from them. Its clock insertion and skew at the slow corner
+(1.898 ns and 0.513 ns), its drop and its power are those of the b24d038
+run.
 
 .. list-table::
    :header-rows: 1
@@ -43,35 +45,35 @@ differ from the recorded figures, which are those of release 1.0 (commit
    * - layout
      - ``chubut_fhbb.gds``
      - copy of the flow's ``6_final.gds``, the GDS that sign-off reads
-     - release 1.1 run (b24d038)
+     - b24d038 run
    * - abstract
      - ``chubut_fhbb.lef``
      - ``write_abstract_lef -bloat_occupied_layers`` (``scripts/views/abstract.tcl``)
-     - release 1.1 run (b24d038)
+     - b24d038 run
    * - timing models
      - ``chubut_fhbb_slow_1p08V_125C.lib``, ``chubut_fhbb_typ_1p20V_25C.lib``,
        ``chubut_fhbb_fast_1p32V_m40C.lib``
      - ``write_timing_model``, one corner a session, finished by
        ``scripts/views/finish_liberty.py``
-     - release 1.1 run (b24d038) and its sign-off parasitics
+     - b24d038 run and its sign-off parasitics
    * - netlist
      - ``chubut_fhbb.v``
      - copy of the flow's ``6_final.v``
-     - release 1.1 run (b24d038)
+     - b24d038 run
    * - netlist with supplies, for the chip's LVS
      - ``chubut_fhbb.pg.v``
      - ``write_verilog -include_pwr_gnd`` without the fill cells
-     - release 1.1 run (b24d038)
+     - b24d038 run
    * - parasitics
      - ``chubut_fhbb_slow_1p08V_125C.spef``, ``chubut_fhbb_typ_1p20V_25C.spef``,
        ``chubut_fhbb_fast_1p32V_m40C.spef``
      - sign-off's extraction (``signoff run --only parasitics``)
-     - sign-off of the release 1.1 run (b24d038)
+     - sign-off of the b24d038 run
    * - constraints
      - ``chubut_fhbb.func.sdc``, ``chubut_fhbb.scan_shift.sdc``
      - ``scripts/views/write_sdc.py`` from the mode's constraints and flat
        timing at each corner
-     - release 1.1 run (b24d038) and its sign-off parasitics
+     - b24d038 run and its sign-off parasitics
 
 The slow corner is 1.08 V and 125 C, the typical corner 1.2 V and 25 C, and
 the fast corner 1.32 V and -40 C, with the kit's fast SRAM view at -55 C,
@@ -79,13 +81,13 @@ which is the only fast view it has. Sign-off's extraction takes the slow
 corner at maximum and the fast corner at minimum wire RC. By default ``make
 views`` runs ``signoff run --only parasitics`` on the flow's database. On the
 8a37271 database that gave SPEF files equal to those of the sign-off run, the
-date line aside. The release 1.1 run named sign-off's parasitics folder
+date line aside. The b24d038 run named sign-off's parasitics folder
 with ``PARASITICS_FROM``, so its SPEF views are byte for byte sign-off's own
 files. Its layout and netlist views are likewise equal to the flow's
 ``6_final.gds`` and ``6_final.v``.
 
 The netlist with supplies is identical to the one that sign-off wrote for
-its own LVS in the release 1.1 run. It leaves out only the fill cells, which
+its own LVS in the b24d038 run. It leaves out only the fill cells, which
 have no signal pin.
 
 Outline and pins
@@ -102,7 +104,7 @@ the signal pins lie inside theirs.
 The table is generated from the abstract LEF by ``scripts/views/pin_table.py``
 (``make pin-table``), and ``make check-views`` fails when it no longer matches
 the LEF. Positions are the centre of the pin along its edge, from the die's
-origin. The abstract of release 1.1 holds the same lines as that of release
+origin. The abstract of the b24d038 run holds the same lines as that of release
 1.0 (26dfadc), with the supply pins listed first, so no pin, strap or
 obstruction has moved and the table is unchanged.
 
@@ -257,7 +259,7 @@ either is wider than 5 um.
      - 1.10 mV (0.09%)
      - ``_179556_``, (87.0, 574.3) um
 
-The figures are sign-off's ``ir`` check in the release 1.1 run, at the
+The figures are sign-off's ``ir`` check in the b24d038 run, at the
 typical corner and 1.2 V, with the 93.6 mW that its ``power`` check found
 over the bench's sustained workload, about 78 mA. The worst ``VDD`` drop is
 shared by 14 cells of one row near the west edge at y = 374 um, and the
@@ -328,7 +330,7 @@ drives it, with the 5% derates.
 The means come from the flat timing that ``make views`` runs at each corner
 (``scripts/views/boundary.tcl``) and equal sign-off's ``clock_latency_ns``
 at the slow corner. The sinks come from ``scripts/clock_tree_check.tcl`` on
-the release 1.1 database with sign-off's parasitics and the libraries of
+the b24d038 database with sign-off's parasitics and the libraries of
 each corner, and at the slow corner they equal what ``make signoff``
 printed. Against the specification's limits at the slow corner, the
 insertion of 1.898 ns is within 2.7 ns and the skew of 0.513 ns is within
@@ -407,7 +409,7 @@ To shift, ``scan_mode`` and ``scan_en`` are held high and both clocks run at
 40 ns (25 MHz). ``scan_mode`` forces every clock gate on and passes the reset
 ports straight to the flip-flops, so both resets must stay high while
 shifting. ``scripts/scan_shift.sh`` shifted all nine chains of
-the release 1.1 database with both clocks in phase and found every chain's
+the b24d038 database with both clocks in phase and found every chain's
 length and data (8,164 scan flip-flops). Scan ports have a budget of 25% of
 the 40 ns period, in and out, against the mean arrival of the chain's clock,
 and the ``scan_shift`` constraints carry the insertion at each corner as the
@@ -426,9 +428,9 @@ write them so, with the late insertion in setup and the early one in hold.
 At the slow corner the ADC samples must therefore arrive at the pins within
 2.8 + 1.531 = 4.331 ns of the ``core_clk`` edge at the block's pin.
 
-The slacks below are flat timing of the release 1.1 database as sign-off
+The slacks below are flat timing of the b24d038 database as sign-off
 times it (the functional constraints on sign-off's parasitics, one corner a
-session), from ``make check-views`` in the release 1.1 run. Every input is
+session), from ``make check-views`` in the b24d038 run. Every input is
 driven by ``sg13g2_buf_4`` and every output drives 20 fF. Setup is worst at
 the slow corner and hold at the fast corner for every interface.
 
@@ -543,7 +545,7 @@ single-threaded sessions at a time and takes about 3 minutes.
      - 0.012 ns
      - 0.010 ns
 
-The table is from ``make check-views`` in the release 1.1 run, which passed,
+The table is from ``make check-views`` in the b24d038 run, which passed,
 and in which the integration constraints gave the block's own slack to within
 0.0001 ns in both modes at every corner. On the views of the 8a37271
 database the check failed, as it should, on copies with one fault each: a LEF

@@ -99,3 +99,71 @@ run on the first run's repaired database in a scratch folder
 (``exp/eco3``, 4 threads), resized one cell and met setup (WNS 0.00 ns, no
 slew, capacitance or antenna miss, hold +0.143 ns slow and +0.022 ns fast;
 the typical corner was not loaded in that scratch run).
+
+Second run, ce8bf8c (release 1.1)
+---------------------------------
+
+The second run repeated the first one's stages up to the repair stage (its
+routed database writes the same DEF), and the repair stage then ran three
+rounds: WNS -0.33, -0.005 and 0.00 ns by its own extraction, with hold
++0.143, +0.077 and +0.022 ns at the slow, typical and fast corners, and no
+slew, capacitance or antenna miss. The third round resized one cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - b24d038
+     - ce8bf8c
+   * - setup, slow corner (ns)
+     - -0.005 (1 endpoint)
+     - +0.023
+   * - hold, slow / typical / fast (ns)
+     - +0.143 / +0.077 / +0.022
+     - +0.143 / +0.077 / +0.022
+   * - worst slew and capacitance, slow corner
+     - within limits
+     - 2.428 ns (limit 2.507), 299 fF (limit 300)
+   * - antenna nets
+     - 0
+     - 0
+   * - power, clock network (mW)
+     - 93.6, 24.0
+     - 93.6, 24.0
+   * - IR drop VDD / VSS
+     - 0.21% / 0.09%
+     - 0.21% / 0.09%
+   * - cell area (um2), placed cells
+     - 1,134,074, 72,948
+     - 1,134,076, 72,948
+
+``signoff run --release`` on the run's database, with its own output folder
+and 7 jobs, started when the GDS was written and ran beside the sign-off
+step of ``make signoff``:
+
+::
+
+   PASS  slack        39 of 39 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  antenna      1 of 1 items passed
+   PASS  drc          3 of 3 items passed, 964 s
+         note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS chubut_fhbb: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The sign-off step of ``make signoff`` ran the kit's extra DRC rules too
+(2,601 s) and ended:
+
+::
+
+   PASS  drc          3 of 3 items passed, 2601 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS chubut_fhbb: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The project's scripts in the same ``make signoff`` passed with the first
+run's figures: core_clk insertion 1.898 ns and skew 0.513 ns over 8,106
+sinks, scan shift on 9 of 9 chains (8,164 scan flops), no shape on
+TopMetal2, and the accumulate loop met in all six lanes, worst +0.101 ns in
+lane 4. ``make views`` built the views from the run's final database, and
+``make check-views`` passed on them (100 ports at three corners within
+0.05 ns of flat timing through the views). ``make signoff`` exited 0.
