@@ -2,11 +2,12 @@
 
 .PHONY: views check-views pin-table
 
-# The views are taken from the final database of the flow, or of another run
-# with VIEWS_FROM=FOLDER. Sign-off extracts the parasitics of $(FLOW_DIR)
-# only, so for another run PARASITICS_FROM names the parasitics folder of the
-# sign-off run on that database.
-VIEWS_FROM ?= $(FLOW_DIR)
+# The views of release 1.2 are taken from the ECO's final database, or of
+# another run with VIEWS_FROM=FOLDER. Sign-off extracts the parasitics of the
+# database that VIEWS_CONFIG names only, so for another run PARASITICS_FROM
+# names the parasitics folder of the sign-off run on that database.
+VIEWS_FROM ?= $(ECO_DIR)
+VIEWS_CONFIG ?= signoff/chubut_fhbb_eco1.toml
 PARASITICS_FROM ?=
 VIEWS = build/views
 VIEW_WORK = $(VIEWS)/work
@@ -47,11 +48,11 @@ $(VIEWS)/$(DESIGN_NAME).lef $(VIEWS)/$(DESIGN_NAME).pg.v &: $(VIEW_DATABASE) scr
 ifeq ($(PARASITICS_FROM),)
 PARASITICS_FROM = $(VIEWS)/signoff/parasitics
 $(VIEWS)/signoff/parasitics.done: $(VIEW_DATABASE)
-	@if [ "$(abspath $(VIEWS_FROM))" != "$(abspath $(FLOW_DIR))" ]; then \
-	  echo "views: sign-off extracts $(FLOW_DIR)/6_final.odb, so give PARASITICS_FROM for $(VIEWS_FROM)"; \
+	@if ! grep -q '^odb = "$(VIEWS_FROM)/6_final.odb"$$' $(VIEWS_CONFIG); then \
+	  echo "views: $(VIEWS_CONFIG) extracts another database, so give PARASITICS_FROM for $(VIEWS_FROM)"; \
 	  exit 1; \
 	fi
-	signoff run signoff/$(DESIGN_NAME).toml --only parasitics --out $(VIEWS)/signoff -j 4
+	signoff run $(VIEWS_CONFIG) --only parasitics --out $(VIEWS)/signoff -j 4
 	touch $@
 
 $(foreach corner,$(VIEW_CORNERS),$(PARASITICS_FROM)/$(corner).spef): $(VIEWS)/signoff/parasitics.done

@@ -73,6 +73,19 @@ set starts {
 }
 set ends {A_DIN {A_DIN\[\d+\]} control {A_ADDR\[\d+\]|A_WEN|A_MEN} sum_q {sum_q\[\d+\]} hit_q hit_q}
 
+# From release 1.2 the saturation flag is one more end, fed by the adder's
+# carry-out.
+if {[llength [get_cells -quiet -regexp {gen_lane.*\.u_accum\.saturated_q\$.*}]]} {
+  lappend ends saturated saturated_q
+  foreach {start groups} $starts {
+    if {[lsearch -exact $groups sum_q] >= 0} {
+      lappend groups saturated
+    }
+    dict set starts $start $groups
+  }
+}
+set columns [dict keys $ends]
+
 proc loop_pins {lane pattern} {
   set prefix [string map {[ \\[ ] \\] . \\.} "gen_lane\[$lane\].u_accum."]
   if {[string match A_* $pattern]} {
@@ -105,7 +118,8 @@ proc exception {path_end} {
 }
 
 set faults {}
-puts [format "%-5s %8s %8s %8s %8s %8s  %s" lane A_DIN control sum_q hit_q worst "worst path"]
+set row_format "%-5s[string repeat { %9s} [llength $columns]] %8s"
+puts [format "$row_format  %s" lane {*}$columns worst "worst path"]
 foreach lane $lanes {
   set row {}
   set worst ""
@@ -151,14 +165,14 @@ foreach lane $lanes {
   }
 
   if {$worst eq ""} {
-    puts [format "%-5s %8s %8s %8s %8s %8s" $lane {*}$row -]
+    puts [format $row_format $lane {*}$row -]
     continue
   }
   lassign $worst slack from to
   if {$slack < 0} {
     lappend faults "lane $lane: setup slack [format %.3f $slack] ns"
   }
-  puts [format "%-5s %8s %8s %8s %8s %8.3f  %s -> %s" $lane {*}$row $slack $from $to]
+  puts [format "$row_format  %s -> %s" $lane {*}$row [format %.3f $slack] $from $to]
 }
 
 foreach fault $faults {
