@@ -200,3 +200,86 @@ Second review
        without room for its first byte is dropped whole, and one that runs out
        of room is cut short with ``tlast``; both are counted.
      - ``backpressure`` and ``axi`` runs.
+
+Release 1.2 review
+------------------
+
+The saturation flag of release 1.2 is made as a functional ECO on the release
+1.1 database. Its plan was reviewed against the requirements, the plan and
+release 1.1 as built. The findings were checked against the RTL, the bench
+configuration and the sign-off command's documentation before the plan was
+fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A directed run per lane would exceed the twelve bench runs that
+       sign-off allows, and the bench may not reach inside the design.
+       ``STATUS`` is one ORed bit read through a two-clock handshake, so the
+       set latency and a set meeting a clear cannot be seen at the ports.
+     - serious
+     - The patched bench extends the ``saturation`` run, which saturates
+       lanes in turn and clears the flag by acquisition and by a core reset.
+       Latency, the set meeting a clear and the reset are assertions and
+       cover properties in the lane.
+     - Patched ``saturation`` run; assertions ``saturation_sets_flag``,
+       ``clear_overrides_set`` and ``flag_held_in_reset`` and their covers
+       in every run on RTL (the netlists have no assertions); the flag
+       mutant script.
+   * - E2
+     - Each lane flag runs 1.0 to 1.6 mm to the register file, 190 to 310 fF
+       on a flop output whose limit is 300 fF, where release 1.1 already
+       peaks at 299 fF and 2.428 ns. The stage had no extraction or repair.
+     - serious
+     - Each flag is buffered from its flop by an ``sg13g2_buf_4``. The stage
+       extracts as sign-off does and repairs every new or rerouted net to 80%
+       of its slew and capacitance limits.
+     - ECO sign-off ``electrical`` and ``slack``; the stage's margin report.
+   * - E3
+     - Taking the set from ``sum_q``, which feeds the forward multiplexer,
+       puts 24 more loads on loop nets (25 to 45 ps of lane 4's +0.101 ns),
+       and splicing the new scan flop after a loop flop loads one more.
+     - serious
+     - The set is the adder's carry-out term, one more gate input, and the
+       flag's cells stand beside the gate that drives it. The scan flop is
+       spliced after a flop with over 1 ns of setup slack at its output.
+     - ``loop_slack`` in every lane on the ECO database, before and after.
+   * - E4
+     - Copying the fan-in cone of read data bit 7 brings its whole
+       multiplexer and address decode (about 28 inputs), so the old gates are
+       removed, which the frozen placement check fails, or left dead, and a
+       cell bound from the patch's size is exceeded.
+     - serious
+     - A hand-written edit ORs the ``STATUS`` decode ANDed with the lane flags
+       into the existing bit 7, which is exact because bit 7 is 0 at that
+       address.
+     - ECO sign-off ``equiv`` against the patched synthesis, ``frozen`` and
+       the ``cells_added`` goal.
+   * - E5
+     - The router moves neighbours and the clock trunk, not only the touched
+       nets, and release 1.1 holds skew at 0.513 ns of 0.6 and its last
+       endpoint at +0.023 ns.
+     - serious
+     - ``nets_rerouted`` is bounded from a trial. Insertion, skew and loop
+       slack are measured again on the ECO database, where the repair round
+       runs.
+     - Clock-tree script and ECO sign-off ``slack`` on the ECO database.
+   * - E6
+     - A stage 3 valid bit for the set is not needed: without an update the
+       stage 2 energy is zero, so the sum cannot clip.
+     - minor
+     - Dropped with the fix of E3.
+     - Assertion ``saturate_needs_update`` in every run.
+   * - E7
+     - A long dwell at the default energy shift of 9 cannot reach 0xFFFFFF
+       (at most 16,419,195 after 255 hops).
+     - minor
+     - The regenerated case uses energy shift 0 and a strong tone.
+     - Patched ``saturation`` run.

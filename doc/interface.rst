@@ -308,6 +308,7 @@ return the shadow value, which may not yet be in effect.
      - 0x0000
      - [2:0] state (0 ``IDLE``, 1 ``CLEAR``, 2 ``DWELL``, 3 ``EVAL``,
        4 ``TRACK``), [3] clear sweep running, [6:4] tracked lane,
+       [7] ``saturated`` (from release 1.2, 0 in release 1.1),
        [15:8] ``hit`` bit per lane
    * - 0x21
      - ``SAMPLES_LO``
@@ -479,6 +480,18 @@ edge.
      - The order is free for the ``hit`` bits. The search and the decision are
        exact in samples.
      - ``settings_midstream``
+   * - clipped energy update and clear sweep in one cycle (release 1.2)
+     - The clear wins and ``STATUS.saturated`` stays 0. The RTL asserts this
+       in every run.
+     - ``saturation``
+   * - ``STATUS`` read at the edge at which ``saturated`` sets (release 1.2)
+     - The order is free. The read returns the flag at its landing edge, so
+       a read landing at the setting edge returns 0 and the next read 1.
+     - ``saturation``
+   * - core reset with ``STATUS.saturated`` set (release 1.2)
+     - The flag is cleared with the reset, and the first ``STATUS`` read after
+       it returns 0. A cfg reset alone leaves the flag as it is.
+     - ``saturation``
    * - hop boundary and early-late correction
      - They cannot meet, because corrections come only at ``p`` = 4.
      - ``workload``, ``acquire_early``

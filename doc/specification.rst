@@ -298,6 +298,20 @@ The sum of every energy update is also compared with the threshold in the same
 cycle. A sum over the threshold sets the lane's bit in ``STATUS.hit``. The bits
 are cleared by a clear sweep.
 
+Saturation flag
+~~~~~~~~~~~~~~~
+
+From release 1.2, an energy update whose sum is clipped at 16,777,215 sets
+the lane's saturation flag at the edge after its S2 cycle, and ``STATUS.saturated``
+is the OR of the flags of every lane. Clipped words can no longer be told
+apart, so the host reads the flag to know that a search may have chosen among
+equal words. The flag is cleared while a clear sweep runs, under the same
+condition as the hit bits, and by a core reset. When a clipped update and
+the clear fall in one cycle the clear wins, so the flag stays 0. Only an update can clip,
+because the S2 energy of every other operation is 0. The set is the adder's
+own carry-out term, so the accumulate loop gains one gate input per lane.
+Release 1.1 reads 0 in this bit.
+
 Pipeline
 ~~~~~~~~
 
