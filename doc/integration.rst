@@ -14,26 +14,24 @@ Views
 -----
 
 ``make views`` writes the views into ``build/views/``. They are taken from the
-flow's final database, or from another run's with ``VIEWS_FROM=FOLDER`` and
-``PARASITICS_FROM=FOLDER`` (the parasitics that sign-off extracted from that
-database). ``build/views/sources.txt`` holds the database's checksum, the
-commit of the scripts and the checksum of each view. The views described
-here, and every figure below unless another run is named, come from the
-first clean run of the release 1.1 flow, ``make signoff`` from a clean
-checkout at commit b24d038, from the final database of its flow and from
-sign-off's extraction of it. The database's SHA-256 checksum is
-``0e4b68f6c7e8fd6e25a8a1ba492a9112d621f3df06d48d927bfc1de83b494138``.
+final database of the ECO stage in ``build/eco1/``, or from another run's
+with ``VIEWS_FROM=FOLDER`` and ``PARASITICS_FROM=FOLDER`` (the parasitics
+that sign-off extracted from that database). ``build/views/sources.txt``
+holds the database's checksum, the commit of the scripts and the checksum of
+each view.
 
-That run missed setup by 0.005 ns at one endpoint
-(``gen_lane[4].u_accum.peak_energy_q[2]``). The release 1.1 database comes
-from the second clean run, at ce8bf8c, whose repair stage ran one more round
-and resized one cell on that path. Its own views were built and checked in its
-``make signoff`` (database checksum
-``455ea5321cfd0d71da05d9b2a63656ac49bed4a8ce9ce950417d102ebd0f2df0``), and
-``make check-views`` passed on them, but the figures of this document were
-not taken again from them. Its clock insertion and skew at the slow corner
-(1.898 ns and 0.513 ns), its drop and its power are those of the b24d038
-run.
+The views described here, and every figure below, are those of release 1.2.
+Its database is release 1.1's routed database (SHA-256
+``455ea5321cfd0d71da05d9b2a63656ac49bed4a8ce9ce950417d102ebd0f2df0``) with
+the saturation flag (``STATUS[7]``) added by the ECO stage,
+``eco/saturation_flag.tcl``, which places 31 cells. The views and figures
+come from the final database of one run of that stage with the script of
+commit e4b0129, which has the SHA-256 checksum
+``345a1809971f361ef75f31622345166c0d5eb3e5bf889c70e7f23270e5fbb6d8``. The
+parasitics are those that sign-off extracted from it under the ECO's own
+configuration (``signoff/chubut_fhbb_eco1.toml``, named
+``chubut_fhbb-eco1``), and every timing figure below was read with them.
+Sign-off of the database under that configuration passed.
 
 .. list-table::
    :header-rows: 1
@@ -44,51 +42,51 @@ run.
      - From
    * - layout
      - ``chubut_fhbb.gds``
-     - copy of the flow's ``6_final.gds``, the GDS that sign-off reads
-     - b24d038 run
+     - copy of the ECO stage's ``6_final.gds``, the GDS that sign-off reads
+     - release 1.2 database
    * - abstract
      - ``chubut_fhbb.lef``
      - ``write_abstract_lef -bloat_occupied_layers`` (``scripts/views/abstract.tcl``)
-     - b24d038 run
+     - release 1.2 database
    * - timing models
      - ``chubut_fhbb_slow_1p08V_125C.lib``, ``chubut_fhbb_typ_1p20V_25C.lib``,
        ``chubut_fhbb_fast_1p32V_m40C.lib``
      - ``write_timing_model``, one corner a session, finished by
        ``scripts/views/finish_liberty.py``
-     - b24d038 run and its sign-off parasitics
+     - release 1.2 database and its sign-off parasitics
    * - netlist
      - ``chubut_fhbb.v``
-     - copy of the flow's ``6_final.v``
-     - b24d038 run
+     - copy of the ECO stage's ``6_final.v``
+     - release 1.2 database
    * - netlist with supplies, for the chip's LVS
      - ``chubut_fhbb.pg.v``
      - ``write_verilog -include_pwr_gnd`` without the fill cells
-     - b24d038 run
+     - release 1.2 database
    * - parasitics
      - ``chubut_fhbb_slow_1p08V_125C.spef``, ``chubut_fhbb_typ_1p20V_25C.spef``,
        ``chubut_fhbb_fast_1p32V_m40C.spef``
      - sign-off's extraction (``signoff run --only parasitics``)
-     - sign-off of the b24d038 run
+     - sign-off of the release 1.2 database (``chubut_fhbb-eco1``)
    * - constraints
      - ``chubut_fhbb.func.sdc``, ``chubut_fhbb.scan_shift.sdc``
      - ``scripts/views/write_sdc.py`` from the mode's constraints and flat
        timing at each corner
-     - b24d038 run and its sign-off parasitics
+     - release 1.2 database and its sign-off parasitics
 
 The slow corner is 1.08 V and 125 C, the typical corner 1.2 V and 25 C, and
 the fast corner 1.32 V and -40 C, with the kit's fast SRAM view at -55 C,
 which is the only fast view it has. Sign-off's extraction takes the slow
 corner at maximum and the fast corner at minimum wire RC. By default ``make
-views`` runs ``signoff run --only parasitics`` on the flow's database. On the
-8a37271 database that gave SPEF files equal to those of the sign-off run, the
-date line aside. The b24d038 run named sign-off's parasitics folder
-with ``PARASITICS_FROM``, so its SPEF views are byte for byte sign-off's own
-files. Its layout and netlist views are likewise equal to the flow's
+views`` runs ``signoff run --only parasitics`` with the ECO's configuration
+on the ECO's database. ``make signoff`` instead names the parasitics folder of
+its own sign-off run with ``PARASITICS_FROM``, and the release 1.2 views were
+built the same way, so their SPEF views are byte for byte sign-off's own
+files. Their layout and netlist views are likewise equal to the ECO stage's
 ``6_final.gds`` and ``6_final.v``.
 
 The netlist with supplies is identical to the one that sign-off wrote for
-its own LVS in the b24d038 run. It leaves out only the fill cells, which
-have no signal pin.
+its own LVS of the release 1.2 database. It leaves out only the fill cells,
+which have no signal pin.
 
 Outline and pins
 ----------------
@@ -104,9 +102,9 @@ the signal pins lie inside theirs.
 The table is generated from the abstract LEF by ``scripts/views/pin_table.py``
 (``make pin-table``), and ``make check-views`` fails when it no longer matches
 the LEF. Positions are the centre of the pin along its edge, from the die's
-origin. The abstract of the b24d038 run holds the same lines as that of release
-1.0 (26dfadc), with the supply pins listed first, so no pin, strap or
-obstruction has moved and the table is unchanged.
+origin. The abstract of release 1.2 is byte for byte that of release 1.1
+(ce8bf8c), so the ECO has moved no pin, strap or obstruction and the table is
+unchanged.
 
 .. pin table, written by scripts/views/pin_table.py from the abstract LEF (make pin-table)
 
@@ -259,16 +257,16 @@ either is wider than 5 um.
      - 1.10 mV (0.09%)
      - ``_179556_``, (87.0, 574.3) um
 
-The figures are sign-off's ``ir`` check in the b24d038 run, at the
-typical corner and 1.2 V, with the 93.6 mW that its ``power`` check found
-over the bench's sustained workload, about 78 mA. The worst ``VDD`` drop is
-shared by 14 cells of one row near the west edge at y = 374 um, and the
-table names one of them. The specification's limit of 3% per rail counts
-from the chip's supply to the cells, and the block's drop adds to the drop
-of the chip's grid at the feed points. The block's share is
-0.3% of each rail, which covers its measured drop, so the chip's grid must
-hold its own drop at every feed point over the block to 2.7%. A later
-database must be measured again against that share.
+The figures are sign-off's ``ir`` check of the release 1.2 database under
+the ECO's configuration, at the typical corner and 1.2 V, with the 93.7 mW
+that its ``power`` check found over the bench's sustained workload, about
+78 mA. The worst ``VDD`` drop is shared by 14 cells of one row near the west
+edge at y = 374 um, and the table names one of them. The specification's
+limit of 3% per rail counts from the chip's supply to the cells, and the
+block's drop adds to the drop of the chip's grid at the feed points. The
+block's share is 0.3% of each rail, which covers its measured drop, so the
+chip's grid must hold its own drop at every feed point over the block to
+2.7%. A later database must be measured again against that share.
 
 Clocks
 ------
@@ -294,8 +292,8 @@ registers, and the chip balances its clock against that mean. The mean is
 taken as sign-off takes it, midway between early and late arrival and
 averaged over the registers of the clock. The early and late arrivals are
 those of the register nearest the mean, which the budgets use as their
-reference. Latest and earliest sink are late arrivals over all 8,106 sinks of
-``core_clk`` (8,094 flip-flops and the 12 SRAM clock pins). Every figure
+reference. Latest and earliest sink are late arrivals over all 8,112 sinks of
+``core_clk`` (8,100 flip-flops and the 12 SRAM clock pins). Every figure
 counts from the clock edge at the port through the ``sg13g2_buf_4`` that
 drives it, with the 5% derates.
 
@@ -309,19 +307,19 @@ drives it, with the 5% derates.
      - ``core_clk`` skew
      - ``cfg_clk`` mean (early, late)
    * - slow
-     - 1.458 ns (1.385, 1.531)
+     - 1.459 ns (1.386, 1.531)
      - 1.898 ns
-     - 1.385 ns
+     - 1.386 ns
      - 0.513 ns
      - 0.501 ns (0.476, 0.526)
    * - typical
-     - 0.980 ns (0.931, 1.029)
+     - 0.981 ns (0.932, 1.030)
      - 1.288 ns
      - 0.925 ns
      - 0.363 ns
      - 0.314 ns (0.298, 0.329)
    * - fast
-     - 0.700 ns (0.665, 0.735)
+     - 0.701 ns (0.666, 0.736)
      - 0.944 ns
      - 0.645 ns
      - 0.299 ns
@@ -330,17 +328,16 @@ drives it, with the 5% derates.
 The means come from the flat timing that ``make views`` runs at each corner
 (``scripts/views/boundary.tcl``) and equal sign-off's ``clock_latency_ns``
 at the slow corner. The sinks come from ``scripts/clock_tree_check.tcl`` on
-the b24d038 database with sign-off's parasitics and the libraries of
-each corner, and at the slow corner they equal what ``make signoff``
-printed. Against the specification's limits at the slow corner, the
-insertion of 1.898 ns is within 2.7 ns and the skew of 0.513 ns is within
-0.6 ns.
+the release 1.2 database with sign-off's parasitics and the libraries of
+each corner. The skew is computed from the unrounded arrivals. Against the
+specification's limits at the slow corner, the insertion of 1.898 ns is
+within 2.7 ns and the skew of 0.513 ns is within 0.6 ns.
 
 The chip's clock must reach the block's ``core_clk`` pin earlier than the
 registers that exchange data with the block, by the mean insertion of the
-corner (1.458 ns at the slow corner). The Liberty views also carry the
+corner (1.459 ns at the slow corner). The Liberty views also carry the
 insertion as ``min_clock_tree_path`` and ``max_clock_tree_path``, without
-derates, from the earliest and latest register: 1.295 and 1.784 ns at the
+derates, from the earliest and latest register: 1.296 and 1.785 ns at the
 slow corner, 0.866 and 1.211 ns at the typical corner, 0.604 and 0.889 ns at
 the fast corner. A tree builder that balances against the latest of these
 runs the block's registers about 0.33 ns early against the budgets at the
@@ -392,7 +389,11 @@ after placement, and none mixes clocks.
      - Input, output
      - Clock
      - Flip-flops
-   * - 0 to 6
+   * - 0, 3 and 4
+     - ``scan_in[k]``, ``scan_out[k]``
+     - ``core_clk``
+     - 1,014 each
+   * - 1, 2, 5 and 6
      - ``scan_in[k]``, ``scan_out[k]``
      - ``core_clk``
      - 1,012 each
@@ -408,11 +409,12 @@ after placement, and none mixes clocks.
 To shift, ``scan_mode`` and ``scan_en`` are held high and both clocks run at
 40 ns (25 MHz). ``scan_mode`` forces every clock gate on and passes the reset
 ports straight to the flip-flops, so both resets must stay high while
-shifting. ``scripts/scan_shift.sh`` shifted all nine chains of
-the b24d038 database with both clocks in phase and found every chain's
-length and data (8,164 scan flip-flops). Scan ports have a budget of 25% of
-the 40 ns period, in and out, against the mean arrival of the chain's clock,
-and the ``scan_shift`` constraints carry the insertion at each corner as the
+shifting. ``scripts/scan_shift.sh`` shifted all nine chains of the release
+1.2 database with both clocks in phase and found every chain's length and
+data (8,170 scan flip-flops). The six lane flags of the ECO were spliced into
+chains 0, 3 and 4, two in each. Scan ports have a budget of 25% of the 40 ns
+period, in and out, against the mean arrival of the chain's clock, and the
+``scan_shift`` constraints carry the insertion at each corner as the
 functional ones do. In functional operation ``scan_en`` and ``scan_mode``
 are held low. ``scan_out[k]`` then shows the last flip-flop of its chain and
 toggles with it.
@@ -428,11 +430,12 @@ write them so, with the late insertion in setup and the early one in hold.
 At the slow corner the ADC samples must therefore arrive at the pins within
 2.8 + 1.531 = 4.331 ns of the ``core_clk`` edge at the block's pin.
 
-The slacks below are flat timing of the b24d038 database as sign-off
+The slacks below are flat timing of the release 1.2 database as sign-off
 times it (the functional constraints on sign-off's parasitics, one corner a
-session), from ``make check-views`` in the b24d038 run. Every input is
-driven by ``sg13g2_buf_4`` and every output drives 20 fF. Setup is worst at
-the slow corner and hold at the fast corner for every interface.
+session), from ``scripts/check_views.py`` (``make check-views``) on the
+release 1.2 views. Every input is driven by ``sg13g2_buf_4`` and every output
+drives 20 fF. Setup is worst at the slow corner and hold at the fast corner
+for every interface.
 
 .. list-table::
    :header-rows: 1
@@ -455,7 +458,7 @@ the slow corner and hold at the fast corner for every interface.
    * - MAC stream in (``m_axis_tready``)
      - ``core_clk``
      - 3.5 ns
-     - 0.471 ns
+     - 0.472 ns
      - 0.187 ns
    * - MAC stream out
      - ``core_clk``
@@ -465,22 +468,22 @@ the slow corner and hold at the fast corner for every interface.
    * - register port in
      - ``cfg_clk``
      - 10 ns
-     - 12.337 ns (``reg_req``)
+     - 12.330 ns (``reg_req``)
      - 0.130 ns (``reg_wdata[13]``)
    * - register port out
      - ``cfg_clk``
      - 10 ns
-     - 13.711 ns (``reg_rdata[2]``)
-     - 0.176 ns (``reg_ack``)
+     - 13.710 ns (``reg_rdata[2]``)
+     - 0.178 ns (``reg_ack``)
    * - scan in, functional mode
      - chain's clock
      - 25% of the period
-     - 3.806 ns (``scan_in[6]``)
+     - 3.795 ns (``scan_in[6]``)
      - 0.074 ns (``scan_in[2]``)
    * - scan out, functional mode
      - chain's clock
      - 25% of the period
-     - 2.942 ns (``scan_out[4]``)
+     - 2.941 ns (``scan_out[4]``)
      - 0.268 ns (``scan_out[1]``)
 
 Timing views
@@ -502,9 +505,9 @@ cell. The reset inputs carry no arc, and ``scan_en`` and ``scan_mode`` none,
 as they are held low in this mode. An input's capacitance includes the
 block's own wire from the pin to its first cell, up to 51 fF on the ADC
 inputs. The area is the die's, and the leakage is that of the whole block at
-the corner: 73.2 uW slow, 15.9 uW typical and 35.5 uW fast. The views
+the corner: 73.2 uW slow, 16.0 uW typical and 35.5 uW fast. The views
 carry no internal power, and the block's power over the sustained workload is
-93.6 mW at the typical corner. ``VDD`` and ``VSS`` are supply pins.
+93.7 mW at the typical corner. ``VDD`` and ``VSS`` are supply pins.
 
 The integration constraints are the block's own for each mode with the
 budgets counted from the clock edge at the port. They source no other file.
@@ -526,7 +529,7 @@ ports, directions and widths of the RTL top, both netlists, the LEF and each
 Liberty view, holds the LEF to the frozen die, the floorplan's pin sides and
 layers, the obstructions and the supply pins, reads the GDS's top cell and
 TopMetal2, and compares the pin table above with the LEF. It runs four
-single-threaded sessions at a time and takes about 3 minutes.
+single-threaded sessions at a time.
 
 .. list-table::
    :header-rows: 1
@@ -536,8 +539,8 @@ single-threaded sessions at a time and takes about 3 minutes.
      - Views optimistic by at most
    * - slow
      - 0.044 ns (setup of ``adc_i[9]``, pessimistic)
-     - 0.027 ns (hold of ``adc_i[9]``, and 0.026 ns on setup of register port
-       and scan inputs)
+     - 0.027 ns (hold of ``adc_i[9]``, with 0.026 ns on setup of register port
+       inputs and 0.025 ns on setup of scan inputs)
    * - typical
      - 0.023 ns
      - 0.016 ns
@@ -545,15 +548,15 @@ single-threaded sessions at a time and takes about 3 minutes.
      - 0.012 ns
      - 0.010 ns
 
-The table is from ``make check-views`` in the b24d038 run, which passed,
-and in which the integration constraints gave the block's own slack to within
-0.0001 ns in both modes at every corner. On the views of the 8a37271
-database the check failed, as it should, on copies with one fault each: a LEF
-with a height of 1500 um, a slow Liberty view without ``adc_valid``, a slow
-view with the setup and hold values of ``write_timing_model`` left without
-derates (up to 0.175 ns more slack than flat timing), and functional
+The table is from ``scripts/check_views.py`` on the release 1.2 views, run as
+``make check-views`` runs it. The check passed, and the integration
+constraints gave the block's own slack to within 0.0001 ns in both modes at
+every corner. Run at the slow corner alone on copies of the release 1.2
+views with one fault each, the check failed, as it should, on every copy: a
+LEF with a height of 1500 um, a slow Liberty view without ``adc_valid``, a
+slow view with the setup and hold values of ``write_timing_model`` left
+without derates (up to 0.172 ns more slack than flat timing), and functional
 constraints with the late slow insertion of ``core_clk`` 0.05 ns too large.
-These faults were not tried again on the views of release 1.0 or 1.1.
 
 Not covered
 -----------
@@ -561,7 +564,9 @@ Not covered
 The views have not been through a chip flow, a chip-level DRC or LVS. There
 is no Liberty view of the ``scan_shift`` mode, whose timing needs the netlist,
 the parasitics and the ``scan_shift`` constraints. The drop and power figures
-are at the typical corner only.
+are at the typical corner only. The figures were taken from a run of the ECO
+stage made before the release run of ``make signoff``, whose own views have
+not been compared with them.
 
 What the integrator must not do
 -------------------------------

@@ -248,3 +248,33 @@ use ideal clocks and placement parasitics, before timing repair.
      - 0
      - 1,134,076 cells without SRAMs (72,948 cells)
      - ``release_1_1.rst``
+   * - ECO trial 1, flag cells at ``hit_q``
+     - e4b0129's stage, earlier form, on release 1.1
+     - ECO routed and extracted
+     - -0.384
+     - -3.88
+     - +0.0206
+     - 0
+     - 0 router markers
+     - 
+     - ``eco_1.rst``
+   * - ECO trial 3, off-loop splice
+     - e4b0129's stage, earlier form, on release 1.1
+     - sign-off ``frozen``, ``equiv`` (equiv failed)
+     - +0.024
+     - 0.00
+     - +0.0105
+     - 0
+     - 0 router markers
+     - 
+     - ``eco_1.rst``
+   * - ECO trial 5, the committed stage
+     - e4b0129 on release 1.1 (the ce8bf8c run)
+     - sign-off of ``chubut_fhbb-eco1``, PASS, ``--record``
+     - +0.010
+     - 0.00
+     - +0.0079
+     - 0
+     - 0
+     - 1,134,782 cells without SRAMs (72,985 cells)
+     - ``eco_1.rst``
