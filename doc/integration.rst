@@ -28,10 +28,12 @@ the saturation flag (``STATUS[7]``) added by the ECO stage,
 come from the final database of one run of that stage with the script of
 commit e4b0129, which has the SHA-256 checksum
 ``345a1809971f361ef75f31622345166c0d5eb3e5bf889c70e7f23270e5fbb6d8``. The
-parasitics are those that sign-off extracted from it under the ECO's own
-configuration (``signoff/chubut_fhbb_eco1.toml``, named
-``chubut_fhbb-eco1``), and every timing figure below was read with them.
-Sign-off of the database under that configuration passed.
+release 1.2 run, ``make signoff`` from a clean checkout of e4b0129, wrote the
+same database byte for byte. The parasitics are those that sign-off
+extracted from it under the ECO's own configuration
+(``signoff/chubut_fhbb_eco1.toml``, named ``chubut_fhbb-eco1``), and every
+timing figure below was read with them. Sign-off of the database under that
+configuration passed.
 
 .. list-table::
    :header-rows: 1
