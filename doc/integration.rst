@@ -567,8 +567,9 @@ The views have not been through a chip flow, a chip-level DRC or LVS. There
 is no Liberty view of the ``scan_shift`` mode, whose timing needs the netlist,
 the parasitics and the ``scan_shift`` constraints. The drop and power figures
 are at the typical corner only. The figures were taken from a run of the ECO
-stage made before the release run of ``make signoff``, whose own views have
-not been compared with them.
+stage made before the release run of ``make signoff``. The release run's
+views are the same files, but for the date line of each SPEF and the time
+stamps of the GDS (compared by checksum and by diff).
 
 What the integrator must not do
 -------------------------------

@@ -278,3 +278,13 @@ use ideal clocks and placement parasitics, before timing repair.
      - 0
      - 1,134,782 cells without SRAMs (72,985 cells)
      - ``eco_1.rst``
+   * - release 1.2
+     - e4b0129, clean checkout (records of 141d114)
+     - sign-off of both levels, ``--release`` on the ECO database
+     - +0.010
+     - 0.00
+     - +0.0079
+     - 0
+     - 0
+     - 1,134,782 cells without SRAMs (72,985 cells)
+     - ``eco_1.rst``
