@@ -22,14 +22,14 @@ which adds only ``doc/verification.rst`` and the ``chubut_fhbb-eco1`` rows of
 The release run's ECO database is byte for byte trial 5's (SHA-256
 ``345a1809971f361ef75f31622345166c0d5eb3e5bf889c70e7f23270e5fbb6d8``), and so
 are its DEF and netlist; its GDS differs in the time stamps alone.
+
 In the release run, sign-off of ``chubut_fhbb`` (release 1.1 rebuilt) gave
 SIGNOFF PASS with 30 checks, and sign-off of ``chubut_fhbb-eco1`` gave
 SIGNOFF PASS with 31 checks (DRC with the kit's extra rules 3,056 s). Every
 project script passed on both databases: clock insertion and skew, scan
 shift, TopMetal2, the loop slack of every lane, and on the ECO database the
 flag mutants. ``signoff run --release`` on the release run's ECO database
-gave SIGNOFF PASS with 31 checks. ``make
-signoff`` exited 0 after 3 h 30 min on 8 threads: release 1.1's flow took
+gave SIGNOFF PASS with 31 checks. ``make signoff`` exited 0 after 3 h 30 min on 8 threads: release 1.1's flow took
 75 minutes, its sign-off 54, the ECO's patched synthesis, stage and GDS 22
 beside that sign-off, the ECO's sign-off 51 and the scripts and views 29.
 The release run's views equal those built from trial 5 but for the date line
