@@ -120,27 +120,18 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb
 	  -rd tech_file=$(FLOW_DIR)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW_DIR)/logs/gds.log
 
-# sign-off and the project's own checks on release 1.1's final layout and on
-# the ECO's. Every check runs, and the target fails if any of them failed.
-# The ECO starts once release 1.1 is routed, beside release 1.1's sign-off,
-# which then runs on 7 threads.
+# sign-off and the project's own checks on the final layout. Every check
+# runs, and the target fails if any of them failed.
 SIGNOFF_OUT = build/signoff/$(DESIGN_NAME)
 signoff: final
 	status=0; \
-	mkdir -p $(ECO_DIR)/logs; \
-	{ $(MAKE) eco-synth eco1-final > $(ECO_DIR)/logs/make_eco1.log 2>&1; echo $$? > $(ECO_DIR)/logs/make_eco1.status; } & \
-	signoff run signoff/$(DESIGN_NAME).toml -j 7 || status=1; \
+	signoff run signoff/$(DESIGN_NAME).toml -j 8 || status=1; \
 	SPEF=$$(ls $(SIGNOFF_OUT)/parasitics/slow*.spef 2>/dev/null | head -1) $(MAKE) clock-tree-check || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) topmetal2 || status=1; \
 	$(MAKE) loop-slack || status=1; \
-	wait; \
-	cat $(ECO_DIR)/logs/make_eco1.log; \
-	[ "$$(cat $(ECO_DIR)/logs/make_eco1.status)" = 0 ] || status=1; \
-	signoff run signoff/chubut_fhbb_eco1.toml -j 8 || status=1; \
-	$(MAKE) eco1-checks || status=1; \
-	$(MAKE) views PARASITICS_FROM=$(ECO_SIGNOFF_OUT)/parasitics || status=1; \
-	$(MAKE) check-views PARASITICS_FROM=$(ECO_SIGNOFF_OUT)/parasitics || status=1; \
+	$(MAKE) views PARASITICS_FROM=$(SIGNOFF_OUT)/parasitics || status=1; \
+	$(MAKE) check-views PARASITICS_FROM=$(SIGNOFF_OUT)/parasitics || status=1; \
 	exit $$status
 
 # floorplan and scan targets
@@ -149,7 +140,6 @@ check-floorplan: scripts/check_floorplan.tcl $(PLACED) $(FLOW_DIR)/2_3_pdn.odb
 	  $(OPENROAD) $< 2>&1 | tee $(FLOW_DIR)/logs/check_floorplan.log
 
 include checks.mk
-include eco/eco.mk
 include views.mk
 include formal.mk
 include reports.mk

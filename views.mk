@@ -2,12 +2,12 @@
 
 .PHONY: views check-views pin-table
 
-# The views of release 1.2 are taken from the ECO's final database, or of
-# another run with VIEWS_FROM=FOLDER. Sign-off extracts the parasitics of the
+# The views are taken from the flow's final database, or of another run with
+# VIEWS_FROM=FOLDER. Sign-off extracts the parasitics of the
 # database that VIEWS_CONFIG names only, so for another run PARASITICS_FROM
 # names the parasitics folder of the sign-off run on that database.
-VIEWS_FROM ?= $(ECO_DIR)
-VIEWS_CONFIG ?= signoff/chubut_fhbb_eco1.toml
+VIEWS_FROM ?= $(FLOW_DIR)
+VIEWS_CONFIG ?= signoff/chubut_fhbb.toml
 PARASITICS_FROM ?=
 VIEWS = build/views
 VIEW_WORK = $(VIEWS)/work

@@ -189,6 +189,7 @@ class FhbbModel:
         self.search = None
         self.hit = 0
         self.hit_unknown = 0
+        self.saturated = 0
         self.last_add = [-100] * self.num_lanes
         self.last_relevant_dump = -100
 
@@ -338,6 +339,8 @@ class FhbbModel:
             since_clear = self.cycle - self.clear_cycle
             sweeping = 1 if since_clear < 256 else 0
             value = self.state | (sweeping << 3) | (self.tracked << 4) | (self.hit << 8)
+            if self.saturated:
+                value |= 0x0080
             if since_clear < 320:
                 known &= ~0x0008
             if self.state != TRACK:
@@ -619,6 +622,7 @@ class FhbbModel:
         self.search = None
         self.hit = 0
         self.hit_unknown = 0
+        self.saturated = 0
 
     def _search(self):
         hop_len = self.active["hop_len"]
@@ -714,6 +718,9 @@ class FhbbModel:
             energy = word & ENERGY_MAX
             dwell = word >> 24
             for part in (mark, space):
+                # a sum that clips sets the lane's flag, one landing exactly on 0xFFFFFF does not
+                if energy + part > ENERGY_MAX:
+                    self.saturated |= 1 << k
                 energy = min(energy + part, ENERGY_MAX)
                 dwell = min(dwell + 1, DWELL_MAX)
                 if energy > active["thresh"]:

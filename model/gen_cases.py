@@ -16,6 +16,7 @@ ACCESS_SPACING = 24
 BOUNDARY_MARGIN = 40
 READ_BEFORE = 4
 READ_AFTER = 12
+FLAG_LAG = 16
 BARKER_BITS = [1, 1, 1, 1, 1, 0, 0, 1, 1, 0, 1, 0, 1]
 
 
@@ -253,7 +254,7 @@ class Case:
         model.write(addr, data, READ_AFTER)
         self.last_access = model.offered
 
-    def read(self, addr, check=None, final=False):
+    def read(self, addr, check=None, final=False, bits=None):
         if not final:
             self.wait_slot()
         n = self.model.offered
@@ -263,7 +264,7 @@ class Case:
             values = list(self.history)
         self.model.read(addr)
         record = {"n": n, "addr": addr, "line": len(self.lines), "values": values,
-                  "check": check, "final": final}
+                  "check": check, "final": final, "bits": bits, "kind": "R"}
         self.lines.append(None)
         self.pending_reads.append(record)
         self.last_access = n
@@ -273,7 +274,7 @@ class Case:
         self.model.set_ready(value)
         self.lines.append(f"P {self.model.offered} {1 if value else 0}")
 
-    def core_reset(self, ns, offset):
+    def core_reset(self, ns, offset, read=None, bits=None):
         model = self.model
         model.check_reset_point()
         for record in self.pending_reads:
@@ -287,6 +288,16 @@ class Case:
         self.tx.restart(offset)
         self.tx_length = 16
         self.history.clear()
+
+        # a read raised while the reset is held is the first access after it
+        if read is not None:
+            snapshot = {addr: model.peek(addr) for addr in fm.REGISTER_ADDRESSES}
+            model.read(read)
+            self.pending_reads.append({"n": model.offered, "addr": read, "line": len(self.lines),
+                                       "values": [snapshot], "check": None, "final": False,
+                                       "bits": bits, "kind": "Q"})
+            self.lines.append(None)
+            self.last_access = model.offered
 
     def cfg_reset(self, ns):
         if self.model.offered - self.last_access < ACCESS_SPACING:
@@ -313,7 +324,12 @@ class Case:
             if record["check"] is not None and (expected != record["check"] & known or known != 0xFFFF):
                 raise AssertionError(f"{self.name}: read of {addr:02X} after sample {record['n']} gives "
                                      f"{expected:04X} mask {known:04X}, expected {record['check']:04X}")
-            self.lines[record["line"]] = f"R {record['n']} {addr:02X} {expected:04X} {known:04X}"
+            if record["bits"] is not None:
+                mask, value = record["bits"]
+                if known & mask != mask or expected & mask != value:
+                    raise AssertionError(f"{self.name}: read of {addr:02X} after sample {record['n']} gives "
+                                         f"{expected:04X} mask {known:04X}, expected {value:04X} in {mask:04X}")
+            self.lines[record["line"]] = f"{record['kind']} {record['n']} {addr:02X} {expected:04X} {known:04X}"
         self.pending_reads = []
 
     # outcome
@@ -672,32 +688,80 @@ def clear_midstream():
     return case
 
 
-def saturation():
+def read_first_clip(case):
+    """Read STATUS while exactly one lane has clipped, FLAG_LAG samples after its first clip."""
+    model = case.model
+    case.run_until(lambda: model.saturated)
+    clipped = model.saturated
+    if clipped & (clipped - 1):
+        raise AssertionError(f"{case.name}: lanes {clipped:02X} clip in the same sample")
+    first = model.offered
+    case.run_until(lambda: model.offered >= first + FLAG_LAG)
+    record = case.read(fm.STATUS, bits=(0x80, 0x80))
+    case.run(READ_AFTER + FLAG_LAG)
+    if model.saturated != clipped:
+        raise AssertionError(f"{case.name}: another lane clips inside the read of sample {record['n']}")
+    return clipped.bit_length() - 1
+
+
+def saturation(delay=40, shifts=(76, 4)):
     tx = Transmitter(seed=67, amplitude=400)
-    tx.restart(32)
-    hop_len = 2
-    dwell = 129
+    tx.restart(delay)
     case = Case("saturation", tx, [
         "ESHIFT 0 and a dwell of 129 hops of 2 symbols: words saturate at 16,777,215 and dwell counts at 255",
         "a dwell count of 255 needs 128 dwell hops, so this case runs past the workload's 50,000 cycles",
+        "STATUS.saturated is read before any lane clips, while one lane alone has clipped and after all have,",
+        "then twice more after an acquire, each time with the transmitter's hops moved to make another lane first",
+        "lane 0 clips in the last window before the second acquire commits, so that update meets the clear",
+        "a core reset with the flag set, and a STATUS read raised in the reset",
     ])
-    case.cycle_limit = 76000
+    case.cycle_limit = 96000
     case.free_ready = True
     case.run(1)
-    setup(case, hop_len, dwell, 0x7FFFFF, 0x510E527F, elg_thresh=4, extra=((fm.ESHIFT, 0),))
+    setup(case, 2, 129, 0x7FFFFF, 0x510E527F, elg_thresh=4, extra=((fm.ESHIFT, 0),))
     case.read(fm.ESHIFT, 0)
     case.wait_state(fm.DWELL)
-    case.wait_boundaries(40)
-    case.read(fm.STATUS)
+    case.wait_boundaries(4)
+    case.read(fm.STATUS, bits=(0x80, 0))
+    lanes = [read_first_clip(case)]
+    case.run_until(lambda: case.model.hops >= 46)
+    case.read(fm.STATUS, bits=(0x80, 0x80))
     case.wait_state(fm.TRACK)
     case.read(fm.PEAK_LO)
     case.read(fm.PEAK_HI)
     case.read(fm.PEAK_WHERE)
     case.read(fm.ACQ_FIRST)
     case.read(fm.ACQ_LAST)
-    case.read(fm.STATUS)
+    case.read(fm.STATUS, bits=(0x80, 0x80))
+
+    # acquire from tracking
+    case.write(fm.CMD, fm.ACQUIRE)
+    case.wait_state(fm.CLEAR)
+    tx.slips[tx.hop] = shifts[0]
+    case.read(fm.STATUS, bits=(0x80, 0))
+    lanes.append(read_first_clip(case))
+
+    # The boundary sample comes 14 cycles after the end of lane 0's last window,
+    # so that window's clipped update reaches the adder as the sweep starts.
+    case.run_until(lambda: case.model.saturated & 1)
+    case.write(fm.CMD, fm.ACQUIRE)
+    case.run_until(lambda: case.model.samples_to_boundary() == 2)
+    if case.model.words[0][1] & fm.ENERGY_MAX != fm.ENERGY_MAX or case.model.lanes[0].count != 63:
+        raise AssertionError("saturation: lane 0 is not saturated in its window before the boundary")
+    case.run(1)
+    case.offer(14, tx.next())
+    if case.model.state != fm.CLEAR:
+        raise AssertionError("saturation: the second acquire did not commit")
+    tx.slips[tx.hop] = shifts[1]
+    case.read(fm.STATUS, bits=(0x80, 0))
+    lanes.append(read_first_clip(case))
+
+    case.run(ACCESS_SPACING)
+    case.remember_counters()
+    case.core_reset(100, 32, read=fm.STATUS, bits=(0x80, 0))
     case.run(64)
-    case.finish(reads=(fm.ACQUIRED, fm.HOPS))
+    case.description.append("lanes " + ", ".join(str(lane) for lane in lanes) + " clip first, in that order")
+    case.finish(reads=(fm.ACQUIRED, fm.HOPS, fm.STATUS))
     return case
 
 

@@ -138,6 +138,55 @@ def test_stagger_commit_at_dwell_start():
     check("dwell count of slot 0 after its first window", model.words[0][0] >> 24, 2)
 
 
+def test_saturation_flag():
+    # lane 0 tuned to 0 Hz as above, so one window of 511 adds 16065 to the word of slot 0
+    def window_onto(start):
+        model = fm.FhbbModel()
+        model.shadow["spacing"] = 0
+        model.shadow["offset"][0] = 0xF000
+        model.state = fm.DWELL
+        model.words[0][0] = start
+        for _ in range(64):
+            model.offer_sample(4, 511, 0)
+        return model
+
+    model = window_onto(fm.ENERGY_MAX - 16065)
+    check("sum exactly at 0xFFFFFF", (model.saturated, model.peek(fm.STATUS)[0] & 0x80), (0, 0))
+    model = window_onto(fm.ENERGY_MAX - 16064)
+    check("clipped sum", (model.saturated, model.words[0][0] & fm.ENERGY_MAX), (1, fm.ENERGY_MAX))
+    check("STATUS.saturated and hit set", model.peek(fm.STATUS), (0x0182, 0xFF87))
+
+    # a lane's flag alone sets the bit, and only a clear or a reset drops it
+    model = window_onto(fm.ENERGY_MAX)
+    for _ in range(64):
+        model.offer_sample(4, 511, 0)
+    check("flag held over windows", model.peek(fm.STATUS)[0] & 0x80, 0x80)
+    model.reset()
+    check("core reset clears the flag", (model.saturated, model.peek(fm.STATUS)[0] & 0x80), (0, 0))
+
+    # at hop length 2 an acquire commits at p = 0, and a clipped window of lane 0 ends at p = 127
+    # with stagger 0, or on the boundary sample itself with stagger 1, where the clear drops it
+    for stagger, flag_before in ((0, 1), (1, 0)):
+        model = fm.FhbbModel()
+        model.shadow["spacing"] = 0
+        model.shadow["offset"][0] = 0xF000
+        model.shadow["hop_len"] = 2
+        model.shadow["stagger"][0] = stagger
+        model.state = fm.DWELL
+        for _ in range(127):
+            model.offer_sample(4, 511, 0)
+        model.words[0][1] = fm.ENERGY_MAX
+        model.offer_sample(4, 511, 0)
+        check(f"stagger {stagger} flag before the boundary", model.saturated, flag_before)
+        model.shadow["cmd"] = fm.ACQUIRE
+        model.offer_sample(4, 511, 0)
+        check(f"stagger {stagger} after the acquire", (model.state, model.words[0][1]), (fm.CLEAR, 0))
+        check(f"stagger {stagger} flag after the acquire", model.peek(fm.STATUS)[0] & 0x80, 0)
+        for _ in range(64):
+            model.offer_sample(4, 511, 0)
+        check(f"stagger {stagger} no set while clearing", model.saturated, 0)
+
+
 def replay(path, delay):
     """Run a case file through a fresh model, with every access landing delay samples late."""
     model = fm.FhbbModel()
@@ -167,7 +216,7 @@ def replay(path, delay):
             for event in model.take_events():
                 produced.append(event if event[0] == "A" else ("H", event[1], event[2]))
             land()
-        elif kind in ("W", "R"):
+        elif kind in ("W", "R", "Q"):
             n = int(fields[1])
             accesses.append((n if n == last else n + delay, fields))
             land()
@@ -197,7 +246,8 @@ def test_case_files():
 
 
 for test in (test_lfsr, test_nco_table, test_mixer_rounding, test_known_energy, test_fifo_rules, test_framer,
-             test_move_after_hop_length_commit, test_stagger_commit_at_dwell_start, test_case_files):
+             test_move_after_hop_length_commit, test_stagger_commit_at_dwell_start, test_saturation_flag,
+             test_case_files):
     test()
 
 for failure in failures:

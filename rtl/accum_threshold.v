@@ -10,6 +10,7 @@ module accum_threshold (
   input  wire [8:0]  hop_len,
   output wire        clear_busy,
   output wire        hit,
+  output wire        saturated,
   output wire        search_done,
   output wire        first_valid,
   output wire [7:0]  first_slot,
@@ -78,6 +79,7 @@ module accum_threshold (
   reg         s3_prod_q;
   reg  [7:0]  s3_addr_q;
   reg         hit_q;
+  reg         saturated_q;
   reg  [23:0] s3_energy_q;
   reg  [7:0]  s3_dwell_q;
   reg  [7:0]  s3_slot_q;
@@ -408,12 +410,14 @@ module accum_threshold (
       s3_prod_q <= 1'b0;
       s3_addr_q <= 8'd0;
       hit_q <= 1'b0;
+      saturated_q <= 1'b0;
     end else begin
       sum_q <= word_next;
       sum_qq <= sum_q;
       s3_prod_q <= s2_prod;
       s3_addr_q <= s2_addr_q;
       hit_q <= (hit_q | upd_over) & ~clear_busy_q & ~s2_clr_q;
+      saturated_q <= (saturated_q | saturate) & ~clear_busy_q & ~s2_clr_q;
     end
   end
 
@@ -502,6 +506,7 @@ module accum_threshold (
 
   assign clear_busy = clear_busy_q;
   assign hit = hit_q;
+  assign saturated = saturated_q;
   assign search_done = search_done_q;
   assign first_valid = first_valid_q;
   assign first_slot = first_slot_q;
@@ -548,6 +553,50 @@ module accum_threshold (
   space_after_mark: cover property (
     @(posedge clk) disable iff (in_reset)
     s1_upd_q && s2_upd_q && upd_match_1
+  );
+
+  // saturation flag
+  saturation_sets_flag: assert property (
+    @(posedge clk) disable iff (in_reset)
+    saturate && !clear_busy_q && !s2_clr_q |=> saturated_q
+  );
+
+  clear_overrides_set: assert property (
+    @(posedge clk) disable iff (in_reset)
+    saturate && (clear_busy_q || s2_clr_q) |=> !saturated_q
+  );
+
+  saturate_needs_update: assert property (
+    @(posedge clk) disable iff (in_reset)
+    !saturate || s2_upd_q
+  );
+
+  flag_rises_after_saturate: assert property (
+    @(posedge clk) disable iff (in_reset)
+    !saturated_q || $past(saturated_q) || $past(saturate)
+  );
+
+  // the clear sweep that follows every reset hides a flag that the reset
+  // missed, so the reset itself is checked here, from the second edge of a
+  // reset, since the first may find the flag at its power-up value
+  flag_held_in_reset: assert property (
+    @(posedge clk)
+    in_reset && $past(in_reset) |-> !saturated_q
+  );
+
+  set_meets_clear: cover property (
+    @(posedge clk) disable iff (in_reset)
+    saturate && (clear_busy_q || s2_clr_q)
+  );
+
+  flag_set: cover property (
+    @(posedge clk) disable iff (in_reset)
+    saturated_q && !$past(saturated_q)
+  );
+
+  flag_cleared: cover property (
+    @(posedge clk) disable iff (in_reset)
+    $past(saturated_q && (clear_busy_q || s2_clr_q)) && !saturated_q
   );
 `endif
 

@@ -109,6 +109,8 @@ module chubut_fhbb #(
   wire [1:0]              lane_sym_flags [0:NUM_LANES-1];
   wire [NUM_LANES-1:0]    lane_clear_busy;
   wire [NUM_LANES-1:0]    lane_hit;
+  wire [NUM_LANES-1:0]    lane_saturated;
+  wire                    saturated;
   wire [NUM_LANES-1:0]    lane_search_done;
   wire [NUM_LANES-1:0]    lane_first_valid;
   wire [NUM_LANES*8-1:0]  lane_first_slot;
@@ -310,6 +312,7 @@ module chubut_fhbb #(
         .hop_len      (search_len),
         .clear_busy   (lane_clear_busy[k]),
         .hit          (lane_hit[k]),
+        .saturated    (lane_saturated[k]),
         .search_done  (lane_search_done[k]),
         .first_valid  (lane_first_valid[k]),
         .first_slot   (lane_first_slot[k*8 +: 8]),
@@ -320,6 +323,8 @@ module chubut_fhbb #(
       );
     end
   endgenerate
+
+  assign saturated = |lane_saturated;
 
   // receiver control and timing loop
   peak_select #(
@@ -502,6 +507,7 @@ module chubut_fhbb #(
     .clear_busy    (|lane_clear_busy),
     .tracked_lane  (tracked_lane),
     .hit           (lane_hit),
+    .saturated     (saturated),
     .samples       (samples),
     .drops         (drops),
     .hops          (hops),

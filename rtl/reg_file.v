@@ -34,6 +34,7 @@ module reg_file #(
   input  wire                   clear_busy,
   input  wire [2:0]             tracked_lane,
   input  wire [NUM_LANES-1:0]   hit,
+  input  wire                   saturated,
   input  wire [31:0]            samples,
   input  wire [15:0]            drops,
   input  wire [15:0]            hops,
@@ -593,7 +594,7 @@ module reg_file #(
       ADDR_ELG_THRESH: read_value = elg_thresh_shadow_q;
       8'h10, 8'h11, 8'h12, 8'h13, 8'h14, 8'h15, 8'h16, 8'h17: read_value = offset_read[req_addr[2:0]];
       8'h18, 8'h19, 8'h1a, 8'h1b, 8'h1c, 8'h1d, 8'h1e, 8'h1f: read_value = {10'd0, stagger_read[req_addr[2:0]]};
-      ADDR_STATUS: read_value = {hit_bits, 1'b0, tracked_lane, clear_busy, state};
+      ADDR_STATUS: read_value = {hit_bits, saturated, tracked_lane, clear_busy, state};
       ADDR_SAMPLES_LO: read_value = samples[15:0];
       ADDR_SAMPLES_HI: read_value = samples_hi_q;
       ADDR_DROPS: read_value = drops;

@@ -42,11 +42,6 @@ step cases_current python3 model/gen_cases.py --check
 # function
 step signoff_function signoff_verdict "$out/signoff_function.txt" \
     run signoff/chubut_fhbb.toml --only lock,design,bench,mutants,coverage -j 8 --out "$out/signoff_function"
-# release 1.2 on the patched copy of the sources
-step eco_source make eco-source
-step eco_model_check make eco1-model-check
-step eco_signoff_function signoff_verdict "$out/eco_signoff_function.txt" \
-    run signoff/chubut_fhbb_eco1.toml --only lock,design,bench,mutants,coverage -j 8 --out "$out/eco_signoff_function"
 
 step fourstate scripts/fourstate.sh
 step proofs make proofs
