@@ -20,7 +20,7 @@ STAMP = mkdir -p $(@D)/logs && sha256sum $(filter-out FORCE,$^) > $@.new && \
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 run = $(OPENROAD) flow/$(1).tcl 2>&1 | tee $(FLOW_DIR)/logs/$(1).log
 
-.PHONY: synth floorplan pdn place cts grt route eco final signoff ci-flow check-floorplan FORCE
+.PHONY: synth floorplan pdn place cts grt route eco final signoff ci-flow check-floorplan floorplan-table FORCE
 
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_2_floorplan.odb
@@ -48,7 +48,7 @@ $(FLOW_DIR)/scan_replace.sum: flow/scan_replace.tcl $(FLOW_DIR)/1_synth.v flow/l
 $(FLOW_DIR)/2_1_scan_replace.odb: $(FLOW_DIR)/scan_replace.sum
 	$(call run,scan_replace)
 
-$(FLOW_DIR)/floorplan.sum: flow/floorplan.tcl $(FLOW_DIR)/2_1_scan_replace.odb flow/load.tcl flow/config.mk $(SDC_FILE) FORCE
+$(FLOW_DIR)/floorplan.sum: flow/floorplan.tcl flow/floorplan_table.tsv $(FLOW_DIR)/2_1_scan_replace.odb flow/load.tcl flow/config.mk $(SDC_FILE) FORCE
 	@$(STAMP)
 
 $(FLOW_DIR)/2_2_floorplan.odb: $(FLOW_DIR)/floorplan.sum
@@ -135,9 +135,15 @@ signoff: final
 	exit $$status
 
 # floorplan and scan targets
-check-floorplan: scripts/check_floorplan.tcl $(PLACED) $(FLOW_DIR)/2_3_pdn.odb
-	START=$(FLOW_DIR)/2_3_pdn.odb PLACED=$(PLACED) LIMITS=signoff/chubut_fhbb.limits.toml \
+check-floorplan: scripts/check_floorplan.tcl flow/floorplan_table.tsv $(PLACED) $(FLOW_DIR)/2_3_pdn.odb
+	START=$(FLOW_DIR)/2_3_pdn.odb PLACED=$(PLACED) LIMITS=signoff/chubut_fhbb.limits.toml TABLE=flow/floorplan_table.tsv \
 	  $(OPENROAD) $< 2>&1 | tee $(FLOW_DIR)/logs/check_floorplan.log
+
+# port and SRAM table from a final database (FROM). SOURCE names the release
+# and run that made it and goes into the table's first line.
+floorplan-table: scripts/floorplan_table.tcl
+	@test -n "$(FROM)" && test -n "$(SOURCE)" || { echo "floorplan-table: FROM and SOURCE must be given"; exit 1; }
+	FROM=$(FROM) SOURCE="$(SOURCE)" TABLE=flow/floorplan_table.tsv $(OPENROAD) $<
 
 include checks.mk
 include views.mk

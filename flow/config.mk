@@ -38,15 +38,10 @@ export REPAIR_DONT_USE = sg13g2_buf_1 sg13g2_buf_2
 # scan-replaced netlist on a 3:2 die, on a 0.96 um step.
 export DIE_AREA = 0 0 2172.96 1448.64
 export CORE_AREA = 20 20 2152.96 1428.64
-export WEST_UNITS = u_adc_capture u_hop_sequencer u_dehop_nco u_dehop_mixer
-export EAST_UNITS = u_slicer_framer u_axis_out
-export MIN_STRIP_WIDTH = 80
 export MACRO_PIN_HALO = 4
 export MACRO_EDGE_HALO = 10
 export SRAM_ROW_GAP = 7.56
 export CHANNEL_DENSITY = 40
-export IO_PLACER_H = Metal3
-export IO_PLACER_V = Metal4
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export TIE_SEPARATION = 5

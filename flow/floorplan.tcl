@@ -26,7 +26,7 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
-# column widths
+# outline
 set core [$block getCoreArea]
 set core_x0 [expr {[$core xMin] / double($dbu)}]
 set core_y0 [expr {[$core yMin] / double($dbu)}]
@@ -38,81 +38,58 @@ puts [format "floorplan: cells %.0f um2, macros %.0f um2, %.2f%% of the core" $c
 puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um" [expr {[$die dx] / double($dbu)}] \
   [expr {[$die dy] / double($dbu)}] [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}]]
 
+# The ports and SRAMs are placed where release 1.2 placed them, so that the
+# chip's floorplan stays as it is. Columns derived from register area moved
+# by a site whenever a few registers came or went.
+set table {}
+set file [open flow/floorplan_table.tsv]
+foreach line [split [read $file] "\n"] {
+  if {$line eq "" || [string index $line 0] eq "#"} continue
+  set fields [split $line "\t"]
+  set kind [lindex $fields 0]
+  if {!($kind eq "port" && [llength $fields] == 7) && !($kind eq "sram" && [llength $fields] == 5)} {
+    error "floorplan table: cannot read \"$line\""
+  }
+  dict set table $kind [lindex $fields 1] [lrange $fields 2 end]
+}
+close $file
+
+# a port or SRAM missing from the table stops the floorplan, as does a stale row
 set sram_master [[ord::get_db] findMaster $::env(SRAM)]
-set sram_width [expr {[$sram_master getWidth] / double($dbu)}]
-set sram_height [expr {[$sram_master getHeight] / double($dbu)}]
-set site [[lindex [$block getRows] 0] getSite]
-set row_height [expr {[$site getHeight] / double($dbu)}]
-set site_width [expr {[$site getWidth] / double($dbu)}]
-
-# the west, spine and east strips share the width left beside the two SRAM
-# columns in proportion to the register area of the units that they hold.
-foreach strip {west spine east} {
-  set strip_area($strip) 0.0
-}
-foreach register [all_registers -cells -edge_triggered] {
-  set name [get_full_name $register]
-  if {[string match gen_lane* $name]} continue
-  set strip spine
-  foreach unit $::env(WEST_UNITS) {
-    if {[string match $unit.* $name]} {
-      set strip west
-    }
-  }
-  foreach unit $::env(EAST_UNITS) {
-    if {[string match $unit.* $name]} {
-      set strip east
-    }
-  }
-  set master [[sta::sta_to_db_inst $register] getMaster]
-  set strip_area($strip) [expr {$strip_area($strip) + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-}
-set free [expr {$core_x1 - $core_x0 - 2 * $sram_width}]
-set share_total [expr {$strip_area(west) + $strip_area(spine) + $strip_area(east)}]
-foreach strip {west spine east} {
-  set strip_width($strip) [expr {max($::env(MIN_STRIP_WIDTH), $free * $strip_area($strip) / $share_total)}]
-}
-set spare [expr {$strip_width(west) + $strip_width(spine) + $strip_width(east) - $free}]
-set strip_width(spine) [expr {$strip_width(spine) - $spare}]
-foreach strip {west spine east} {
-  puts [format "floorplan: %s strip %.1f um for %.0f um2 of registers" $strip $strip_width($strip) $strip_area($strip)]
-}
-
-set column_x(0) [expr {floor(($core_x0 + $strip_width(west)) / $site_width) * $site_width}]
-set column_x(1) [expr {floor(($column_x(0) + $sram_width + $strip_width(spine)) / $site_width) * $site_width}]
-
-# SRAM rows
-set middle [expr {$core_y0 + round(($core_y1 - $core_y0) / 2.0 / $row_height) * $row_height}]
-set row_y(0) $core_y0
-# Rows 1 and 2 stand back to back with a gap between them: abutted, the
-# SRAMs' edge shapes broke Metal2 and n-well spacing (M2.b, NW.b1) along the
-# whole seam.
-set half_gap [expr {round($::env(SRAM_ROW_GAP) / 2.0 / $row_height) * $row_height}]
-set row_y(1) [expr {$middle - $half_gap - $sram_height}]
-set row_y(2) [expr {$middle + $half_gap}]
-set row_y(3) [expr {$core_y1 - $sram_height}]
-
-# lanes 0 to 3 take rows 0 and 1, lane k in column (k / 2) % 2. With eight
-# lanes, lanes 4 to 7 repeat that in rows 2 and 3. With six, row 3 is left
-# out and lanes 4 and 5 share row 2. SRAMs of even rows face their pins up
-# (MX) and those of odd rows down (R0), so each pair faces the logic band
-# between them.
 set srams [lmap inst [$block getInsts] {
-  if {[$inst getMaster] ne $sram_master} continue
+  if {![[$inst getMaster] isBlock]} continue
   set inst
 }]
-set lanes [llength $srams]
-foreach inst $srams {
-  regexp {gen_lane\\?\[(\d+)\\?\]} [$inst getName] -> lane
-  if {$lane < 4 || $lanes == 8} {
-    set column [expr {($lane / 2) % 2}]
-    set row [expr {2 * ($lane / 4) + $lane % 2}]
-  } else {
-    set column [expr {$lane - 4}]
-    set row 2
+set ports [lmap port [$block getBTerms] {
+  if {[$port getSigType] in {POWER GROUND}} continue
+  set port
+}]
+set faults {}
+foreach {kind objects} [list port $ports sram $srams] {
+  set names [lmap object $objects { $object getName }]
+  foreach name $names {
+    if {![dict exists $table $kind $name]} {
+      lappend faults "$kind $name is not in the table"
+    }
   }
-  set orientation [expr {$row % 2 ? "R0" : "MX"}]
-  place_macro -macro_name [$inst getName] -location [list $column_x($column) $row_y($row)] -orientation $orientation -exact
+  foreach name [dict keys [dict get $table $kind]] {
+    if {$name ni $names} {
+      lappend faults "$kind $name of the table is not in the netlist"
+    }
+  }
+}
+if {[llength $faults]} {
+  error "floorplan table: [llength $faults] differences, [lrange $faults 0 4]"
+}
+
+# SRAMs
+foreach inst $srams {
+  if {[$inst getMaster] ne $sram_master} {
+    error "floorplan: [$inst getName] is a [[$inst getMaster] getName]"
+  }
+  lassign [dict get $table sram [$inst getName]] x y orientation
+  place_macro -macro_name [$inst getName] -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -orientation $orientation -exact
   $inst setPlacementStatus FIRM
 }
 check_macros
@@ -123,32 +100,41 @@ cut_rows -halo_width_x $::env(MACRO_EDGE_HALO) -halo_width_y $::env(MACRO_PIN_HA
 # every path between band A and band B runs up the west strip, the spine or
 # the east strip beside the middle SRAM rows, since the SRAMs block Metal1 to
 # Metal4. Those three channels are held to a partial density.
-set channel_y0 $row_y(1)
-set channel_y1 [expr {$row_y(2) + $sram_height}]
+set column_x0 [lsort -real -unique [lmap inst $srams { expr {[[$inst getBBox] xMin] / double($dbu)} }]]
+set column_x1 [lsort -real -unique [lmap inst $srams { expr {[[$inst getBBox] xMax] / double($dbu)} }]]
+if {[llength $column_x0] != 2 || [llength $column_x1] != 2} {
+  error "floorplan: the SRAMs stand in [llength $column_x0] columns, not two"
+}
+set middle_y0 {}
+set middle_y1 {}
+foreach inst $srams {
+  set box [$inst getBBox]
+  if {[$box yMin] != [$core yMin]} {
+    lappend middle_y0 [expr {[$box yMin] / double($dbu)}]
+  }
+  if {[$box yMax] != [$core yMax]} {
+    lappend middle_y1 [expr {[$box yMax] / double($dbu)}]
+  }
+}
+set channel_y0 [tcl::mathfunc::min {*}$middle_y0]
+set channel_y1 [tcl::mathfunc::max {*}$middle_y1]
 set halo $::env(MACRO_EDGE_HALO)
 set channels [list \
-  [list $core_x0 [expr {$column_x(0) - $halo}]] \
-  [list [expr {$column_x(0) + $sram_width + $halo}] [expr {$column_x(1) - $halo}]] \
-  [list [expr {$column_x(1) + $sram_width + $halo}] $core_x1]]
+  [list $core_x0 [expr {[lindex $column_x0 0] - $halo}]] \
+  [list [expr {[lindex $column_x1 0] + $halo}] [expr {[lindex $column_x0 1] - $halo}]] \
+  [list [expr {[lindex $column_x1 1] + $halo}] $core_x1]]
 foreach channel $channels {
   lassign $channel x0 x1
   create_blockage -region [list $x0 $channel_y0 $x1 $channel_y1] -max_density $::env(CHANNEL_DENSITY)
 }
 
-# pins
-set band_a_y0 [expr {$row_y(0) + $sram_height}]
-set band_b_y1 $row_y(3)
-set spine_x0 [expr {$column_x(0) + $sram_width}]
-set spine_x1 $column_x(1)
-
-place_pin -pin_name core_clk -layer $::env(IO_PLACER_H) -location [list 0 $core_y0] -force_to_die_boundary
-set west_low [expr {$core_y0 + 2 * $row_height}]
-set_io_pin_constraint -pin_names [get_ports core_rst_n] -region left:$west_low-[expr {$west_low + $row_height}]
-set_io_pin_constraint -pin_names [get_ports {adc_* hop_*}] -region left:$channel_y0-$channel_y1
-set_io_pin_constraint -pin_names [get_ports m_axis_*] -region right:$channel_y0-$channel_y1
-set_io_pin_constraint -pin_names [get_ports {cfg_* reg_*}] -region top:$spine_x0-$spine_x1
-set_io_pin_constraint -pin_names [get_ports scan_*] -region bottom:$spine_x0-$spine_x1
-place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) -min_distance 2
+# pins, each on its own layer and shape
+foreach port $ports {
+  lassign [dict get $table port [$port getName]] layer x0 y0 x1 y1
+  set center [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]]
+  set size [list [expr {($x1 - $x0) / double($dbu)}] [expr {($y1 - $y0) / double($dbu)}]]
+  place_pin -pin_name [$port getName] -layer $layer -location $center -pin_size $size
+}
 
 # one tie cell for each constant pin, placed beside its load: a shared tie
 # cell drove every SRAM's constant inputs over the slew limit.

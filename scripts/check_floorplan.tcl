@@ -183,6 +183,62 @@ foreach port [$block getBTerms] {
 }
 result pin_sides [expr {[llength $misplaced] == 0}] "[llength $misplaced] ports off their edge [lrange $misplaced 0 4]"
 
+# ports and SRAMs against the table
+set table {}
+set file [open $::env(TABLE)]
+foreach line [split [read $file] "\n"] {
+  if {$line eq "" || [string index $line 0] eq "#"} continue
+  set fields [split $line "\t"]
+  set kind [lindex $fields 0]
+  if {!($kind eq "port" && [llength $fields] == 7) && !($kind eq "sram" && [llength $fields] == 5)} {
+    error "cannot read \"$line\" in $::env(TABLE)"
+  }
+  dict set table $kind [lindex $fields 1] [lrange $fields 2 end]
+}
+close $file
+foreach kind {port sram} {
+  if {![dict exists $table $kind]} {
+    error "no $kind rows in $::env(TABLE)"
+  }
+}
+set placed {port {} sram {}}
+foreach port [$block getBTerms] {
+  if {[$port getSigType] in {POWER GROUND}} continue
+  set shapes {}
+  foreach pin [$port getBPins] {
+    foreach shape [$pin getBoxes] {
+      lappend shapes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  dict set placed port [$port getName] [join $shapes ", "]
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    dict set placed sram [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
+  }
+}
+foreach kind {port sram} {
+  set differences {}
+  foreach name [dict keys [dict get $placed $kind]] {
+    set found [dict get $placed $kind $name]
+    if {![dict exists $table $kind $name]} {
+      lappend differences "$name is placed at ($found) and is not in the table"
+    } elseif {$found ne [dict get $table $kind $name]} {
+      lappend differences "$name is placed at ($found), the table has ([dict get $table $kind $name])"
+    }
+  }
+  foreach name [dict keys [dict get $table $kind]] {
+    if {![dict exists $placed $kind $name]} {
+      lappend differences "$name of the table is not in the design"
+    }
+  }
+  result ${kind}_table [expr {[llength $differences] == 0}] \
+    "[dict size [dict get $placed $kind]] placed, [dict size [dict get $table $kind]] in the table, [llength $differences] differ"
+  foreach difference $differences {
+    puts "     $difference"
+  }
+}
+
 # routing layers
 set tech [[ord::get_db] getTech]
 set top_level [[$tech findLayer $top_layer] getRoutingLevel]
