@@ -1,6 +1,6 @@
 # landing checks and the project's own scripts
 
-.PHONY: ci model-check fourstate scan-shift clock-tree-check topmetal2
+.PHONY: ci model-check fourstate scan-shift clock-tree-check check-unloaded topmetal2
 
 ci:
 	scripts/ci.sh
@@ -17,6 +17,9 @@ scan-shift:
 
 clock-tree-check:
 	ODB=$(FLOW_DIR)/6_final.odb $(OPENROAD) scripts/clock_tree_check.tcl
+
+check-unloaded:
+	ODB=$(FLOW_DIR)/6_final.odb $(OPENROAD) scripts/check_unloaded.tcl
 
 topmetal2:
 	$(PYTHON_EXE) scripts/check_topmetal2.py $(FLOW_DIR)/6_final.gds

@@ -149,11 +149,11 @@ module peak_select #(
   wire                acquired_clk;
 
   (* keep *) wire [23:0] energy_gt0;
-  (* keep *) wire [23:0] energy_eq0;
+  (* keep *) wire [23:1] energy_eq0;
   (* keep *) wire [11:0] energy_gt1;
-  (* keep *) wire [11:0] energy_eq1;
+  (* keep *) wire [11:1] energy_eq1;
   (* keep *) wire [5:0]  energy_gt2;
-  (* keep *) wire [5:0]  energy_eq2;
+  (* keep *) wire [5:1]  energy_eq2;
   (* keep *) wire [2:0]  energy_gt3;
   (* keep *) wire [2:1]  energy_eq3;
 
@@ -244,16 +244,20 @@ module peak_select #(
   // energy compare as a kept tree of bit pairs, since area mapping chains a
   // plain compare through all 24 bits
   assign energy_gt0 = candidate_energy_q & ~best_energy_q;
-  assign energy_eq0 = ~(candidate_energy_q ^ best_energy_q);
+  assign energy_eq0 = ~(candidate_energy_q[23:1] ^ best_energy_q[23:1]);
 
   generate
     for (k = 0; k < 12; k = k + 1) begin : gen_energy_pair
       assign energy_gt1[k] = energy_gt0[2*k+1] | (energy_eq0[2*k+1] & energy_gt0[2*k]);
-      assign energy_eq1[k] = energy_eq0[2*k+1] & energy_eq0[2*k];
+      if (k > 0) begin : gen_equal
+        assign energy_eq1[k] = energy_eq0[2*k+1] & energy_eq0[2*k];
+      end
     end
     for (k = 0; k < 6; k = k + 1) begin : gen_energy_quad
       assign energy_gt2[k] = energy_gt1[2*k+1] | (energy_eq1[2*k+1] & energy_gt1[2*k]);
-      assign energy_eq2[k] = energy_eq1[2*k+1] & energy_eq1[2*k];
+      if (k > 0) begin : gen_equal
+        assign energy_eq2[k] = energy_eq1[2*k+1] & energy_eq1[2*k];
+      end
     end
     for (k = 0; k < 3; k = k + 1) begin : gen_energy_octet
       assign energy_gt3[k] = energy_gt2[2*k+1] | (energy_eq2[2*k+1] & energy_gt2[2*k]);
