@@ -21,6 +21,9 @@ set_case_analysis 1 [get_ports scan_en]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
+# design-wide transition limit, a fifth of the functional core_clk period
+set_max_transition 1.39 [current_design]
+
 source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival core_clk]
 set cfg_edge [at_mean_arrival cfg_clk]
