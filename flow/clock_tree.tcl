@@ -160,7 +160,8 @@ clock_tree_synthesis -clk_nets [join $leaf_nets " "] \
   -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUF_LIST) \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-  -distance_between_buffers $::env(CTS_BUF_DISTANCE) -apply_ndr none
+  -distance_between_buffers $::env(CTS_BUF_DISTANCE) -apply_ndr none \
+  -dont_use_dummy_load
 
 # Below each clock gate, one buffer beside the gate drives a tree of fanout
 # 8, cut in halves along the wider spread of its sinks. The tree builder's
@@ -241,28 +242,66 @@ foreach pin $gate_pins {
 }
 puts "clock tree: $gated_count buffers below [llength $gate_pins] clock gates"
 
-# each clock gate hangs on the nearest tap with a free load, which puts it at
-# the level of the leaf tree roots
+# Each clock gate hangs on its nearest tap, which puts it at the level of the
+# leaf tree roots. Where a tap has more gates than free loads, its gates are
+# cut into groups by place, and each group is fed by one buffer at its
+# middle. Hung on the nearest tap that still had a free load, lane 0's sample
+# gate was fed from the far end of the other band and became the latest sink
+# by 0.4 ns.
+foreach buffer $taps {
+  set tap_gates([$buffer getName]) {}
+}
 foreach pin $gate_pins {
   lassign [pin_location $pin] x y
   set best ""
   set distance 1e18
   foreach buffer $taps {
-    set net [[$buffer findITerm X] getNet]
-    if {[load_count $net] >= $::env(CTS_CLUSTER_SIZE)} continue
     lassign [$buffer getLocation] tap_x tap_y
     set gap [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
     if {$gap < $distance} {
       set distance $gap
-      set best $net
+      set best [$buffer getName]
     }
   }
-  if {$best eq ""} {
-    error "clock tree: no tap left for [[$pin getInst] getName]"
-  }
-  $pin disconnect
-  $pin connect $best
+  lappend tap_gates($best) [list $x $y $pin]
 }
+set feeder_count 0
+foreach buffer $taps {
+  set net [[$buffer findITerm X] getNet]
+  set items $tap_gates([$buffer getName])
+  set free [expr {$::env(CTS_CLUSTER_SIZE) - [load_count $net]}]
+  if {[llength $items] <= $free} {
+    foreach item $items {
+      set pin [lindex $item 2]
+      $pin disconnect
+      $pin connect $net
+    }
+    continue
+  }
+  set groups [split_sinks $items $::env(CTS_CLUSTER_SIZE)]
+  if {[llength $groups] > $free} {
+    error "clock tree: [llength $items] clock gates for [$buffer getName], which has $free free loads"
+  }
+  foreach group $groups {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach item $group {
+      set sum_x [expr {$sum_x + [lindex $item 0]}]
+      set sum_y [expr {$sum_y + [lindex $item 1]}]
+    }
+    set feeder [place_buffer clock_feeder_$feeder_count $::env(CTS_ROOT_BUFFER) \
+      [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+    [$feeder findITerm A] connect $net
+    set feeder_net [[$feeder findITerm X] getNet]
+    foreach item $group {
+      set pin [lindex $item 2]
+      $pin disconnect
+      $pin connect $feeder_net
+    }
+    incr feeder_count
+  }
+}
+puts "clock tree: [llength $gate_pins] clock gates on the taps, $feeder_count feeder buffers"
 
 # each SRAM clock pin hangs on the nearest ungated leaf buffer with a free
 # load, so it is clocked with the lane registers around it
@@ -331,6 +370,41 @@ foreach net [$block getNets] {
   }
 }
 puts "clock tree: $split_count buffers to split nets over the fanout limit"
+
+# Every buffer that the tree builder placed below a tap takes the smallest
+# size of CTS_BUF_LIST that keeps the clock pins that it drives under the
+# slew aim. The builder drives every branch with sg13g2_buf_8, which spent
+# about 7 uW more than sg13g2_buf_4 on each of the 678 leaves of release 1.2.
+proc clock_input_slew {net} {
+  set worst 0.0
+  foreach pin [$net getITerms] {
+    if {[[$pin getMTerm] getIoType] ne "INPUT"} continue
+    set slew [get_property [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]] slew_max_rise]
+    if {$slew ne "" && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+
+set small_buffer [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
+set large_buffer [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) end]]
+set resized {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_*clock_tap_* [$inst getName]]} continue
+  if {[$inst getMaster] ne $large_buffer} continue
+  $inst swapMaster $small_buffer
+  lappend resized $inst
+}
+estimate_parasitics -placement
+set restored 0
+foreach inst $resized {
+  if {[clock_input_slew [[$inst findITerm X] getNet]] > $::env(CTS_SINK_SLEW_AIM)} {
+    $inst swapMaster $large_buffer
+    incr restored
+  }
+}
+puts "clock tree: [expr {[llength $resized] - $restored}] of [llength $resized] tree buffers sized to [$small_buffer getName]"
 
 # Registers whose clock slew is over the aim move to the nearest leaf of the
 # same tree (below the same clock gate or tap) that has a free load. Those
@@ -451,54 +525,132 @@ proc launch_slack {driver} {
   return $worst
 }
 
-# Every leaf driver whose sinks still come early gets a buffer ahead of it,
-# until every sink lies within the skew target of the latest.
+# drivers from a clock pin up to the root buffer, nearest first
+proc driver_chain {pin} {
+  set chain {}
+  set net [$pin getNet]
+  while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+    set inst [[$net getFirstOutput] getInst]
+    lappend chain $inst
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm CLK]
+    }
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  return $chain
+}
+
+# Early sinks are balanced by delay buffers placed as high in the tree as
+# they can go. A buffer goes ahead of the highest driver whose sinks include
+# one below the skew target and could all take one more buffer delay
+# (CTS_BALANCE_STEP) without passing the latest sink, so one buffer ahead of
+# a subtree serves where release 1.2 put one ahead of each of its leaves.
+# A leaf whose sinks launch a path short of setup slack, and which already
+# lies within the skew limit, is left early.
 estimate_parasitics -placement
 set delay_count 0
+set subtree_count 0
 set spared [dict create]
 for {set round 0} {$round <= $::env(CTS_BALANCE_ROUNDS)} {incr round} {
   set earliest 1e9
   set latest -1e9
-  set leaf_arrival {}
+  set arrivals {}
   foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
     set arrival [get_property $pin arrival_max_rise]
     set earliest [expr {min($earliest, $arrival)}]
     set latest [expr {max($latest, $arrival)}]
-    set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
-    set name [get_full_name $driver]
-    if {![dict exists $leaf_arrival $name] || [dict get $leaf_arrival $name] > $arrival} {
-      dict set leaf_arrival $name $arrival
-      set leaf_inst($name) [sta::sta_to_db_inst $driver]
-    }
+    lappend arrivals [list $arrival [sta::sta_to_db_pin $pin]]
   }
   puts [format "clock tree: round %d, sinks from %.3f to %.3f ns" $round $earliest $latest]
   set floor [expr {$latest - $::env(CTS_SKEW_TARGET)}]
-  set early [dict keys [dict filter $leaf_arrival script {name arrival} { expr {$arrival < $floor} }]]
-  if {![llength $early] || $round == $::env(CTS_BALANCE_ROUNDS)} break
-  foreach name $early {
-    set inst $leaf_inst($name)
+  if {$earliest >= $floor || $round == $::env(CTS_BALANCE_ROUNDS)} break
 
-    # A delay buffer ahead of a leaf also delays every path that its sinks
-    # launch. Where one of those paths is short of setup slack and the leaf
-    # already lies within the skew limit, the buffer is left out.
-    if {[dict get $leaf_arrival $name] >= $latest - $::env(CTS_SKEW_LIMIT) &&
-        [launch_slack $inst] < $::env(CTS_LAUNCH_SLACK)} {
-      dict set spared $name 1
+  # earliest and latest sink below each driver, and each driver's parent
+  array unset node_min
+  array unset node_max
+  array unset parent
+  array unset node_inst
+  array unset is_leaf
+  foreach item $arrivals {
+    lassign $item arrival pin
+    set chain [driver_chain $pin]
+    set is_leaf([[lindex $chain 0] getName]) 1
+    set child ""
+    foreach inst $chain {
+      set name [$inst getName]
+      set node_inst($name) $inst
+      if {![info exists node_min($name)]} {
+        set node_min($name) $arrival
+        set node_max($name) $arrival
+      } else {
+        set node_min($name) [expr {min($node_min($name), $arrival)}]
+        set node_max($name) [expr {max($node_max($name), $arrival)}]
+      }
+      if {$child ne ""} {
+        set parent($child) $name
+      }
+      set child $name
+    }
+  }
+
+  # highest drivers first; a driver below a chosen one waits for the next round
+  set chosen [dict create]
+  set ranked {}
+  foreach name [array names node_min] {
+    set depth 0
+    set up $name
+    while {[info exists parent($up)]} {
+      set up $parent($up)
+      incr depth
+    }
+    lappend ranked [list $depth $name]
+  }
+  foreach item [lsort -integer -index 0 [lsort -index 1 $ranked]] {
+    set name [lindex $item 1]
+    if {$node_min($name) >= $floor} continue
+    if {$node_max($name) + $::env(CTS_BALANCE_STEP) > $latest} continue
+    set up $name
+    set covered 0
+    while {[info exists parent($up)]} {
+      set up $parent($up)
+      if {[dict exists $chosen $up]} {
+        set covered 1
+        break
+      }
+    }
+    if {$covered} continue
+    set inst $node_inst($name)
+    if {[info exists is_leaf($name)]} {
+      if {$node_min($name) >= $latest - $::env(CTS_SKEW_LIMIT) && [launch_slack $inst] < $::env(CTS_LAUNCH_SLACK)} {
+        dict set spared $name 1
+        continue
+      }
+    } elseif {$node_min($name) >= $latest - $::env(CTS_SKEW_LIMIT)} {
       continue
     }
+    dict set chosen $name 1
+  }
+
+  foreach name [dict keys $chosen] {
+    set inst $node_inst($name)
     set input [$inst findITerm A]
     if {$input eq "NULL"} {
       set input [$inst findITerm CLK]
     }
     lassign [pin_location $input] x y
     incr delay_count
+    if {![info exists is_leaf($name)]} {
+      incr subtree_count
+    }
     insert_buffer -buffer_cell $::env(CTS_BALANCE_BUFFER) -load_pins [get_pins [$inst getName]/[[$input getMTerm] getName]] \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
       -buffer_name clock_delay_buffer_$delay_count -net_name clock_delay_$delay_count
   }
   estimate_parasitics -placement
 }
-puts "clock tree: $delay_count balance buffers, [dict size $spared] leaves left early to spare a launch path"
+puts "clock tree: $delay_count balance buffers, $subtree_count of them ahead of a subtree, [dict size $spared] leaves left early to spare a launch path"
 
 write_db $::env(FLOW_DIR)/4_1_cts_tree.odb
 

@@ -80,6 +80,7 @@ export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 200
 export CTS_BALANCE_BUFFER = sg13g2_buf_4
 export CTS_BALANCE_ROUNDS = 5
+export CTS_BALANCE_STEP = 0.15
 export CTS_SINK_SLEW_AIM = 0.15
 export CTS_SKEW_TARGET = 0.45
 # a leaf within the skew limit gets no delay buffer where one of its sinks
@@ -103,4 +104,5 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export ECO_CORNERS = slow typ fast
 export ECO_HOLD_MARGIN = 0.02
 export ECO_PATH_SLEW = 0.8
+export ECO_CAP_SHARE = 0.9
 export ECO_ANTENNA_PASSES = 3

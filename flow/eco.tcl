@@ -233,6 +233,34 @@ proc electrical_pins {} {
   return [lsort -unique $pins]
 }
 
+# Drivers whose load is over 90% of their capacitance limit at any corner,
+# so that repair leaves a 10% margin for the wires that later rounds move.
+# Every Liberty limit of the kit is 0.3 pF or more, so only nets over
+# 0.27 pF are read pin by pin.
+proc margin_pins {} {
+  set pins {}
+  foreach corner $::env(CORNERS) {
+    set scene [sta::find_scene $corner]
+    foreach net [get_nets *] {
+      if {[$net capacitance $scene max] <= 0.27e-12} continue
+      utl::redirectStringBegin
+      report_check_types -max_capacitance -net $net -verbose -digits 4 -corner $corner
+      set log [utl::redirectStringEnd]
+      set found [regexp -all -inline {Pin (\S+) [^\n]*\n\s*max capacitance\s+([\d.]+)\s+capacitance\s+([\d.]+)} $log]
+      if {![llength $found]} {
+        error "eco: no capacitance check read for [get_full_name $net] at $corner"
+      }
+      foreach {- pin limit value} $found {
+        if {$value > $::env(ECO_CAP_SHARE) * $limit} {
+          lappend pins $pin
+          puts "eco: $pin, $value of $limit pF at $corner"
+        }
+      }
+    }
+  }
+  return [lsort -unique $pins]
+}
+
 # Drivers on failing setup paths whose output slew at the slow corner is
 # over ECO_PATH_SLEW. A single-size gate on a long net stays under the slew
 # limit and sizing cannot help it, yet its slew also costs the capture flop
@@ -358,7 +386,7 @@ set rounds 4
 for {set round 1} {$round <= $rounds} {incr round} {
   remove_fillers
   set before [snapshot]
-  set pins [concat [electrical_pins] [slow_path_pins]]
+  set pins [concat [electrical_pins] [margin_pins] [slow_path_pins]]
   global_route -start_incremental
   remove_chains
   repair_electrical $pins
@@ -405,7 +433,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
   if {!$changed} break
   if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0
-      && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} break
+      && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0
+      && ![llength [margin_pins]]} break
 }
 
 report_design_area
