@@ -130,6 +130,7 @@ signoff: final
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) topmetal2 || status=1; \
 	$(MAKE) loop-slack || status=1; \
+	$(MAKE) check-unloaded || status=1; \
 	$(MAKE) views PARASITICS_FROM=$(SIGNOFF_OUT)/parasitics || status=1; \
 	$(MAKE) check-views PARASITICS_FROM=$(SIGNOFF_OUT)/parasitics || status=1; \
 	exit $$status
