@@ -122,10 +122,12 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb
 
 # sign-off and the project's own checks on the final layout. Every check
 # runs, and the target fails if any of them failed.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_OUT = build/signoff/$(DESIGN_NAME)
+SIGNOFF_FLAGS ?=
 signoff: final
 	status=0; \
-	signoff run signoff/$(DESIGN_NAME).toml -j 8 || status=1; \
+	signoff run signoff/$(DESIGN_NAME).toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	SPEF=$$(ls $(SIGNOFF_OUT)/parasitics/slow*.spef 2>/dev/null | head -1) $(MAKE) clock-tree-check || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) topmetal2 || status=1; \
