@@ -2,9 +2,10 @@
 PROOFS = slicer_framer accum_threshold sram_2p_256x32 corr_lane reg_port
 PROOF_SECONDS = 600
 
-# equivalence of changed modules to release 1.2, whose sources are those of
-# commit a8e1c31, read from git into the build folder
-EQUIV_PROOFS = peak_select
+# Modules changed in release 2.0 against their release 1.2 sources (commit
+# a8e1c31), read from git into the build folder. Their new clock gates take
+# the proof to a sequential miter from a common reset.
+RELEASE_PROOFS = axis_out corr_lane peak_select reg_file
 RELEASE_1_2 = a8e1c31
 
 .PHONY: proofs
@@ -26,15 +27,16 @@ proofs:
 	  fi; \
 	done; \
 	formal/search_update_check.sh || status=1; \
-	mkdir -p build/formal/release_1_2; \
-	for unit in $(EQUIV_PROOFS); do \
-	  log=build/formal/$${unit}_eqy.log; \
-	  if git show $(RELEASE_1_2):rtl/$$unit.v >build/formal/release_1_2/$$unit.v 2>$$log && \
-	      (cd formal && timeout -k 10 $(PROOF_SECONDS) eqy -f -j 3 -d ../build/formal/$${unit}_eqy $$unit.eqy) >>$$log 2>&1 && \
-	      grep -q "Successfully proved designs equivalent" $$log; then \
-	    echo "equivalence $$unit to release 1.2: PASS"; \
+	mkdir -p build/formal/release; \
+	for unit in $(RELEASE_PROOFS); do \
+	  log=build/formal/$${unit}_release.log; \
+	  if git show $(RELEASE_1_2):rtl/$$unit.v 2>$$log | sed "s/^module $$unit /module $${unit}_release /" \
+	        >build/formal/release/$${unit}_release.v && \
+	      grep -q "^module $${unit}_release " build/formal/release/$${unit}_release.v && \
+	      (cd formal && timeout -k 10 $(PROOF_SECONDS) sby -f -d ../build/formal/$${unit}_release $${unit}_gating.sby) >>$$log 2>&1; then \
+	    echo "equivalence of $$unit to release 1.2: PASS"; \
 	  else \
-	    echo "equivalence $$unit to release 1.2: FAIL, see $$log"; \
+	    echo "equivalence of $$unit to release 1.2: FAIL, see $$log"; \
 	    status=1; \
 	  fi; \
 	done; \

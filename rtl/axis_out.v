@@ -1,6 +1,7 @@
 module axis_out (
   input  wire       clk,
   input  wire       rst_n,
+  input  wire       scan_mode,
   input  wire       wr_valid,
   input  wire [7:0] wr_data,
   input  wire       wr_last,
@@ -29,6 +30,7 @@ module axis_out (
   wire             head_free;
   wire             head_load;
   wire [WIDTH-1:0] ring_head;
+  wire             ring_clk;
 
   // The head entry is the output register and the other 15 entries form a
   // ring behind it. m_axis_tready arrives 3.5 ns into the cycle, so it drives
@@ -48,10 +50,19 @@ module axis_out (
   // negative part-select offset that Verilator reads as out of range.
   integer entry;
 
-  always @(posedge clk or negedge rst_n) begin
+  // Clock gates also open while rst_n is low. A reset held from time zero
+  // gives a simulator no reset edge, so the reset values load on a clock edge.
+  clock_gate u_ring_gate (
+    .clk       (clk),
+    .enable    (push | ~rst_n),
+    .scan_mode (scan_mode),
+    .gclk      (ring_clk)
+  );
+
+  always @(posedge ring_clk or negedge rst_n) begin
     if (!rst_n) begin
       ring_q <= {RING_DEPTH*WIDTH{1'b0}};
-    end else if (push) begin
+    end else begin
       for (entry = 0; entry < RING_DEPTH; entry = entry + 1) begin
         if ({28'd0, write_ptr_q} == entry) begin
           ring_q[entry*WIDTH +: WIDTH] <= {wr_last, wr_data};

@@ -441,6 +441,7 @@ module chubut_fhbb #(
   axis_out u_axis_out (
     .clk           (core_clk),
     .rst_n         (core_rst_sync_n),
+    .scan_mode     (scan_mode),
     .wr_valid      (wr_valid),
     .wr_data       (wr_data),
     .wr_last       (wr_last),

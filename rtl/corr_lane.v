@@ -97,6 +97,8 @@ module corr_lane (
   wire        [7:0]  open_slot;
   wire               open_accum;
   wire               open_track;
+  wire               tag_load;
+  wire               tag_clk;
   wire               sample_clk;
   wire               mult_clk;
   wire               mark_ai_clk;
@@ -217,78 +219,86 @@ module corr_lane (
     end
   end
 
-  // a cancel also clears an accumulate flag taken in the same cycle
-  always @(posedge clk or negedge rst_n) begin
+  // window tags and end schedule
+  assign tag_load = (sample_valid & (window_first_q | window_last)) | (|end_stage_q);
+
+  clock_gate u_tag_gate (
+    .clk       (clk),
+    .enable    (tag_load | ~rst_n),
+    .scan_mode (scan_mode),
+    .gclk      (tag_clk)
+  );
+
+  always @(posedge tag_clk or negedge rst_n) begin
     if (!rst_n) begin
       window_slot_q <= 8'd0;
       window_track_q <= 1'b0;
-      window_accum_q <= 1'b0;
-    end else begin
-      if (sample_valid & window_first_q) begin
-        window_slot_q <= window_pos[13:6];
-        window_track_q <= start_flags[1];
-      end
-      if (sample_valid & window_first_q) begin
-        window_accum_q <= start_flags[0] & ~cancel;
-      end else if (cancel) begin
-        window_accum_q <= 1'b0;
-      end
+    end else if (sample_valid & window_first_q) begin
+      window_slot_q <= window_pos[13:6];
+      window_track_q <= start_flags[1];
     end
   end
 
   // windows can end four cycles apart, so the tags of an ended window
   // move through three stages to reach its dump
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge tag_clk or negedge rst_n) begin
     if (!rst_n) begin
       end_slot_q <= 8'd0;
       end_track_q <= 1'b0;
       end_eshift_q <= 4'd0;
+    end else if (sample_valid & window_last) begin
+      end_slot_q <= open_slot;
+      end_track_q <= open_track;
+      end_eshift_q <= eshift;
+    end
+  end
+
+  always @(posedge tag_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_slot_q <= 8'd0;
+      held_track_q <= 1'b0;
+      held_eshift_q <= 4'd0;
+    end else if (end_stage_q[4]) begin
+      held_slot_q <= end_slot_q;
+      held_track_q <= end_track_q;
+      held_eshift_q <= end_eshift_q;
+    end
+  end
+
+  always @(posedge tag_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      late_slot_q <= 8'd0;
+      late_track_q <= 1'b0;
+      late_eshift_q <= 4'd0;
+    end else if (end_stage_q[8]) begin
+      late_slot_q <= held_slot_q;
+      late_track_q <= held_track_q;
+      late_eshift_q <= held_eshift_q;
+    end
+  end
+
+  // a cancel also clears an accumulate flag taken in the same cycle
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_accum_q <= 1'b0;
       end_accum_q <= 1'b0;
+      held_accum_q <= 1'b0;
+      late_accum_q <= 1'b0;
     end else begin
-      if (sample_valid & window_last) begin
-        end_slot_q <= open_slot;
-        end_track_q <= open_track;
-        end_eshift_q <= eshift;
+      if (sample_valid & window_first_q) begin
+        window_accum_q <= start_flags[0] & ~cancel;
+      end else if (cancel) begin
+        window_accum_q <= 1'b0;
       end
       if (sample_valid & window_last) begin
         end_accum_q <= open_accum & ~cancel;
       end else if (cancel) begin
         end_accum_q <= 1'b0;
       end
-    end
-  end
-
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      held_slot_q <= 8'd0;
-      held_track_q <= 1'b0;
-      held_eshift_q <= 4'd0;
-      held_accum_q <= 1'b0;
-    end else begin
-      if (end_stage_q[4]) begin
-        held_slot_q <= end_slot_q;
-        held_track_q <= end_track_q;
-        held_eshift_q <= end_eshift_q;
-      end
       if (end_stage_q[4]) begin
         held_accum_q <= end_accum_q & ~cancel;
       end else if (cancel) begin
         held_accum_q <= 1'b0;
-      end
-    end
-  end
-
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      late_slot_q <= 8'd0;
-      late_track_q <= 1'b0;
-      late_eshift_q <= 4'd0;
-      late_accum_q <= 1'b0;
-    end else begin
-      if (end_stage_q[8]) begin
-        late_slot_q <= held_slot_q;
-        late_track_q <= held_track_q;
-        late_eshift_q <= held_eshift_q;
       end
       if (end_stage_q[8]) begin
         late_accum_q <= held_accum_q & ~cancel;
@@ -302,9 +312,15 @@ module corr_lane (
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_stage_q <= 8'd0;
-      end_stage_q <= 12'd0;
     end else begin
       sample_stage_q <= {sample_stage_q[7:1], sample_valid};
+    end
+  end
+
+  always @(posedge tag_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      end_stage_q <= 12'd0;
+    end else begin
       end_stage_q <= {end_stage_q[11:1], sample_valid & window_last};
     end
   end

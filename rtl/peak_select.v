@@ -145,6 +145,7 @@ module peak_select #(
   wire                late;
   wire [13:0]         late_pos;
   wire [13:0]         lead;
+  wire                merge_clk;
   wire                status_clk;
   wire                acquired_clk;
 
@@ -208,7 +209,15 @@ module peak_select #(
     end
   end
 
-  always @(posedge clk or negedge rst_n) begin
+  // scan and merge
+  clock_gate u_merge_gate (
+    .clk       (clk),
+    .enable    (fetch | candidate_valid_q | ~rst_n),
+    .scan_mode (scan_mode),
+    .gclk      (merge_clk)
+  );
+
+  always @(posedge merge_clk or negedge rst_n) begin
     if (!rst_n) begin
       candidate_lane_q <= 3'd0;
       candidate_first_valid_q <= 1'b0;
@@ -272,7 +281,7 @@ module peak_select #(
                      | (energy_eq3[2] & energy_gt3[1])
                      | (energy_eq3[2] & energy_eq3[1] & energy_gt3[0]);
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge merge_clk or negedge rst_n) begin
     if (!rst_n) begin
       any_result_q <= 1'b0;
       first_least_q <= 8'd0;
@@ -300,7 +309,7 @@ module peak_select #(
     end
   end
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge merge_clk or negedge rst_n) begin
     if (!rst_n) begin
       best_energy_q <= 24'd0;
       best_lane_q <= 3'd0;

@@ -166,6 +166,7 @@ module reg_file #(
   wire        rdata_clk;
   wire        samples_hi_clk;
   wire        active_clk;
+  wire        stagger_clk;
   wire        hop_len_clk;
   wire        dwell_clk;
   wire        thresh_stage_clk;
@@ -507,6 +508,13 @@ module reg_file #(
   end
 
   // lane settings
+  clock_gate u_stagger_gate (
+    .clk       (clk),
+    .enable    ((write & lane_stagger_addr) | ~rst_n),
+    .scan_mode (scan_mode),
+    .gclk      (stagger_clk)
+  );
+
   genvar k;
 
   generate
@@ -541,7 +549,7 @@ module reg_file #(
           end
         end
 
-        always @(posedge clk or negedge rst_n) begin
+        always @(posedge stagger_clk or negedge rst_n) begin
           if (!rst_n) begin
             stagger_shadow_q <= STAGGER_RESET[5:0];
           end else if (stagger_write) begin
