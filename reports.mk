@@ -1,6 +1,6 @@
 # closure reports on the routed design
 
-.PHONY: correlation loop-slack unit-picture congestion-picture
+.PHONY: correlation loop-slack unit-picture congestion-picture power-parts
 
 REPORTS_DIR ?= build/reports
 FINAL_ODB ?= $(SIGNOFF_OUT)/layout/final.odb
@@ -63,3 +63,24 @@ congestion-picture:
 	$(PYTHON_EXE) scripts/congestion_picture.py $(REPORTS_DIR)/congestion_$(CONGESTION_NAME).csv \
 	  $(REPORTS_DIR)/congestion_$(CONGESTION_NAME).outlines $(IMAGES_DIR)/congestion_$(CONGESTION_NAME).png \
 	  --stage $(CONGESTION_NAME) --commit "$(PICTURE_COMMIT)" 2>&1 | tee $(REPORTS_DIR)/congestion_$(CONGESTION_NAME).txt
+
+# sign-off's per-instance power at the typical corner summed by part, with
+# the registers' clock-pin share measured again with only the clock toggling.
+# Sign-off's power run reads the SRAM view of its own folder, in which the
+# read arcs are combinational so that the output slews propagate without
+# clocks, and the registers behind the SRAMs match its figures only with it.
+PARTS_ODB ?= $(FINAL_ODB)
+PARTS_SIGNOFF ?= $(SIGNOFF_OUT)
+PARTS_INSTANCES ?= $(PARTS_SIGNOFF)/power/instances.tsv
+PARTS_LIBS ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(PARTS_SIGNOFF)/power/macro0.lib
+PARTS_TABLE ?= $(REPORTS_DIR)/power_parts.tsv
+PARTS_WORK = $(basename $(PARTS_TABLE))
+power-parts:
+	mkdir -p $(dir $(PARTS_TABLE))
+	ODB=$(PARTS_ODB) CELLS=$(PARTS_WORK)_cells.tsv $(OPENROAD) scripts/unit_picture.tcl 2>&1 | tee $(PARTS_WORK)_cells.log
+	ODB=$(PARTS_ODB) SIGNOFF=$(PARTS_SIGNOFF) LIBS="$(PARTS_LIBS)" CLASSES=$(PARTS_WORK)_classes.tsv \
+	  REGISTERS=$(PARTS_WORK)_registers.tsv $(OPENROAD) scripts/power_parts.tcl 2>&1 | tee $(PARTS_WORK)_classes.log
+	$(PYTHON_EXE) scripts/power_parts.py --classes $(PARTS_WORK)_classes.tsv --registers $(PARTS_WORK)_registers.tsv \
+	  --cells $(PARTS_WORK)_cells.tsv --instances $(PARTS_INSTANCES) --clocks $(PARTS_SIGNOFF)/power/clocks.log \
+	  --report $(PARTS_SIGNOFF)/report.json \
+	  --table $(PARTS_TABLE) --rst $(PARTS_WORK).rst 2>&1 | tee $(PARTS_WORK).log
