@@ -167,20 +167,23 @@ clock_tree_synthesis -clk_nets [join $leaf_nets " "] \
 # 8, cut in halves along the wider spread of its sinks. The tree builder's
 # binary trees put five buffer levels under a gate of 128 registers, which
 # made the gated registers the latest sinks by 0.4 ns.
-proc split_sinks {items size} {
+proc split_sinks {items size {span 0}} {
   set count [llength $items]
   set groups [expr {int(ceil(double($count) / $size))}]
-  if {$groups <= 1} {
-    return [list $items]
-  }
   set xs [lmap item $items {lindex $item 0}]
   set ys [lmap item $items {lindex $item 1}]
   set x_spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set y_spread [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$groups <= 1} {
+    if {$span <= 0 || $count < 2 || $x_spread + $y_spread <= $span} {
+      return [list $items]
+    }
+    set groups 2
+  }
   set ordered [lsort -integer -index [expr {$x_spread >= $y_spread ? 0 : 1}] $items]
   set cut [expr {int(round(double($count) * ($groups / 2) / $groups))}]
-  return [concat [split_sinks [lrange $ordered 0 [expr {$cut - 1}]] $size] \
-    [split_sinks [lrange $ordered $cut end] $size]]
+  return [concat [split_sinks [lrange $ordered 0 [expr {$cut - 1}]] $size $span] \
+    [split_sinks [lrange $ordered $cut end] $size $span]]
 }
 
 proc build_gated_tree {gate tag} {
@@ -202,15 +205,18 @@ proc build_gated_tree {gate tag} {
   [$root findITerm A] connect $net
   set count 1
   set level 0
-  while {[load_count $root_net] > $size} {
+  set span [expr {$::env(CTS_GATED_SPAN) * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  while {[load_count $root_net] > $size || $level == 0} {
     set items {}
     foreach pin [$root_net getITerms] {
       if {[[$pin getMTerm] getIoType] eq "INPUT"} {
         lappend items [concat [pin_location $pin] [list $pin]]
       }
     }
+    set groups [split_sinks $items $size [expr {$level == 0 ? $span : 0}]]
+    if {[llength $groups] <= 1} break
     set index 0
-    foreach group [split_sinks $items $size] {
+    foreach group $groups {
       set sum_x 0.0
       set sum_y 0.0
       foreach item $group {
@@ -303,12 +309,21 @@ foreach buffer $taps {
 }
 puts "clock tree: [llength $gate_pins] clock gates on the taps, $feeder_count feeder buffers"
 
-# each SRAM clock pin hangs on the nearest ungated leaf buffer with a free
-# load, so it is clocked with the lane registers around it
+# Each SRAM clock pin hangs on the nearest ungated net with a free load
+# among those that drive the leaf buffers, one buffer stage ahead of the lane
+# registers around it. The write data pins are driven by the accumulate
+# loop's adder and need up to 0.4 ns of hold at the fast corner, which delay
+# cells inside the loop pay for at almost three times their delay at the
+# slow corner. On a leaf beside the registers, lane 4's SRAM clock came
+# 0.19 ns after the loop's launch at the fast corner, and the loop missed
+# setup by 0.69 ns after the tree.
 set leaves {}
-foreach net [$block getNets] {
-  if {![string match clknet_leaf_*clock_tap_* [$net getName]]} continue
-  lappend leaves $net
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf_*clock_tap_* [$inst getName]]} continue
+  set net [[$inst findITerm A] getNet]
+  if {[lsearch -exact $leaves $net] < 0} {
+    lappend leaves $net
+  }
 }
 foreach pin $sram_pins {
   lassign [pin_location $pin] x y
@@ -489,19 +504,29 @@ foreach pin [all_registers -clock_pins] {
     dict lappend slow_clock_pins [get_full_name [get_nets -of_objects $pin]] $pin
   }
 }
+# The slow pins of a net are cut into groups by place, and each group gets
+# one buffer at its middle. A single buffer for all of them stood between
+# pins 1 mm apart and left them at 0.39 ns of slew.
 set slew_count 0
 dict for {net pins} $slow_clock_pins {
-  set sum_x 0.0
-  set sum_y 0.0
+  set items {}
   foreach pin $pins {
-    lassign [pin_location [sta::sta_to_db_pin $pin]] x y
-    set sum_x [expr {$sum_x + $x / double($dbu)}]
-    set sum_y [expr {$sum_y + $y / double($dbu)}]
+    lappend items [concat [pin_location [sta::sta_to_db_pin $pin]] [list $pin]]
   }
-  incr slew_count
-  insert_buffer -buffer_cell $::env(CTS_BALANCE_BUFFER) -load_pins $pins \
-    -location [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]] \
-    -buffer_name clock_slew_buffer_$slew_count -net_name clock_slew_$slew_count
+  foreach group [split_sinks $items $::env(CTS_CLUSTER_SIZE) [expr {$::env(CTS_GATED_SPAN) * $dbu}]] {
+    set sum_x 0.0
+    set sum_y 0.0
+    set group_pins {}
+    foreach item $group {
+      set sum_x [expr {$sum_x + [lindex $item 0] / double($dbu)}]
+      set sum_y [expr {$sum_y + [lindex $item 1] / double($dbu)}]
+      lappend group_pins [lindex $item 2]
+    }
+    incr slew_count
+    insert_buffer -buffer_cell $::env(CTS_BALANCE_BUFFER) -load_pins $group_pins \
+      -location [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]] \
+      -buffer_name clock_slew_buffer_$slew_count -net_name clock_slew_$slew_count
+  }
 }
 puts "clock tree: $slew_count buffers for clock pins still over [expr {$::env(CTS_SINK_SLEW_AIM) * 1000}] ps"
 

@@ -77,6 +77,8 @@ export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8
 # the fanout limit of 8 in the kit's Liberty binds the clock nets too
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
+# widest spread (x plus y) of the sinks of one buffer below a clock gate
+export CTS_GATED_SPAN = 120
 export CTS_BUF_DISTANCE = 200
 export CTS_BALANCE_BUFFER = sg13g2_buf_4
 export CTS_BALANCE_ROUNDS = 5
