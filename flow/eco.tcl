@@ -305,10 +305,11 @@ proc repair_electrical {pins} {
       continue
     }
 
-    # Reset nets that carry antenna diodes are left out. The diodes count as
-    # loads, so the resizer reads these nets over the fanout limit and split
-    # them once (1,231 endpoints then failed setup), and a buffer routes the
-    # whole net again, which can undo the antenna repair that placed them.
+    # Reset nets that carry antenna diodes are only sized. The diodes count
+    # as loads, so the resizer reads these nets over the fanout limit and
+    # split them once (1,231 endpoints then failed setup), and a buffer routes
+    # the whole net again, which can undo the antenna repair that placed
+    # them.
     set diodes 0
     set resets 0
     foreach pin [$net getITerms] {
@@ -319,11 +320,6 @@ proc repair_electrical {pins} {
         incr resets
       }
     }
-    if {$diodes && $resets} {
-      lappend skipped $net_name
-      continue
-    }
-
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
     set larger {}
@@ -335,6 +331,10 @@ proc repair_electrical {pins} {
           lappend larger [list $drive $candidate]
         }
       }
+    }
+    if {$diodes && $resets && ![llength $larger]} {
+      lappend skipped $net_name
+      continue
     }
     if {[llength $larger]} {
       set larger [lsort -integer -index 0 $larger]
