@@ -1,6 +1,6 @@
 # closure reports on the routed design
 
-.PHONY: correlation loop-slack unit-picture congestion-picture power-parts
+.PHONY: correlation loop-slack unit-picture congestion-picture power-parts electrical-worst
 
 REPORTS_DIR ?= build/reports
 FINAL_ODB ?= $(SIGNOFF_OUT)/layout/final.odb
@@ -84,3 +84,9 @@ power-parts:
 	  --cells $(PARTS_WORK)_cells.tsv --instances $(PARTS_INSTANCES) --clocks $(PARTS_SIGNOFF)/power/clocks.log \
 	  --report $(PARTS_SIGNOFF)/report.json \
 	  --table $(PARTS_TABLE) --rst $(PARTS_WORK).rst 2>&1 | tee $(PARTS_WORK).log
+
+# the ten worst transitions and loads against their limits at the slow
+# corner, on sign-off's parasitics
+electrical-worst:
+	mkdir -p $(REPORTS_DIR)
+	ODB=$(FINAL_ODB) SPEF=$(SLOW_SPEF) $(OPENROAD) scripts/electrical_worst.tcl 2>&1 | tee $(REPORTS_DIR)/electrical_worst.log
