@@ -283,3 +283,70 @@ fixed.
      - minor
      - The regenerated case uses energy shift 0 and a strong tone.
      - Patched ``saturation`` run.
+
+Release 2.0 review
+------------------
+
+Release 2.0 lowers the workload power of release 1.2 as a new implementation
+from the RTL, with the saturation flag rolled into the sources. Its plan was
+reviewed against the requirements, the plan and release 1.2 as built, with
+the power and clock figures of release 1.2's sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Dropping the 694 balance buffers (about 4.1 mW) was counted on for a
+       19 mW clock goal. One buffer is 0.16 to 0.20 ns at the slow corner,
+       and a leaf that loses its buffer breaks skew (0.61 + 0.06 ns against
+       0.6), lane 4's loop (+0.057 ns) or fast hold (+0.008 ns), where more
+       delay cells would take the saving back.
+     - serious
+     - Balance delay stays where skew needs it but goes ahead of the highest
+       subtree that can take it, with a skew target of 0.45 ns (at most
+       0.54). The clock goal is 20.0 mW.
+     - Clock-tree script (insertion, skew over every sink), ``loop_slack``,
+       sign-off ``slack`` hold at the fast corner, sign-off ``power`` with
+       the table by part in the power recovery record.
+   * - P2
+     - The total goal of 88.0 mW needed 0.7 mW outside the clock network,
+       while the named causes there give about 0.1 mW (the 367 unloaded
+       cells) and the transition limit adds buffers.
+     - serious
+     - Total goal 90.0 mW: the clock goal, release 1.2's 69.7 mW outside the
+       clock and about 0.3 mW for transition repair. More clock gating of
+       idle registers is measured as a further lever.
+     - Sign-off ``power`` and ``goals``; the before-and-after table by part.
+   * - P3
+     - Merged per-lane control registers were named as a power cause, but
+       the merged ``b_en_q`` is 1 in every cycle after reset, so its nets
+       never toggle, and five more copies would add clocked flops.
+     - minor
+     - Dropped as a power cause.
+     - None needed.
+   * - P4
+     - The new targets sat in the project's own configuration and SDC, where
+       they could be loosened, and a design-wide transition limit was not
+       tied to a limit that sign-off holds the SDC to.
+     - minor
+     - The locked limits hold ``max_slew_ns = 1.39``, ``power_mw`` at most
+       90.0 and ``clock_power_mw`` at most 20.0. No clock-path limit is set,
+       so no clock-path slew script is needed.
+     - Sign-off ``sdc``, ``electrical`` and ``goals``.
+   * - P5
+     - Nothing held the pins. The floorplan derived the SRAM columns from
+       register area, so a few registers more or fewer moved SRAMs 2, 3 and
+       5 and the spine's pin regions by a site, and the ``[frozen]`` table
+       that held pins left with the ECO configuration.
+     - minor
+     - Release 1.2's port positions and SRAM origins and orientations are a
+       committed table with its generator. The floorplan places from it, and
+       the floorplan check compares every port and SRAM with it.
+     - ``make check-floorplan`` in CI, seen to fail on a pin moved by one
+       site (``doc/verification.rst``).

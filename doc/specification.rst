@@ -533,6 +533,15 @@ and the six SRAMs at 52% utilization, with a 20 um margin to the die edge. The
 die and core sizes are derived from the synthesized netlist and frozen at RTL
 freeze (see the run records).
 
+Ports and SRAMs. From release 2.0 every port's pin shape and layer and every
+SRAM's origin and orientation come from ``flow/floorplan_table.tsv``, which
+``scripts/floorplan_table.tcl`` (``make floorplan-table``) wrote from release
+1.2's final database. The floorplan places from the table and the floorplan
+check compares every port and SRAM with it, so the chip's floorplan is
+undisturbed by a new implementation. Up to release 1.2 the SRAM columns and
+the spine's pin regions followed the register area of the netlist, so a few
+registers more or fewer moved SRAMs 2, 3 and 5 and the north pins by a site.
+
 Lane count. The first full synthesis, with eight lanes, gave 79,015 logic
 cells (163,376 with the 84,361 buffers and ties that synthesis leaves for the
 floorplan to remove) and 9,365 flip-flops. A lane with its
@@ -580,6 +589,15 @@ The clock enters at the southwest corner, runs up a trunk in the west band and
 along one spine in each logic band, with leaves of at most eight sinks. SRAM
 clock pins are balanced with the lane registers.
 
+Each spine drives eight taps, and a tap drives the leaf tree of an equal share
+of its band's free-running registers. Every clock gate hangs on the tap
+nearest to it. A tap with more gates than free loads feeds them through
+buffers of at most eight gates each, placed at the middle of their group.
+Below a gate, one buffer beside it drives a tree of fanout eight. The tree
+builder adds no dummy loads, and each buffer that it places below a tap is
+``sg13g2_buf_4`` unless a clock pin that it drives would then exceed the slew
+aim of 0.15 ns at the slow corner, in which case it stays ``sg13g2_buf_8``.
+
 Sizes and margins
 -----------------
 
@@ -621,13 +639,33 @@ chains and repairs again by sizing, and with the limit placement ended at
 -0.60 ns instead of -0.11 ns (see the run records). Hold repair chooses among
 the allowed buffers and the kit's delay cells.
 
-Clock balancing. Each leaf whose sinks are earlier than the skew target of
-0.45 ns allows gets a delay buffer ahead of it. A delay buffer on the launch
+Clock balancing. Sinks earlier than the skew target of 0.45 ns allows are
+delayed by ``sg13g2_buf_4`` cells of about 0.15 ns each at the slow corner.
+Each round puts one buffer ahead of the highest driver in the tree (a spine,
+a tap, a feeder, a gate or a tree buffer) whose sinks include one below the
+target and could all take 0.15 ns more without passing the latest sink. A
+subtree that is early as a whole so costs one buffer, where release 1.2 put
+one ahead of each of its leaves (694 in all). A delay buffer on the launch
 side of a path costs that path its delay, so a leaf that already lies within
 0.48 ns of the latest sink keeps its timing where one of its sinks launches a
-path with less than 0.4 ns of setup slack at placement. The difference to the
-0.6 ns skew limit covers the change from the placement estimate to the routed
-tree (0.06 ns in release 1.0).
+path with less than 0.4 ns of setup slack. The target stays at 0.45 ns,
+below the 0.54 ns that the power plan allows, because the 0.6 ns skew limit
+also has to cover the change from the placement estimate to the routed tree
+(0.06 ns in release 1.0).
+
+Transition limit. Both modes' constraints set a design-wide transition limit
+of 1.39 ns, a fifth of the 6.944 ns core_clk period, in place of the Liberty's
+2.507 ns, which is only the end of its tables. At the limit a single transition
+takes a fifth of the cycle, and a flip-flop's setup grows with the slew at its
+data pin (0.64 ns at 1.56 ns of slew in release 1.0). A single-size gate such
+as ``sg13g2_a221oi_1`` reaches 1.39 ns at about 70 fF, so long nets of such
+gates get a buffer. The scan shift mode, at 40 ns, keeps the same limit,
+because its nets are the same wires.
+
+Capacitance margin. The routed repair sizes or buffers every driver whose
+load is over 90% of its Liberty capacitance limit at any corner, so that
+the wires that later repair rounds and the antenna pass move cannot take a
+net over its limit. Release 1.2 ended with a flop output at 299 of 300 fF.
 
 Power. At the typical corner about 30 mW of SRAM reads and 20 to 30 mW of logic
 and clock, about 50 mA at 1.2 V. The refresh does not write, which saves about
