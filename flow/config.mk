@@ -107,4 +107,7 @@ export ECO_CORNERS = slow typ fast
 export ECO_HOLD_MARGIN = 0.02
 export ECO_PATH_SLEW = 0.8
 export ECO_CAP_SHARE = 0.9
+# useful skew: slack that a delayed clock leaf must leave on its own paths
+export ECO_SKEW_SLACK = 0.4
+export ECO_SKEW_HOLD = 0.15
 export ECO_ANTENNA_PASSES = 3

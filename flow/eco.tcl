@@ -359,6 +359,78 @@ proc repair_electrical {pins} {
   puts "eco: [dict size $nets] nets over a slew or capacitance limit or slow on a failing path, $sized drivers sized, $buffered buffers, [llength $skipped] left out [lrange $skipped 0 9]"
 }
 
+# Once sizing has had a round, a capture register of a failing setup path
+# whose clock leaf can come later gets a delay buffer ahead of that leaf
+# (useful skew). The leaf qualifies where every path that its sinks launch
+# has ECO_SKEW_SLACK of setup slack, every input of its sinks has
+# ECO_SKEW_HOLD of hold slack, and its sinks stay ECO_SKEW_SLACK ahead of the
+# latest sink, so the skew window holds. Sizing alone stopped at -0.19 ns on
+# long correlator paths whose capture leaves launched nothing with less than
+# 1.0 ns of slack.
+proc skew_leaves {} {
+  set latest 0.0
+  foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+  }
+  set leaves [dict create]
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0 -corner slow] {
+    set cell [get_cells -of_objects [$path_end pin]]
+    set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+    if {![llength $clock_pin]} continue
+    set driver [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]
+    set leaf [get_cells -of_objects $driver]
+    if {![string match sg13g2_buf_* [get_property $leaf ref_name]]} continue
+    dict set leaves [get_full_name $leaf] [get_nets -of_objects $clock_pin]
+  }
+  set chosen {}
+  dict for {leaf net} $leaves {
+    set fit 1
+    foreach sink [get_pins -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $sink]
+      if {[get_property $sink arrival_max_rise] > $latest - $::env(ECO_SKEW_SLACK)} {
+        set fit 0
+      }
+      foreach pin [get_pins -of_objects $cell] {
+        set direction [get_property $pin direction]
+        if {$direction eq "output"} {
+          set slack [get_property $pin slack_max]
+          if {$slack ne "" && $slack < $::env(ECO_SKEW_SLACK)} {
+            set fit 0
+          }
+        } elseif {$pin ne $sink} {
+          set slack [get_property $pin slack_min]
+          if {$slack ne "" && $slack < $::env(ECO_SKEW_HOLD)} {
+            set fit 0
+          }
+        }
+      }
+    }
+    if {$fit} {
+      lappend chosen $leaf
+    }
+  }
+  puts "eco: [dict size $leaves] clock leaves capture failing paths, [llength $chosen] of them delayed"
+  return $chosen
+}
+
+proc delay_leaves {leaves tag} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set index 0
+  foreach leaf $leaves {
+    set input [get_pins $leaf/A]
+    lassign [[sta::sta_to_db_pin $input] getAvgXY] found x y
+    if {!$found} {
+      lassign [[sta::sta_to_db_inst [get_cells $leaf]] getLocation] x y
+    }
+    incr index
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $input \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name clock_skew_buffer_${tag}_$index -net_name clock_skew_${tag}_$index
+    puts "eco: $leaf delayed by clock_skew_buffer_${tag}_$index"
+  }
+}
+
 proc route_with_antennas {tag} {
   set reports $::env(FLOW_DIR)/reports
   detailed_route -output_drc $reports/eco_${tag}_drc.rpt -droute_end_iter 64 -verbose 1
@@ -390,6 +462,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
   global_route -start_incremental
   remove_chains
   repair_electrical $pins
+  if {$round > 1} {
+    delay_leaves [skew_leaves] $round
+  }
 
   # Setup is repaired by sizing only. A new net has no parasitics until it is
   # routed and extracted, so the resizer chose buffers for wire-free nets: a
