@@ -672,3 +672,29 @@ and clock, about 50 mA at 1.2 V. The refresh does not write, which saves about
 38 mW of SRAM write power (33 pJ a write at the typical corner). The drop limit
 is 3% of the supply on each rail. The block has one level, so the limit is not
 shared with a lower level and flat timing across a hierarchy does not arise.
+
+Power budget. The specification's goals are 90.0 mW over the workload at the
+typical corner, 20.0 mW of it in the clock network. The budget by part
+follows from release 1.2's sign-off, taken apart with ``make power-parts``,
+and from what each fix of release 2.0 can remove.
+
+===============================================  ===========  ============
+Part                                             Release 1.2  Budget
+===============================================  ===========  ============
+SRAMs, fixed by the update and refresh schedule  22.5 mW      22.5 mW
+registers' clock pins, free-running and gated    28.8 mW      26.0 mW
+registers' data and reset pins                   7.9 mW       8.0 mW
+combinational logic, delay cells included        10.6 mW      11.0 mW
+clock network                                    24.0 mW      at most 20.0 mW
+total                                            93.7 mW      at most 90.0 mW
+===============================================  ===========  ============
+
+Within the clock network, the leaves (12.4 mW) are the largest share, and a
+leaf of at most eight sinks and about 37 fF is driven within the slew aim by
+``sg13g2_buf_4``, which saves about 7 uW a leaf against ``sg13g2_buf_8``.
+The balance buffers (3.1 mW) and the dummy loads (1.0 mW) are the next
+shares, and the gated subtrees (1.5 mW) cost little, because their gates are
+open for a few per cent of the cycles. A clock gate saves about 6.8 uW a
+free-running flop in the cycles that it is closed. The transition limit adds
+about 0.3 mW of buffers to the combinational logic.
+

@@ -1,0 +1,290 @@
+Power recovery
+==============
+
+Release 2.0 is a new implementation of the rolled-in RTL whose clock tree,
+clock gating and repair were changed for power. Its release run is ``make
+signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` on a clean clone of cca271c with
+an empty ``build/`` (about 2 h 40 min to the end of the views). Sign-off
+reported 79.9 mW over the workload, 14.0 mW of it in the clock network,
+against 93.7 and 24.0 mW for release 1.2, so both power goals are met. The
+run is not signed off: setup misses by 0.191 ns on six endpoints, and the
+clock-tree script reads 0.834 ns of skew against the 0.6 ns limit. Every
+other check of sign-off passed, and so did the scan shift, TopMetal2, loop
+slack and unloaded-cell scripts.
+
+Power by part
+-------------
+
+Sign-off's per-instance power at the typical corner over the workload,
+summed by ``make power-parts`` for release 1.2 (e4b0129) and for the
+cca271c run. The clock-pin column is the registers' power with only their
+clock toggling.
+
+======================================  =====  ======  =====  ======  ==========
+Part                                    Cells  mW      Cells  mW      Clock pin
+                                        1.2    1.2     2.0    2.0     1.2 / 2.0
+======================================  =====  ======  =====  ======  ==========
+root, spine and tap buffers                19   1.196     19   0.767
+feeder buffers of the gates                 0   0.000     12   0.300
+inner tree buffers                        176   4.301    176   2.791
+leaf buffers                              678  12.412    615   7.448
+balance buffers                           694   3.093     61   0.148
+dummy loads                               287   0.960      0   0.000
+split and slew buffers                      1   0.002      2   0.017
+clock gates                               111   0.411    120   0.434
+gated subtree buffers                     589   1.525    990   2.044
+cfg_clk tree and the ECO's leaf            26   0.131     17   0.073
+**clock network**                        2581  24.030   2012  14.023
+registers, free-running core_clk         4765  31.661   4102  27.517  26.98 / 22.85
+registers, behind a gate                 3335   4.856   3998   4.989   1.79 / 1.90
+registers, cfg_clk                         70   0.109     70   0.109
+SRAMs                                       6  22.492      6  22.492
+SRAM input delay chains                   370   0.204    240   0.124
+other hold cells                          677   0.050    479   0.023
+combinational logic, lanes              45271   8.838  45372   9.067
+combinational logic, dehop mixer         4125   1.125   4480   1.197
+combinational logic, other units         9841   0.346  10026   0.353
+**total**                              186796  93.713 187243  79.896
+======================================  =====  ======  =====  ======  ==========
+
+The clock network fell by 10.0 mW and the free-running registers' clock pins
+by 4.1 mW. Combinational logic rose by 0.3 mW, about what the plan gave for
+the transition limit's repair.
+
+Fixes and their gains
+---------------------
+
+Each fix was judged at the clock tree stage with OpenROAD's ``report_power``
+at the typical corner on release 1.2's workload activity and placement
+parasitics. That estimate gave 24.3 mW of clock power for release 1.1's own
+tree, against sign-off's 24.0 mW for release 1.2. The gains below are
+sign-off's, part by part, unless a line says otherwise.
+
+============================================  =========  ===============================
+Fix                                           Gain (mW)  Parts
+============================================  =========  ===============================
+tree buffers sized to their load              6.9        leaves, inner levels, and the
+                                                         root, spines and taps that now
+                                                         drive ``sg13g2_buf_4`` inputs
+balance delay ahead of the highest subtree    2.9        balance buffers
+no dummy loads of the tree builder            1.0        dummy loads
+four new clock gates on idle registers        4.0        registers' clock pins
+gates on their nearest tap, through feeders   -0.3       feeder buffers
+gated trees in compact groups                 -0.5       gated subtree buffers, with
+                                                         the new gates' trees
+============================================  =========  ===============================
+
+The parts overlap a little: the new gates also took 63 leaves off the
+free-running tree, which the first line counts.
+
+Leaf and tree buffers sized to their load. Every buffer that the tree
+builder places below a tap is made ``sg13g2_buf_4``, and set back to
+``sg13g2_buf_8`` only where a clock pin that it drives would then be over the
+slew aim of 0.15 ns at the slow corner. In the run 774 of 791 stayed
+``sg13g2_buf_4``, and the clock pins' worst slew at the typical corner is
+80 ps (86 ps in release 1.2).
+
+Balance delay ahead of subtrees. Each balancing round puts one
+``sg13g2_buf_4`` ahead of the highest driver (a spine, a tap, a feeder, a
+gate or a tree buffer) whose sinks include one below the skew target and can
+all take 0.15 ns more without passing the latest sink. The target stays at
+0.45 ns. The run placed 61 balance buffers, 12 of them ahead of a subtree,
+where release 1.2 placed 694.
+
+Clock gates on their nearest tap. A gate hangs on the tap nearest to it,
+through feeder buffers of at most eight gates where the tap has too few free
+loads. Release 1.2's rule (the nearest tap with a free load) sent lane 0's
+sample gate to the far end of the other band on the rolled-in placement,
+which made it the latest sink by 0.6 ns and cost 5,408 balance buffers in the
+rebuild at release 1.2's settings (``power_baseline.rst``).
+
+Clock gates on idle registers. Four gate kinds put 663 free-running flops
+behind gates that are open 0 to 5% of the workload's cycles: the lane's
+window, end, held and late slots (six ``u_tag_gate``, 360 flops), the output
+ring (``u_ring_gate``, 135), the peak merge registers (``u_merge_gate``,
+132) and the stagger shadows (``u_stagger_gate``, 36).
+
+Gated trees in compact groups. Below a gate, the sinks of one buffer span at
+most 120 um (x plus y), and slow pins are buffered in groups by place. On the
+placement of the gated RTL, lane 3's sample gate had one group across sinks
+1 mm apart and a slew buffer at its middle, which left its sinks at 0.39 to
+0.51 ns of slew and 2.35 ns of arrival at the tree stage. The compact groups
+cost 401 more gated buffers (0.5 mW).
+
+SRAM clocks one stage early. The SRAM clock pins hang on the nets that drive
+the leaf buffers, one stage ahead of the lane registers. The write data pins
+are driven by the accumulate loop's adder and need up to 0.4 ns of hold at
+the fast corner, which delay cells inside the loop pay for at almost three
+times their delay at the slow corner. With lane 4's SRAM clocked 0.19 ns after
+the loop's launch at the fast corner the loop missed setup by 0.69 ns after
+the tree. The loop's worst lane now has +0.263 ns at sign-off against
++0.057 ns in release 1.2, and the SRAM input delay chains shrank from 370 to
+240 cells.
+
+Cells without a load. The three never-read bits of the peak compare's equal
+vectors go from the RTL, and ``eliminate_dead_logic`` removes, before scan
+replacement, the drivers that synthesis leaves at kept nets whose readers it
+rebuilt from other nodes (430 cells with the cells that only fed them).
+``check-unloaded`` passed on the final database (70,785 cells checked). The
+keep attributes stay, because without them the loop lost 0.40 ns in a
+single-module trial.
+
+Transition limit and capacitance margin. Both modes' SDC set 1.39 ns, which
+every repair step of the flow meets, and the routed repair sizes or buffers
+every driver over 90% of its capacitance limit. Sign-off's ``electrical``
+check passed at every corner.
+
+Timing
+------
+
+======================================  ==================  ==================
+Figure, sign-off's parasitics           Release 1.2         cca271c run
+======================================  ==================  ==================
+setup, slow                             +0.010 ns           **-0.191 ns**
+setup, typical / fast                   +1.581 / +2.194 ns  +1.441 / +2.097 ns
+hold, slow / typical / fast             +0.139 / +0.051 /   +0.120 / +0.087 /
+                                        +0.008 ns           +0.022 ns
+loop slack, lanes 0 to 5 (ns)           +0.508 +0.166       +0.941 +0.314
+                                        +0.870 +0.808       +0.589 +0.781
+                                        +0.057 +0.087       +0.263 +0.626
+core_clk insertion / skew, every sink   1.898 / 0.513 ns    2.217 / **0.834 ns**
+sign-off's clock skew, registers        0.488 ns            0.794 ns
+clock-pin slew, typical                 86.2 ps             80.1 ps
+port skew                               0.284 ns            0.274 ns
+static IR drop                          0.21%               0.14%
+======================================  ==================  ==================
+
+The worst endpoints before and after:
+
+- setup, release 1.2: ``u_peak_select.tracked_q[0]`` to lane 1
+  ``end_slot_q[7]``, +0.010 ns. In the run: lane 5 ``end_stage_q[10]`` to
+  ``mark_energy_q[19]``, -0.191 ns, then ``dump_energy_q[19]`` (-0.190),
+  lane 2 ``mult_yq_q[1]`` to ``prod_yq_low_q[14]`` (-0.179) and three more
+  product bits of lane 2 (-0.161 to -0.068). TNS -0.840 ns.
+- hold at the fast corner, release 1.2: ``b_en_q`` to lane 2's SRAM, +0.008
+  ns. In the run: lane 4 ``s2_energy_q[15]`` to its SRAM, +0.022 ns.
+
+The setup misses are long datapaths of the correlator lanes (about 37 gates
+and 6.0 ns of logic from ``end_stage_q`` to the energy registers), whose
+capture registers sit on gated trees clocked 0.12 to 0.19 ns before the
+launch. The repair stage sized its way from -1.37 ns after routing to
+-0.37 ns and -0.19 ns in two rounds, and its third round found nothing more
+to size. The capture leaves launch no path with less than 1.0 ns of slack,
+so a later clock there is free: commit 9c69f0d adds that as a repair step
+(``flow/eco.tcl``), and its run is reported below.
+
+The skew miss comes from the gated trees. At the tree stage the sinks lay
+from 1.445 to 1.889 ns, but after routing the latest sink is lane 5's
+``sym_slot_q[2]`` at 2.217 ns, behind ``u_sym_gate``:
+
+.. code-block:: text
+
+    clock_gated_43_buffer/X      (sg13g2_buf_16)   0.302 pF   1.239 ns
+    clock_gated_43_1_1_buffer/X  (sg13g2_buf_8)    0.360 pF   1.756 ns
+    clock_gated_43_0_8_buffer/X  (sg13g2_buf_8)    0.018 pF   2.216 ns
+
+The tree stage estimated 0.130 and 0.140 pF for the first two nets. A gate
+whose registers lie in both logic bands has nets that cross an SRAM row, and
+with Metal1 to Metal4 blocked over the SRAMs their vertical runs go through
+the west band, the spine or the east band, up to 2.5 times the estimated
+length. The balancing saw the estimate. Release 1.2's gated trees had the
+same structure and ended at 0.513 ns of skew, so the new gates, whose
+registers spread over both bands, and the extra levels of the compact
+groups made it show.
+
+Electrical
+----------
+
+The ten worst transitions and loads at the slow corner, from ``make
+electrical-worst`` on sign-off's parasitics. Release 1.2's limits were the
+Liberty's (2.507 ns), the run's are the SDC's 1.39 ns.
+
+==============================  ==================  ==========================
+Release 1.2                     Transition (ns)     cca271c run
+==============================  ==================  ==========================
+``place17033/A`` (reset tree)   2.428               ``place21662/A`` 1.343
+``place17031/A``                2.428               ``_199049_/A`` 1.343
+``ANTENNA_360/A``               2.428               ``_160398_/A`` 1.335
+``ANTENNA_52/A``                2.428               ``place21663/X`` 1.333
+``place17039/A``                2.427               lane 4 ``s2_margin_q[8]/SCD`` 1.328
+``place17034/A``                2.427               lane 4 ``s2_energy_q[9]/Q`` 1.328
+``place17027/A``                2.427               ``_160561_/B`` 1.322
+``place17037/A``                2.427               ``_160418_/A`` 1.322
+``place17026/A``                2.427               ``_160382_/A`` 1.321
+``_203633_/Y``                  2.427               ``_160546_/B`` 1.321
+==============================  ==================  ==========================
+
+==============================================  =======  ===========================================  =======
+Release 1.2, load of limit                      Share    cca271c run, load of limit                   Share
+==============================================  =======  ===========================================  =======
+``place17385/X``, 299 of 300 fF                 99.7%    lane 4 ``s2_energy_q[9]/Q``, 211 of 300 fF    70.3%
+lane 5 ``dump_slot_q[1]/Q``                     99.4%    ``place21663/X``                              70.3%
+lane 3 ``end_slot_q[2]/Q``                      96.1%    ``_160411_/Y``                                70.1%
+``place18105/X``                                96.1%    ``_160372_/Y``                                69.8%
+``sym_energy_q[10]/Q``                          95.3%    lane 4 ``s2_margin_q[8]/Q``                   68.4%
+lane 0 ``square_cross_q[15]/Q``                 95.0%    lane 5 ``mag_q[8]/Q``                         66.6%
+``place18692/X``                                94.8%    ``_160441_/Y``                                66.3%
+``place19059/X``                                90.6%    ``_160421_/Y``                                66.1%
+lane 3 ``end_track_q/Q``                        89.8%    lane 5 ``dump_slot_q[4]/Q``                   64.3%
+``place18829/X``                                88.9%    lane 4 ``s2_energy_q[0]/Q``                   64.1%
+==============================================  =======  ===========================================  =======
+
+The reset net of release 1.2 was a repair tree that the placement's repair
+built against the Liberty's 2.507 ns, and the routed repair left it because
+its nets carry antenna diodes. With the SDC's limit every repair step buffers
+it, and the routed repair may now size the driver of such a net. The flop
+output at 299 fF was a load that global route estimated under the old
+margin; the routed repair now takes every driver over 90% of its limit.
+
+Cells and utilization
+---------------------
+
+====================================  =============  =============
+Figure                                Release 1.2    cca271c run
+====================================  =============  =============
+logic cells, buffers and ties aside   59,505         59,422
+placed cells                          72,985         72,651
+cell area                             1,134,782 um2  1,128,894 um2
+starting utilization                  52.59%         52.53%
+registers                             8,170          8,170
+clock gates                           111            120
+====================================  =============  =============
+
+The starting utilization falls by 0.06 points with the cells that went, and
+is reported as it is.
+
+Lane placement
+--------------
+
+The clock and gating changes do not move the lanes: the placement is made
+before the tree, and the new gates add nine cells. Part of each lane still
+spreads away from its SRAM (``images/units_3_5_place_dp.png``, the cca271c
+run's placement), as in release 1.2.
+
+What failed on the way
+----------------------
+
+All trials ran the clock tree stage on a placement of the rolled-in RTL, or
+went further where the table says.
+
+==================================  ==========================================  ==============================
+Trial                               Result                                      Outcome
+==================================  ==========================================  ==============================
+spine driven from the band's        round 0 1.367 to 2.170 ns, against 1.231    not adopted: the trunk to the
+middle                              to 1.998 ns driven from the west end        middle adds about 0.3 ns
+gates on the nearest tap with a     lane 0's sample gate on the far east tap,   replaced by feeders
+free load (release 1.2's rule)      latest sink 2.57 ns, 5,408 balance buffers
+                                    (the rebuild)
+SRAM clocks on the leaves           lane 4's loop -0.69 ns after the tree       SRAM clocks one stage early
+(9d98b93, run to global route)
+gated trees without a span limit    latest sink 2.35 ns, 170 balance buffers,   compact groups
+(48a77f6, run to global route)      slew 0.51 ns at lane 3's sample registers
+skew target 0.30 ns                 160 balance buffers, setup after the tree   not adopted
+                                    -0.46 ns against -0.44 ns
+cca271c, the release run            setup -0.191 ns, skew 0.834 ns              useful skew in the repair
+                                                                                stage (9c69f0d); gated trees
+                                                                                across bands open
+==================================  ==========================================  ==============================
+
+Not run: a trial of each fix alone to the end of the flow. The gains by part
+come from the one run that has them all.
