@@ -682,8 +682,8 @@ and from what each fix of release 2.0 can remove.
 Part                                             Release 1.2  Budget
 ===============================================  ===========  ============
 SRAMs, fixed by the update and refresh schedule  22.5 mW      22.5 mW
-registers' clock pins, free-running and gated    28.8 mW      26.0 mW
-registers' data and reset pins                   7.9 mW       8.0 mW
+registers' clock pins, free-running and gated    28.9 mW      26.0 mW
+registers' data and reset pins                   7.7 mW       8.0 mW
 combinational logic, delay cells included        10.6 mW      11.0 mW
 clock network                                    24.0 mW      at most 20.0 mW
 total                                            93.7 mW      at most 90.0 mW
