@@ -258,7 +258,7 @@ Lane placement
 
 The clock and gating changes do not move the lanes: the placement is made
 before the tree, and the new gates add nine cells. Part of each lane still
-spreads away from its SRAM (``images/units_3_5_place_dp.png``, the cca271c
+spreads away from its SRAM (``images/units_release_2_0.png``, the cca271c
 run's placement), as in release 1.2.
 
 What failed on the way

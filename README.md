@@ -12,126 +12,137 @@ block from its own 40 MHz clock.
 
 ![routed design](runs/images/6_final.jpg)
 
-Release 1.2 adds the saturation flag `STATUS[7]` to release 1.1 as a
-functional ECO on release 1.1's routed database. Release 1.2 is **signed
-off**. `make signoff NUM_CORES=8` from a clean checkout of commit e4b0129
-(an empty `build/`) rebuilt release 1.1 to GDS, applied the ECO, and gave
-SIGNOFF PASS for both `chubut_fhbb` (30 checks) and `chubut_fhbb-eco1` (31
-checks); every project script passed on both databases, and the views and
-their check passed. Before the run reached its sign-off step its clone was
-moved on to 141d114, which adds only the ECO's rows of `runs/signoff.csv`
-and `doc/verification.rst`. `signoff run --release` on the ECO database gave
-SIGNOFF PASS (31 checks), and `make signoff` exited 0 after 3 h 30 min.
+Release 2.0 is a new implementation of the design with the saturation flag
+`STATUS[7]` of release 1.2 rolled into the sources, built for lower power.
+It is **not signed off**. Its release run, `make signoff NUM_CORES=8
+SIGNOFF_FLAGS=--record` on a clean clone of commit cca271c with an empty
+`build/`, met both power goals (79.9 mW over the workload, 14.0 mW of it in
+the clock network), but sign-off failed on setup (-0.191 ns on 6 endpoints)
+and the clock-tree script read 0.834 ns of skew against the 0.6 ns limit.
+Every other check of sign-off passed, and so did the scan shift, TopMetal2,
+loop slack and unloaded-cell scripts. Both misses stand in
+`signoff/pending`. Commit 9c69f0d adds a repair step for the setup miss; its
+run is reported in `runs/power_recovery.rst` where it has finished.
 
-Release 1.1 is unchanged and signed off; `make` rebuilds it, and `make
-signoff` signs it off again before the ECO starts from it. The RTL of
-release 1.1 is frozen at commit 02ef7ea; the release 1.2 change is the patch
-in `eco/`, which `make` applies to a copy in `build/eco1/src`.
+Releases 1.2 and 1.1 are signed off. `make signoff NUM_CORES=8` on a clean
+checkout of commit e4b0129 rebuilds both exactly (release 1.1 to GDS, then
+the release 1.2 ECO on its database) and signs off both levels; their
+records are kept below as history.
 
 ## Targets and results
 
-Figures come from that run (`runs/eco_1.rst`): sign-off of
-`chubut_fhbb-eco1` and the project's scripts on its ECO database, whose
-file is byte for byte that of the trial run that `runs/eco_1.rst` also
-reports.
+Figures come from the cca271c run (`runs/power_recovery.rst`), with sign-off's
+parasitics, unless the row says otherwise. Release 1.2's figures are those of
+the e4b0129 run.
 
-| Target (the specification's) | Limit | Release 1.2 | Run |
-|---|---|---|---|
-| cell count | about 32,000 (ceiling 64,000 logic cells) | 59,505 logic cells, buffers and ties aside; 72,985 placed cells | signoff, `size`, `placement` |
-| outline | 3,147,000 to 3,148,500 um2, 3:2 | 2172.96 x 1448.64 um, 3,147,837 um2, frozen | signoff, `goals`, `frozen` |
-| starting utilization | 52% | 52.59% with the tie cells (release 1.1's floorplan) | `make check-floorplan` |
-| setup, slow corner, with parasitics | slack >= 0 | **met**, worst +0.010 ns (`u_peak_select.tracked_q[0]` to lane 1 `end_slot_q[7]`) | signoff, `slack` |
-| hold, every corner | slack >= 0 | +0.139 ns slow, +0.051 ns typical, +0.008 ns fast | signoff, `slack` |
-| slew and capacitance | Liberty limits | met at every corner; worst slew 2.428 ns against 2.507 and capacitance 299 fF against 300, both on nets of release 1.1 that the ECO leaves as they were; the ECO's 115 new and rerouted nets at most 63% of a limit | signoff, `electrical`; `runs/eco_1.rst` |
-| antenna | ratio 200 | 0 nets over | signoff, `antenna` |
-| core_clk insertion / skew | 2.7 ns / 0.6 ns | 1.898 ns / 0.513 ns over 8,112 sinks, slow corner, sign-off's parasitics | `scripts/clock_tree_check.tcl` |
-| clock-pin slew, typical corner | 150 ps | 86.2 ps | signoff, `clocks` |
-| accumulate loop, every lane | setup met, no exception | met in all 6 lanes, worst +0.057 ns (lane 4); the flags +1.283 ns or more | `scripts/loop_slack.tcl` |
-| static IR drop per rail | 3% | 0.21% VDD, 0.09% VSS (252 feed points a rail at 150 um) | signoff, `ir` |
-| power over the workload | (recorded) | 93.7 mW at the typical corner, 24.0 mW of it in the clock network | signoff, `power` |
-| port budgets | 2.8 / 3.1 / 3.5 / 10 ns | met; port skew 0.284 ns | signoff, `clocks` |
-| sustained throughput | 100% of samples | 100% (`bench_sample_throughput_pct`) | signoff, `bench` |
-| bit-exact against the model | every run | every run passes (16 of 16 items), on the patched RTL, the patched synthesis and the ECO netlist | signoff, `bench`, `gatesim` |
-| coverage | 90% lines and branches | 100% lines, 99.6% branches | signoff, `coverage` |
-| mutants | 85% all, 70% control | 90% (27 of 30), 90% (18 of 20); 7 of 7 mutants of the flag caught | signoff, `mutants`; `make eco1-flag-mutants` |
-| equivalence, LVS, gate-level simulation | clean | pass, equivalence against the patched synthesis | signoff |
-| frozen release 1.1 | ports, pins, pin order, outline, placement, clock tree | unchanged, but the 6 flags and 1 leaf buffer listed under `except`; 0 cells moved, removed or resized | signoff, `frozen` |
-| ECO size | at most 40 cells added, 150 nets rerouted | 31 cells, 115 nets | signoff, `goals` |
-| DRC, kit's deck with the extra rules | no marker | 0 markers | signoff, `drc` |
-| scan chains | 9 chains shift | 9 of 9 pass, 8,170 scan flops (chains 0, 3 and 4 two longer) | `scripts/scan_shift.sh` |
-| TopMetal2 free | no shape | none, 0 TM2.bR errors | `scripts/check_topmetal2.py` |
-| hand-off views | check passes | GDS, LEF, Liberty at 3 corners, netlists, SPEF, SDC from the ECO database; 100 ports within 0.05 ns of flat timing | `make views`, `make check-views` |
+| Target (the specification's) | Limit | Release 2.0 | Release 1.2 | Run |
+|---|---|---|---|---|
+| power over the workload, typical corner | at most 90.0 mW | **79.9 mW** | 93.7 mW | signoff, `power`, `goals` |
+| clock network power | at most 20.0 mW | **14.0 mW** | 24.0 mW | signoff, `power`, `goals` |
+| setup, slow corner | slack >= 0 | **-0.191 ns** on 6 endpoints (lane 5 `end_stage_q[10]` to `mark_energy_q[19]`) | +0.010 ns | signoff, `slack` |
+| hold, every corner | slack >= 0 | +0.120 / +0.087 / +0.022 ns (slow, typical, fast) | +0.139 / +0.051 / +0.008 ns | signoff, `slack` |
+| accumulate loop, every lane | setup met, no exception | met, worst +0.263 ns (lane 4) | +0.057 ns (lane 4) | `scripts/loop_slack.tcl` |
+| core_clk insertion / skew | 2.7 ns / 0.6 ns | 2.217 ns / **0.834 ns** over 8,112 sinks | 1.898 / 0.513 ns | `scripts/clock_tree_check.tcl` |
+| clock-pin slew, typical corner | 150 ps | 80.1 ps | 86.2 ps | signoff, `clocks` |
+| transition | 1.39 ns, both modes | met, worst 1.343 ns | 2.428 ns (Liberty limit then) | signoff, `electrical`, `sdc`; `make electrical-worst` |
+| capacitance | Liberty limits, 10% repair margin | met, worst 70.3% of its limit | 99.7% | signoff, `electrical`; `make electrical-worst` |
+| antenna | ratio 200 | 0 nets over | 0 | signoff, `antenna` |
+| static IR drop per rail | 3% | 0.14% | 0.21% | signoff, `ir` |
+| port budgets | 2.8 / 3.1 / 3.5 / 10 ns | met; port skew 0.274 ns | 0.284 ns | signoff, `clocks` |
+| cell count | about 32,000 (ceiling 64,000) | 59,422 logic cells; 72,651 placed | 59,505; 72,985 | signoff, `size` |
+| outline | 3,147,000 to 3,148,500 um2, 3:2 | 2172.96 x 1448.64 um, ports and SRAMs as release 1.2 | same | signoff, `goals`; `make check-floorplan` |
+| starting utilization | 52% | 52.53% | 52.59% | `make check-floorplan` |
+| cells without a load | none but ties, fill, decaps, diodes | none of 70,785 | 648 | `make check-unloaded` |
+| sustained throughput | 100% of samples | 100% | 100% | signoff, `bench` |
+| bit-exact against the model | every run | 16 of 16 items, on RTL and netlists | same | signoff, `bench`, `gatesim` |
+| coverage | 90% lines and branches | 100% lines, 99.64% branches | 100 / 99.64% | signoff, `coverage` |
+| mutants | 85% all, 70% control | 86.7% (26 of 30), 85% (17 of 20) | 90%, 90% | signoff, `mutants` |
+| equivalence, LVS, gate-level simulation, DRC | clean | pass, 0 DRC markers | pass | signoff |
+| scan chains | 9 chains shift | 9 of 9, 8,170 scan flops | 9 of 9 | `scripts/scan_shift.sh` |
+| TopMetal2 free | no shape | none | none | `scripts/check_topmetal2.py` |
 
-## Release 1.2
+Power by part (sign-off's per-instance power, `make power-parts`):
 
-Release 1.2 is release 1.1 with one more status bit. An accumulator word
-clips at 0xFFFFFF, and clipped words can no longer be told apart, so
-`STATUS[7]` (`saturated`) now tells the host that a lane has clipped since the
-last clear sweep or core reset (`doc/interface.rst`, `doc/specification.rst`).
+| Part | Release 2.0 | Release 1.2 |
+|---|---|---|
+| leaf buffers | 7.45 mW (615, `sg13g2_buf_4`) | 12.41 mW (678, `sg13g2_buf_8`) |
+| inner tree buffers | 2.79 mW | 4.30 mW |
+| balance buffers | 0.15 mW (61) | 3.09 mW (694) |
+| dummy loads of the tree builder | none | 0.96 mW (287) |
+| root, spines, taps, feeders, splits, cfg_clk tree | 1.16 mW | 1.33 mW |
+| clock gates and gated subtrees | 2.48 mW (120 gates) | 1.94 mW (111 gates) |
+| registers, clock pins | 24.86 mW | 28.88 mW |
+| registers, the rest | 7.76 mW | 7.75 mW |
+| SRAMs | 22.49 mW | 22.49 mW |
+| combinational logic and delay cells | 10.76 mW | 10.56 mW |
+| total | 79.90 mW | 93.71 mW |
 
-- The change is made as the requirements ask for a late change. The RTL,
-  model, case generator, regenerated `saturation` case and bench change is
-  `eco/saturation_flag.patch`; the patched bench configuration is
-  `eco/design.json`. The patched copy is synthesized with the release's
-  settings, and that netlist is the reference for equivalence.
-- The ECO stage (`eco/saturation_flag.tcl`) is a hand-written edit of
-  release 1.1's routed database: per lane a scan flop on the adder's
-  saturate term, cleared with `hit_q`, and a buffer, and the `STATUS` decode
-  ANDed with the ORed flags into read data bit 7. It adds 31 cells, moves,
-  removes or resizes none, and routes, repairs and extracts in the stage
-  (`runs/eco_1.rst`).
-- Sign-off of the ECO is `signoff/chubut_fhbb_eco1.toml`, with the same
-  locked limits, a `[frozen]` table on release 1.1's database and its own
-  goals. Both configurations share `signoff/chubut_fhbb.common.toml`.
-- The hand-off views come from the ECO database (`doc/integration.rst`).
-- The release run repeated earlier runs exactly: its rebuild of release 1.1
-  wrote the final DEF of the ce8bf8c run byte for byte, with the same
-  sign-off figures, and its ECO stage wrote the trial's database byte for
-  byte. The GDS files differ in their time stamps alone.
-- The record of every sign-off figure, `runs/signoff.csv`, holds both
-  levels: `chubut_fhbb`'s rows by `--record` from the release run's rebuild
-  of release 1.1, and `chubut_fhbb-eco1`'s from sign-off of the trial whose
-  database the release run repeated byte for byte.
+## Release 2.0
+
+Release 2.0 changes the implementation, not the function: the bench of
+release 1.2 is locked and passes unchanged, and every changed RTL module is
+proved equivalent to its release 1.2 source in `make proofs`.
+
+- The release 1.2 patch is applied to the RTL, model, case generator, case
+  and bench, and `eco/` and the ECO configuration are gone.
+- Clock tree (`flow/clock_tree.tcl`): tree buffers sized to their load,
+  balance delay ahead of the highest subtree that can take it, no dummy
+  loads, gates hung on their nearest tap through feeder buffers, gated trees
+  in compact groups, and SRAM clocks one stage ahead of the lane registers,
+  which took the loop's worst lane from +0.057 to +0.263 ns.
+- Clock gates on idle registers: the lane's slot registers, the output ring,
+  the peak merge registers and the stagger shadows (663 flops), from the
+  baseline's register loads (`runs/power_baseline.rst`).
+- Cells without a load go: three never-read bits of the peak compare, and
+  the dead logic that synthesis leaves at kept nets (`make check-unloaded`).
+- Constraints: a design-wide transition limit of 1.39 ns in both modes; the
+  routed repair leaves every driver at 90% of its capacitance limit or less.
+- Floorplan: ports and SRAMs are placed from `flow/floorplan_table.tsv`,
+  written from release 1.2's database, and `make check-floorplan` compares
+  them with it.
+- Records: `runs/power_baseline.rst`, `runs/power_recovery.rst`; review rows
+  P1 to P5 in `doc/design_review.rst`.
 
 ## Open items
 
-- Release 1.1's nets nearest their limits stay as they were, because the
-  ECO holds only its own new and rerouted nets to 80% of a limit: slew
-  2.428 ns against 2.507 at `place17033/A` and capacitance 299 fF against
-  300 at `place17385/X` (`runs/eco_1.rst`).
-- Release 1.2 has thin margins: setup +0.010 ns (a net of `u_peak_select`
-  that the router lengthened by 20 fF) and hold +0.008 ns at the fast corner
-  (`b_en_q` to lane 2's SRAM, after lane 2's flag was spliced behind it).
-  The loop of lanes 4 and 5 lost 44 and 63 ps to the set gate's input and
-  its stub.
-- The flag's assertions and cover properties run in every bench run on RTL;
-  the netlist runs have none, and equivalence with the patched synthesis
-  stands for them there. The OR terms of lanes 1, 3 and 4 are never the only
-  set flag in the `saturation` run.
-- No placement region holds a lane. A trial of fences for every unit kept
-  99% of each lane's cells beside its SRAM but lost 0.7 ns at placement and
-  1.1 ns at global route, because this OpenROAD's placer cannot run
-  timing-driven with regions (`runs/regions.rst`). Part of each lane still
-  spreads away from its SRAM (`runs/images/units_3_5_place_dp.png`).
-- The correlator lanes keep ripple-carry adders: ABC's area script recovers
-  area down to the deepest cone of the design, and its speed script was
-  slower and broke the 52% starting utilization (`runs/synthesis_mapping.rst`).
-- The repair stage clears the double-width rule of the clock trunk and
-  spines, and its detailed routing writes them back at the default width
-  (0.2 um). The clock figures above come from that final database
-  (`runs/repair_stage.rst`).
-- 367 synthesized cells drive nothing (bits of the RTL's kept prefix-tree
-  wires that the next level does not read), and 287 dummy loads of the clock
-  tree builder have no output net.
-- The cell count is 1.9 times the estimate at the smallest lane count that
-  the requirements accept (`runs/synthesis_eight_lanes.rst`).
-- The proof of the port A survivor rests on one system assumption (no energy
-  update during a search), checked by a bench replay, not proved.
+- Setup misses by 0.191 ns on six long correlator datapaths (lanes 5 and 2)
+  whose capture registers are clocked 0.12 to 0.19 ns before the launch.
+  9c69f0d delays those capture leaves in the repair stage where their own
+  paths have slack; it is not yet confirmed by a complete run.
+- Skew over every sink is 0.834 ns against 0.6 ns: gated trees whose
+  registers lie in both logic bands cross the SRAM rows through the
+  channels, at up to 2.5 times the estimated wire, which the tree stage
+  does not see. No fix is in place yet.
+- `signoff run --release` was not run, because the run failed sign-off.
+- Mutants: two new survivors in `corr_lane` (`window_slot_q[4]` stuck at 0,
+  `window_track_q`'s load condition inverted) also survive on release 1.2's
+  RTL; the locked bench cannot be changed in this release, so they stand as
+  weaknesses (`doc/verification.rst`).
+- The search and peak registers of `accum_threshold` (546 flops, about
+  3.7 mW) and the framer's counters are not gated yet.
+- The rebuild of the rolled-in RTL at release 1.2's settings put 5,408
+  balance buffers in its tree and missed setup by 1.15 ns after it, so
+  release 1.2's signed-off database stands as the power baseline.
+- Items carried from release 1.2: no placement regions (part of each lane
+  still spreads away from its SRAM, `runs/images/units_release_2_0.png`),
+  ripple-carry adders in the lanes, the cell count 1.9 times the estimate,
+  and the port A proof's one assumption.
+- The integration notes (`doc/integration.rst`) describe the views of the
+  cca271c run.
+
+## Release 1.2
+
+Release 1.2 added `STATUS[7]` (`saturated`) to release 1.1 as a functional
+ECO on release 1.1's routed database. `make signoff NUM_CORES=8` on a clean
+checkout of e4b0129 gave SIGNOFF PASS for both `chubut_fhbb` and
+`chubut_fhbb-eco1` and every project script passed; `signoff run --release`
+passed on the ECO database. Its record is `runs/eco_1.rst`; its figures are
+the release 1.2 column above.
 
 ## Release 1.1
 
 Release 1.1 is signed off, and its record is `runs/release_1_1.rst`. Its
-figures were those of the table above, but for setup +0.023 ns
+figures were release 1.2's in the table above, but for setup +0.023 ns
 (`u_reg_file.thresh_active_q[3]` to lane 2 `s2_margin_q[23]`), hold +0.143,
 +0.077 and +0.022 ns, loop slack +0.101 ns (lane 4), 59,497 logic cells,
 72,948 placed cells, 93.6 mW and 8,106 clock sinks.
@@ -190,17 +201,17 @@ kit in `$PDK_ROOT`. The model and its generator need only Python 3.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks: model self-test, cases current, signoff lock, design, bench, mutants and coverage of both levels (the ECO's on the patched copy), the four-state simulation, the mutant proofs, the flow through global placement, the floorplan check and `signoff --early` |
+| `make ci` | the landing checks: model self-test, cases current, signoff lock, design, bench, mutants and coverage, the four-state simulation, the proofs, the flow through global placement, the floorplan check and `signoff --early` |
 | `make place` | synthesis, scan replacement, floorplan, power grid, placement and scan stitching into `build/flow/` |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make model-check` | the model's self-checks and a check that `tests/cases/` matches the generator |
 | `make fourstate` | four-state Icarus simulation: no control output unknown after reset |
-| `make proofs` | equivalence proofs of the surviving mutants (SBY), and the bench check of their one assumption |
-| `make signoff` | everything above, then the clock tree, routing, the routed-database repair, GDS, the signoff command and the project's own scripts for release 1.1, then the ECO of release 1.2, its sign-off, the same scripts on its database and the hand-off views (about three and a half hours on 8 threads) |
-| `make eco-source`, `make eco-synth` | the patched copy of the sources in `build/eco1/src`, and its synthesis with the release's settings |
-| `make eco1-final`, `make eco1-checks` | the ECO stage on release 1.1's database, its final database and GDS in `build/eco1`, and the project's scripts on it |
-| `make eco1-model-check`, `make eco1-flag-mutants` | the patched model's self-checks, and seven mutants of the flag against the `saturation` run |
-| `make views`, `make check-views` | the hand-off views of `doc/integration.rst` from the ECO's final database (release 1.2), and their check |
+| `make proofs` | equivalence proofs of the surviving mutants (SBY), the bench check of their one assumption, and the equivalence of each module changed in release 2.0 with its release 1.2 source |
+| `make signoff` | everything above, then the clock tree, routing, the routed-database repair, GDS, the signoff command, the project's own scripts and the hand-off views (about two and three quarter hours on 8 threads); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make views`, `make check-views` | the hand-off views of `doc/integration.rst` from the final database, and their check |
+| `make check-unloaded` | no cell without a load in the final database |
+| `make power-parts`, `make electrical-worst` | sign-off's power summed by part, and the ten worst transitions and loads at the slow corner |
+| `make floorplan-table FROM=... SOURCE=...` | writes `flow/floorplan_table.tsv` (ports and SRAMs) from a final database |
 | `make loop-slack`, `make clock-tree-check` | the accumulate loop's setup in every lane, and core_clk insertion and skew, on sign-off's parasitics |
 | `make correlation`, `make unit-picture`, `make congestion-picture` | the flow's estimate against sign-off's extraction, and the pictures in `runs/images` |
 
@@ -211,12 +222,11 @@ The test command is `make ci`. It ends with a line `N passed, N failed`.
 | Folder | Contents |
 |---|---|
 | `doc/` | specification, interface, design review, verification, integration |
-| `eco/` | the release 1.2 patch, its bench configuration, the ECO stage and its make rules |
 | `rtl/` | the RTL, one module per file |
 | `model/` | the reference model and the case generator |
 | `tests/cases/` | generated cases that the bench replays |
 | `tb/` | the self-checking testbench |
-| `formal/` | equivalence proofs of the surviving mutants |
+| `formal/` | equivalence proofs of the surviving mutants and of the release 2.0 changes |
 | `constraints/` | SDC for the `func` and `scan_shift` modes |
 | `flow/` | ORFS set-up and the team's Tcl stages |
 | `scripts/` | own checks and generators |
