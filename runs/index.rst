@@ -288,3 +288,64 @@ use ideal clocks and placement parasitics, before timing repair.
      - 0
      - 1,134,782 cells without SRAMs (72,985 cells)
      - ``eco_1.rst``
+   * - release 2.0 baseline: rolled-in RTL at release 1.2's flow settings
+     - a8e1c31
+     - global route (then the repair stage; see the record)
+     - -1.69 (after the tree -1.15)
+     - -86.2
+     - +0.04
+     - 
+     - 
+     - 1,786,121 design area at the tree stage (5,408 balance buffers)
+     - ``power_baseline.rst``
+   * - clock tree trials on the baseline placement (middle spine, feeders,
+       sizing, subtree balancing)
+     - 9d98b93's tree, earlier forms
+     - clock tree
+     - 
+     - 
+     - 
+     - not routed
+     - not run
+     - clock estimate 24.3 to 14.8 mW
+     - ``power_recovery.rst``
+   * - release 2.0, first candidate without the new gates
+     - 9d98b93
+     - global route, stopped
+     - -0.49
+     - -15.4
+     - +0.05
+     - 0
+     - not run
+     - 
+     - ``power_recovery.rst``
+   * - release 2.0, second candidate with the new gates
+     - 48a77f6
+     - clock tree, stopped
+     - -0.51
+     - -60.4
+     - +0.04
+     - not routed
+     - not run
+     - 
+     - ``power_recovery.rst``
+   * - skew target 0.30 ns on the cca271c placement
+     - cca271c with three settings changed
+     - clock tree
+     - -0.46
+     - -5.9
+     - +0.05
+     - not routed
+     - not run
+     - 160 balance buffers
+     - ``power_recovery.rst``
+   * - release 2.0 release run
+     - cca271c, clean checkout
+     - sign-off (FAIL on setup), own scripts (clock tree FAIL), views
+     - -0.191
+     - -0.840
+     - +0.022
+     - 0
+     - 0
+     - 1,128,894 (72,651 cells)
+     - ``power_recovery.rst``
