@@ -192,6 +192,47 @@ same structure and ended at 0.513 ns of skew, so the new gates, whose
 registers spread over both bands, and the extra levels of the compact
 groups made it show.
 
+Useful skew in the repair stage
+-------------------------------
+
+Commit 9c69f0d delays, from the second round of the repair stage, the clock
+leaf of a failing setup endpoint by one ``sg13g2_buf_4`` where every path
+that the leaf's sinks launch keeps 0.4 ns of setup slack, every other input
+of its sinks 0.15 ns of hold slack, and its sinks stay 0.4 ns ahead of the
+latest sink. Its ``make signoff`` from a clean clone repeated the cca271c
+run up to the repair stage, which then went:
+
+.. code-block:: text
+
+    eco: score -0.840 after round 2       (cca271c: sizing only, then stopped)
+    eco: 6 clock leaves capture failing paths, 5 of them delayed
+    eco: score -0.221 after round 2
+    eco: 4 clock leaves capture failing paths, 2 of them delayed
+    eco: score -0.089 after round 3
+    eco: 2 clock leaves capture failing paths, 0 of them delayed
+    eco: eco_round_3 kept
+
+Lane 5's energy registers then met setup. Lane 2's two product registers
+stayed 0.054 ns short at sign-off (TNS -0.089 ns), because after one buffer
+their leaves' scan inputs were left with under 0.15 ns of hold at the fast
+corner, which the rule keeps. Hold stayed +0.120, +0.087 and +0.022 ns, and
+power rose by 0.02 mW (79.9 and 14.0 mW).
+
+Gated trees split by band (trial)
+---------------------------------
+
+On the cca271c placement, a trial of the tree stage hung the sinks of a gate
+that lie in another band than the gate on a buffer of their own, placed in
+the channel nearest to them on that band's edge, so that the estimate of the
+tree stage follows the route around the SRAM row. The tree stage then saw
+the crossing (latest sink 2.239 ns at round 0, against 1.929 ns before), and
+after routing, with the flow's extraction at the slow corner, skew over every
+sink was 0.635 ns with 2.283 ns of insertion, against 0.871 and 2.262 ns for
+the cca271c tree at the same stage. The balancing had not converged in its
+five rounds (1.654 to 2.129 ns, 149 balance buffers), and setup after the
+tree was -0.33 ns (TNS -47.5 ns) against -0.44 ns (-6.0 ns). It is not in
+the flow yet.
+
 Electrical
 ----------
 
@@ -282,8 +323,13 @@ gated trees without a span limit    latest sink 2.35 ns, 170 balance buffers,   
 skew target 0.30 ns                 160 balance buffers, setup after the tree   not adopted
                                     -0.46 ns against -0.44 ns
 cca271c, the release run            setup -0.191 ns, skew 0.834 ns              useful skew in the repair
-                                                                                stage (9c69f0d); gated trees
-                                                                                across bands open
+                                                                                stage (9c69f0d)
+9c69f0d, useful skew                setup -0.054 ns on 2 endpoints              lane 2's leaves held back by
+                                                                                the hold rule
+post-route balancing on the         75 buffers in four rounds, skew 0.871 to    not adopted: setup -0.29 ns,
+cca271c database (new nets          0.634 ns, not converged                     fast hold -0.005 ns
+unannotated)
+gated trees split by band           routed skew 0.635 ns against 0.871 ns       kept as the next step
 ==================================  ==========================================  ==============================
 
 Not run: a trial of each fix alone to the end of the flow. The gains by part
