@@ -14,26 +14,23 @@ Views
 -----
 
 ``make views`` writes the views into ``build/views/``. They are taken from the
-final database of the ECO stage in ``build/eco1/``, or from another run's
-with ``VIEWS_FROM=FOLDER`` and ``PARASITICS_FROM=FOLDER`` (the parasitics
-that sign-off extracted from that database). ``build/views/sources.txt``
-holds the database's checksum, the commit of the scripts and the checksum of
-each view.
+flow's final database, ``build/flow/6_final.odb``, or from another run's with
+``VIEWS_FROM=FOLDER`` and ``PARASITICS_FROM=FOLDER`` (the parasitics that
+sign-off extracted from that database). ``build/views/sources.txt`` holds the
+database's checksum, the commit of the scripts and the checksum of each view.
 
-The views described here, and every figure below, are those of release 1.2.
-Its database is release 1.1's routed database (SHA-256
-``455ea5321cfd0d71da05d9b2a63656ac49bed4a8ce9ce950417d102ebd0f2df0``) with
-the saturation flag (``STATUS[7]``) added by the ECO stage,
-``eco/saturation_flag.tcl``, which places 31 cells. The views and figures
-come from the final database of one run of that stage with the script of
-commit e4b0129, which has the SHA-256 checksum
-``345a1809971f361ef75f31622345166c0d5eb3e5bf889c70e7f23270e5fbb6d8``. The
-release 1.2 run, ``make signoff`` from a clean checkout of e4b0129, wrote the
-same database byte for byte. The parasitics are those that sign-off
-extracted from it under the ECO's own configuration
-(``signoff/chubut_fhbb_eco1.toml``, named ``chubut_fhbb-eco1``), and every
-timing figure below was read with them. Sign-off of the database under that
-configuration passed.
+The views described here, and every figure below, are those of release 2.0. It
+is a new implementation from the RTL, in which the saturation flag
+(``STATUS[7]``) that release 1.2 added to the routed database is part of the
+sources. The views and figures come from one run of ``make signoff`` from a
+clean checkout of commit cca271c, whose final database has the SHA-256
+checksum ``7fce54ceea785741006b41819f67308de1919b9b9d1855b8ff94699ed87ea5a8``.
+The parasitics are those that sign-off extracted from it under the block's
+configuration (``signoff/chubut_fhbb.toml``, named ``chubut_fhbb``), and every
+timing figure below was read with them. Sign-off of that database failed on
+setup alone, where 6 correlator endpoints miss by up to 0.191 ns at the slow
+corner, and the project's clock tree check failed on skew (see Clocks). These
+views are therefore not yet those of a signed-off release.
 
 .. list-table::
    :header-rows: 1
@@ -44,50 +41,50 @@ configuration passed.
      - From
    * - layout
      - ``chubut_fhbb.gds``
-     - copy of the ECO stage's ``6_final.gds``, the GDS that sign-off reads
-     - release 1.2 database
+     - copy of the flow's ``6_final.gds``, the GDS that sign-off reads
+     - release 2.0 database
    * - abstract
      - ``chubut_fhbb.lef``
      - ``write_abstract_lef -bloat_occupied_layers`` (``scripts/views/abstract.tcl``)
-     - release 1.2 database
+     - release 2.0 database
    * - timing models
      - ``chubut_fhbb_slow_1p08V_125C.lib``, ``chubut_fhbb_typ_1p20V_25C.lib``,
        ``chubut_fhbb_fast_1p32V_m40C.lib``
      - ``write_timing_model``, one corner a session, finished by
        ``scripts/views/finish_liberty.py``
-     - release 1.2 database and its sign-off parasitics
+     - release 2.0 database and its sign-off parasitics
    * - netlist
      - ``chubut_fhbb.v``
-     - copy of the ECO stage's ``6_final.v``
-     - release 1.2 database
+     - copy of the flow's ``6_final.v``
+     - release 2.0 database
    * - netlist with supplies, for the chip's LVS
      - ``chubut_fhbb.pg.v``
      - ``write_verilog -include_pwr_gnd`` without the fill cells
-     - release 1.2 database
+     - release 2.0 database
    * - parasitics
      - ``chubut_fhbb_slow_1p08V_125C.spef``, ``chubut_fhbb_typ_1p20V_25C.spef``,
        ``chubut_fhbb_fast_1p32V_m40C.spef``
      - sign-off's extraction (``signoff run --only parasitics``)
-     - sign-off of the release 1.2 database (``chubut_fhbb-eco1``)
+     - sign-off of the release 2.0 database (``chubut_fhbb``)
    * - constraints
      - ``chubut_fhbb.func.sdc``, ``chubut_fhbb.scan_shift.sdc``
      - ``scripts/views/write_sdc.py`` from the mode's constraints and flat
        timing at each corner
-     - release 1.2 database and its sign-off parasitics
+     - release 2.0 database and its sign-off parasitics
 
 The slow corner is 1.08 V and 125 C, the typical corner 1.2 V and 25 C, and
 the fast corner 1.32 V and -40 C, with the kit's fast SRAM view at -55 C,
 which is the only fast view it has. Sign-off's extraction takes the slow
 corner at maximum and the fast corner at minimum wire RC. By default ``make
-views`` runs ``signoff run --only parasitics`` with the ECO's configuration
-on the ECO's database. ``make signoff`` instead names the parasitics folder of
-its own sign-off run with ``PARASITICS_FROM``, and the release 1.2 views were
-built the same way, so their SPEF views are byte for byte sign-off's own
-files. Their layout and netlist views are likewise equal to the ECO stage's
+views`` runs ``signoff run --only parasitics`` with the block's configuration
+on the flow's database. ``make signoff`` instead names the parasitics folder
+of its own sign-off run with ``PARASITICS_FROM``, and the release 2.0 views
+were built that way, so their SPEF views are byte for byte sign-off's own
+files. Their layout and netlist views are likewise equal to the flow's
 ``6_final.gds`` and ``6_final.v``.
 
 The netlist with supplies is identical to the one that sign-off wrote for
-its own LVS of the release 1.2 database. It leaves out only the fill cells,
+its own LVS of the release 2.0 database. It leaves out only the fill cells,
 which have no signal pin.
 
 Outline and pins
@@ -104,8 +101,11 @@ the signal pins lie inside theirs.
 The table is generated from the abstract LEF by ``scripts/views/pin_table.py``
 (``make pin-table``), and ``make check-views`` fails when it no longer matches
 the LEF. Positions are the centre of the pin along its edge, from the die's
-origin. The abstract of release 1.2 is byte for byte that of release 1.1
-(ce8bf8c), so the ECO has moved no pin, strap or obstruction and the table is
+origin. The abstract of release 2.0 is byte for byte that of release 1.2,
+because the floorplan places every port and SRAM from a table written from
+release 1.2's final database (``flow/floorplan_table.tsv``) and builds the
+same supply grid. Each of the 106 signal pins of the LEF was also compared
+with its shape in that table, and all are equal, so the table below is
 unchanged.
 
 .. pin table, written by scripts/views/pin_table.py from the abstract LEF (make pin-table)
@@ -236,9 +236,8 @@ The drop analysis assumed that. It fed each rail at 252 points, at
 y = 97.68 + 150 j um (j = 0 to 8) on 28 straps of the rail, as the sign-off
 configuration lists them under its power sources. These are every ``VDD``
 strap and every ``VSS`` strap but the easternmost, at x = 2150.56 um, which
-the chip may feed as well. The chip's straps of
-the two rails sit apart in y by a strap's width and spacing, which moves the
-feed points that far.
+the chip may feed as well. The chip's straps of the two rails sit apart in y
+by a strap's width and spacing, which moves the feed points that far.
 
 Two TopMetal2 lines that run side by side for more than 50 um must be 5 um
 apart where one of them is wider than 5 um (the kit's rule TM2.bR). This
@@ -253,22 +252,22 @@ either is wider than 5 um.
      - Worst static drop
      - At
    * - ``VDD``
-     - 2.51 mV (0.21%)
-     - ``clock_spine_0_buffer``, (36.2, 374.7) um
+     - 1.67 mV (0.14%)
+     - ``place19613``, (29.2, 1152.7) um
    * - ``VSS``
-     - 1.10 mV (0.09%)
-     - ``_179556_``, (87.0, 574.3) um
+     - 0.97 mV (0.08%)
+     - ``place19613``, (29.2, 1149.3) um
 
-The figures are sign-off's ``ir`` check of the release 1.2 database under
-the ECO's configuration, at the typical corner and 1.2 V, with the 93.7 mW
-that its ``power`` check found over the bench's sustained workload, about
-78 mA. The worst ``VDD`` drop is shared by 14 cells of one row near the west
-edge at y = 374 um, and the table names one of them. The specification's
-limit of 3% per rail counts from the chip's supply to the cells, and the
-block's drop adds to the drop of the chip's grid at the feed points. The
-block's share is 0.3% of each rail, which covers its measured drop, so the
-chip's grid must hold its own drop at every feed point over the block to
-2.7%. A later database must be measured again against that share.
+The figures are sign-off's ``ir`` check of the release 2.0 database, at the
+typical corner and 1.2 V, with the 79.9 mW that its ``power`` check found over
+the bench's sustained workload, about 67 mA. The worst ``VDD`` drop is shared
+by 8 cells of one row near the west edge at y = 1152 um, and the table names
+one of them. The specification's limit of 3% per rail counts from the chip's
+supply to the cells, and the block's drop adds to the drop of the chip's grid
+at the feed points. The block's share is 0.3% of each rail, which covers its
+measured drop, so the chip's grid must hold its own drop at every feed point
+over the block to 2.7%. A later database must be measured again against that
+share.
 
 Clocks
 ------
@@ -309,40 +308,41 @@ drives it, with the 5% derates.
      - ``core_clk`` skew
      - ``cfg_clk`` mean (early, late)
    * - slow
-     - 1.459 ns (1.386, 1.531)
-     - 1.898 ns
-     - 1.386 ns
-     - 0.513 ns
-     - 0.501 ns (0.476, 0.526)
+     - 1.601 ns (1.521, 1.681)
+     - 2.217 ns
+     - 1.383 ns
+     - 0.834 ns
+     - 0.517 ns (0.491, 0.543)
    * - typical
-     - 0.981 ns (0.932, 1.030)
-     - 1.288 ns
-     - 0.925 ns
-     - 0.363 ns
-     - 0.314 ns (0.298, 0.329)
+     - 1.063 ns (1.009, 1.116)
+     - 1.552 ns
+     - 0.924 ns
+     - 0.629 ns
+     - 0.320 ns (0.304, 0.336)
    * - fast
-     - 0.701 ns (0.666, 0.736)
-     - 0.944 ns
-     - 0.645 ns
-     - 0.299 ns
-     - 0.207 ns (0.197, 0.217)
+     - 0.749 ns (0.711, 0.786)
+     - 1.141 ns
+     - 0.657 ns
+     - 0.484 ns
+     - 0.210 ns (0.199, 0.220)
 
 The means come from the flat timing that ``make views`` runs at each corner
-(``scripts/views/boundary.tcl``) and equal sign-off's ``clock_latency_ns``
-at the slow corner. The sinks come from ``scripts/clock_tree_check.tcl`` on
-the release 1.2 database with sign-off's parasitics and the libraries of
-each corner. The skew is computed from the unrounded arrivals. Against the
-specification's limits at the slow corner, the insertion of 1.898 ns is
-within 2.7 ns and the skew of 0.513 ns is within 0.6 ns.
+(``scripts/views/boundary.tcl``) and equal sign-off's ``clock_latency_ns`` at
+the slow corner. The sinks come from ``scripts/clock_tree_check.tcl`` on the
+release 2.0 database with sign-off's parasitics and the libraries of each
+corner. The skew is computed from the unrounded arrivals. Against the
+specification's limits at the slow corner, the insertion of 2.217 ns is within
+2.7 ns, but the skew of 0.834 ns is over 0.6 ns, and
+``scripts/clock_tree_check.tcl`` fails on it.
 
 The chip's clock must reach the block's ``core_clk`` pin earlier than the
 registers that exchange data with the block, by the mean insertion of the
-corner (1.459 ns at the slow corner). The Liberty views also carry the
+corner (1.601 ns at the slow corner). The Liberty views also carry the
 insertion as ``min_clock_tree_path`` and ``max_clock_tree_path``, without
-derates, from the earliest and latest register: 1.296 and 1.785 ns at the
-slow corner, 0.866 and 1.211 ns at the typical corner, 0.604 and 0.889 ns at
+derates, from the earliest and latest register: 1.294 and 2.088 ns at the
+slow corner, 0.865 and 1.463 ns at the typical corner, 0.616 and 1.077 ns at
 the fast corner. A tree builder that balances against the latest of these
-runs the block's registers about 0.33 ns early against the budgets at the
+runs the block's registers about 0.49 ns early against the budgets at the
 slow corner.
 
 Resets
@@ -391,18 +391,14 @@ after placement, and none mixes clocks.
      - Input, output
      - Clock
      - Flip-flops
-   * - 0, 3 and 4
+   * - 0 to 6
      - ``scan_in[k]``, ``scan_out[k]``
      - ``core_clk``
-     - 1,014 each
-   * - 1, 2, 5 and 6
-     - ``scan_in[k]``, ``scan_out[k]``
-     - ``core_clk``
-     - 1,012 each
+     - 1,013 each
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
      - ``core_clk``
-     - 1,010
+     - 1,009
    * - 8
      - ``scan_in[8]``, ``scan_out[8]``
      - ``cfg_clk``
@@ -412,11 +408,10 @@ To shift, ``scan_mode`` and ``scan_en`` are held high and both clocks run at
 40 ns (25 MHz). ``scan_mode`` forces every clock gate on and passes the reset
 ports straight to the flip-flops, so both resets must stay high while
 shifting. ``scripts/scan_shift.sh`` shifted all nine chains of the release
-1.2 database with both clocks in phase and found every chain's length and
-data (8,170 scan flip-flops). The six lane flags of the ECO were spliced into
-chains 0, 3 and 4, two in each. Scan ports have a budget of 25% of the 40 ns
-period, in and out, against the mean arrival of the chain's clock, and the
-``scan_shift`` constraints carry the insertion at each corner as the
+2.0 database with both clocks in phase and found every chain's length and
+data (8,170 scan flip-flops). Scan ports have a budget of 25% of the
+40 ns period, in and out, against the mean arrival of the chain's clock, and
+the ``scan_shift`` constraints carry the insertion at each corner as the
 functional ones do. In functional operation ``scan_en`` and ``scan_mode``
 are held low. ``scan_out[k]`` then shows the last flip-flop of its chain and
 toggles with it.
@@ -430,12 +425,12 @@ from the clock edge at the block's pin, an input budget grows by the
 insertion and an output budget shrinks by it. The integration constraints
 write them so, with the late insertion in setup and the early one in hold.
 At the slow corner the ADC samples must therefore arrive at the pins within
-2.8 + 1.531 = 4.331 ns of the ``core_clk`` edge at the block's pin.
+2.8 + 1.681 = 4.481 ns of the ``core_clk`` edge at the block's pin.
 
-The slacks below are flat timing of the release 1.2 database as sign-off
+The slacks below are flat timing of the release 2.0 database as sign-off
 times it (the functional constraints on sign-off's parasitics, one corner a
 session), from ``scripts/check_views.py`` (``make check-views``) on the
-release 1.2 views. Every input is driven by ``sg13g2_buf_4`` and every output
+release 2.0 views. Every input is driven by ``sg13g2_buf_4`` and every output
 drives 20 fF. Setup is worst at the slow corner and hold at the fast corner
 for every interface.
 
@@ -450,43 +445,43 @@ for every interface.
    * - ADC samples in (``adc_*``)
      - ``core_clk``
      - 2.8 ns
-     - 2.156 ns (``adc_valid``)
-     - 0.100 ns (``adc_i[8]``)
+     - 2.084 ns (``adc_valid``)
+     - 0.150 ns (``adc_q[5]``)
    * - hop command out (``hop_*``)
      - ``core_clk``
      - 3.1 ns
-     - 1.612 ns (``hop_strobe``)
-     - 0.336 ns (``hop_channel[5]``)
+     - 1.294 ns (``hop_channel[0]``)
+     - 0.183 ns (``hop_strobe``)
    * - MAC stream in (``m_axis_tready``)
      - ``core_clk``
      - 3.5 ns
-     - 0.472 ns
-     - 0.187 ns
+     - 0.259 ns
+     - 0.176 ns
    * - MAC stream out
      - ``core_clk``
      - 3.5 ns
-     - 1.733 ns (``m_axis_tdata[4]``)
-     - 0.268 ns (``m_axis_tdata[1]``)
+     - 1.505 ns (``m_axis_tdata[3]``)
+     - 0.261 ns (``m_axis_tdata[5]``)
    * - register port in
      - ``cfg_clk``
      - 10 ns
-     - 12.330 ns (``reg_req``)
-     - 0.130 ns (``reg_wdata[13]``)
+     - 11.700 ns (``reg_req``)
+     - 0.135 ns (``reg_we``)
    * - register port out
      - ``cfg_clk``
      - 10 ns
-     - 13.710 ns (``reg_rdata[2]``)
-     - 0.178 ns (``reg_ack``)
+     - 13.410 ns (``reg_rdata[3]``)
+     - 0.242 ns (``reg_ack``)
    * - scan in, functional mode
      - chain's clock
      - 25% of the period
-     - 3.795 ns (``scan_in[6]``)
-     - 0.074 ns (``scan_in[2]``)
+     - 3.637 ns (``scan_in[7]``)
+     - 0.039 ns (``scan_in[2]``)
    * - scan out, functional mode
      - chain's clock
      - 25% of the period
-     - 2.941 ns (``scan_out[4]``)
-     - 0.268 ns (``scan_out[1]``)
+     - 3.379 ns (``scan_out[7]``)
+     - 0.211 ns (``scan_out[2]``)
 
 Timing views
 ------------
@@ -501,23 +496,25 @@ cell's delay into every arc. Each input gets instead the slew that
 ``write_timing_model`` leaves out the timing derates. The setup and hold
 values are therefore replaced by the margins of the same checks measured in
 flat timing with the block's 5% derates, from the block's pins and without
-clock uncertainty. The clock-to-output tables stay without derates, indexed
-by the load from 1 fF to 1.2 pF, and take the chip's derate like any other
-cell. The reset inputs carry no arc, and ``scan_en`` and ``scan_mode`` none,
-as they are held low in this mode. An input's capacitance includes the
-block's own wire from the pin to its first cell, up to 51 fF on the ADC
-inputs. The area is the die's, and the leakage is that of the whole block at
-the corner: 73.2 uW slow, 16.0 uW typical and 35.5 uW fast. The views
-carry no internal power, and the block's power over the sustained workload is
-93.7 mW at the typical corner. ``VDD`` and ``VSS`` are supply pins.
+clock uncertainty. The clock-to-output tables stay without derates, indexed by
+the load from 1 fF to 1.2 pF, and take the chip's derate like any other cell.
+The reset inputs carry no arc, and ``scan_en`` and ``scan_mode`` none, as they
+are held low in this mode. An input's capacitance includes the block's own
+wire from the pin to its first cell, up to 51 fF on ``m_axis_tready``. The
+area is the die's, and the leakage is that of the whole block at the corner:
+72.4 uW slow, 15.8 uW typical and 35.1 uW fast. The views carry no internal
+power, and the block's power over the sustained workload is 79.9 mW at the
+typical corner. ``VDD`` and ``VSS`` are supply pins.
 
-The integration constraints are the block's own for each mode with the
-budgets counted from the clock edge at the port. They source no other file.
-The insertion of both clocks at the three corners stands near the top, and a
+The integration constraints are the block's own for each mode with the budgets
+counted from the clock edge at the port. They source no other file. The
+insertion of both clocks at the three corners stands near the top, and a
 session selects its corner with ``set corner slow``, ``typ`` or ``fast``
-before reading them (slow when unset). The register port's crossings inside
-the block are applied only where the block's netlist is loaded, so the same
-file serves the block read through its Liberty view.
+before reading them (slow when unset). Like the block's own, they set a
+design-wide transition limit of 1.39 ns, a fifth of the ``core_clk`` period,
+which applies to whatever design is current when they are read. The register
+port's crossings inside the block are applied only where the block's netlist
+is loaded, so the same file serves the block read through its Liberty view.
 
 ``make check-views`` reads each Liberty view with the abstract LEF into a
 wrapper that has the block's ports, applies the functional integration
@@ -540,36 +537,35 @@ single-threaded sessions at a time.
      - Largest difference, views against flat
      - Views optimistic by at most
    * - slow
-     - 0.044 ns (setup of ``adc_i[9]``, pessimistic)
-     - 0.027 ns (hold of ``adc_i[9]``, with 0.026 ns on setup of register port
-       inputs and 0.025 ns on setup of scan inputs)
+     - 0.049 ns (hold of ``scan_in[8]``, pessimistic)
+     - 0.043 ns (setup of ``reg_wdata[11]``)
    * - typical
-     - 0.023 ns
-     - 0.016 ns
+     - 0.029 ns
+     - 0.025 ns
    * - fast
-     - 0.012 ns
-     - 0.010 ns
+     - 0.017 ns
+     - 0.015 ns
 
-The table is from ``scripts/check_views.py`` on the release 1.2 views, run as
-``make check-views`` runs it. The check passed, and the integration
-constraints gave the block's own slack to within 0.0001 ns in both modes at
-every corner. Run at the slow corner alone on copies of the release 1.2
-views with one fault each, the check failed, as it should, on every copy: a
-LEF with a height of 1500 um, a slow Liberty view without ``adc_valid``, a
-slow view with the setup and hold values of ``write_timing_model`` left
-without derates (up to 0.172 ns more slack than flat timing), and functional
-constraints with the late slow insertion of ``core_clk`` 0.05 ns too large.
+The table is from ``scripts/check_views.py`` on the release 2.0 views, as
+``make check-views`` ran it in the run above. The check passed, and the
+integration constraints gave the block's own slack to within 0.0001 ns in both
+modes at every corner. The script is unchanged since release 1.2, on whose
+views it was seen to fail, as it should, when run at the slow corner alone on
+copies with one fault each: a LEF with a height of 1500 um, a slow Liberty
+view without ``adc_valid``, a slow view with the setup and hold values of
+``write_timing_model`` left without derates (up to 0.172 ns more slack than
+flat timing), and functional constraints with the late slow insertion of
+``core_clk`` 0.05 ns too large.
 
 Not covered
 -----------
 
-The views have not been through a chip flow, a chip-level DRC or LVS. There
-is no Liberty view of the ``scan_shift`` mode, whose timing needs the netlist,
+The views have not been through a chip flow, a chip-level DRC or LVS. There is
+no Liberty view of the ``scan_shift`` mode, whose timing needs the netlist,
 the parasitics and the ``scan_shift`` constraints. The drop and power figures
-are at the typical corner only. The figures were taken from a run of the ECO
-stage made before the release run of ``make signoff``. The release run's
-views are the same files, but for the date line of each SPEF and the time
-stamps of the GDS (compared by checksum and by diff).
+are at the typical corner only. The run that made these views missed
+sign-off's setup by 0.191 ns and the skew limit of the clock tree check, so
+every figure here must be taken again from the run that passes.
 
 What the integrator must not do
 -------------------------------
