@@ -17,8 +17,7 @@ Two databases were measured:
   e4b0129 (sign-off of ``chubut_fhbb-eco1``);
 - a rebuild of the rolled-in RTL of commit a8e1c31 at release 1.2's flow
   settings (``make final NUM_CORES=8``, then ``signoff run --only
-  parasitics,power,slack,clocks,electrical``). Its results are given below
-  as far as the run had reached when this record was written.
+  parasitics,power,slack,clocks,electrical``), at the end of this record.
 
 Release 1.2 by part
 -------------------
@@ -152,7 +151,28 @@ then put 5,408 balance buffers ahead of the earlier leaves, from 1.771 to
     clock tree: 5408 balance buffers, 9 leaves left early to spare a launch path
 
 After the tree the rebuild missed setup by 1.15 ns (-450 ns in all), against
--0.28 ns for release 1.1's tree. Release 1.2's signed-off figures above are
-therefore the baseline that the fixes are measured against, and the rebuild
-is kept as the record of that fault of the old gate hookup, which release
-2.0 removes (``power_recovery.rst``).
+-0.28 ns for release 1.1's tree. It went on to GDS (the repair stage ended
+at -7.2 on its score after four rounds), and sign-off of that database with
+``--only parasitics,power,slack,clocks,electrical`` read:
+
+======================================  =====  ===========  ==========
+Part                                    Cells  Rebuild      Release 1.2
+======================================  =====  ===========  ==========
+balance buffers                          5408  23.297 mW    3.093 mW
+leaf buffers (``sg13g2_buf_8``)           671  12.384 mW    12.412 mW
+inner tree buffers                        176  3.960 mW     4.301 mW
+dummy loads                               271  1.087 mW     0.960 mW
+root, spines and taps                      19  1.264 mW     1.196 mW
+clock gates and gated subtrees            700  1.933 mW     1.936 mW
+**clock network**                        7265  44.027 mW    24.030 mW
+registers (clock pins 28.881 mW)         8170  36.585 mW    36.626 mW
+SRAMs                                       6  22.492 mW    22.492 mW
+**total**                              186371  114.106 mW   93.713 mW
+======================================  =====  ===========  ==========
+
+Setup missed by 0.533 ns on 36 endpoints and the port-register skew check
+failed (0.551 ns against 0.5), so the rebuild is no release. Every part but
+the balance buffers matches release 1.2 within 0.4 mW. Release 1.2's
+signed-off figures above are therefore the baseline that the fixes are
+measured against, and the rebuild is kept as the record of the fault of the
+old gate hookup, which release 2.0 removes (``power_recovery.rst``).
