@@ -2,15 +2,36 @@ Power recovery
 ==============
 
 Release 2.0 is a new implementation of the rolled-in RTL whose clock tree,
-clock gating and repair were changed for power. Its release run is ``make
-signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` on a clean clone of cca271c with
-an empty ``build/`` (about 2 h 40 min to the end of the views). Sign-off
-reported 79.9 mW over the workload, 14.0 mW of it in the clock network,
-against 93.7 and 24.0 mW for release 1.2, so both power goals are met. The
-run is not signed off: setup misses by 0.191 ns on six endpoints, and the
-clock-tree script reads 0.834 ns of skew against the 0.6 ns limit. Every
-other check of sign-off passed, and so did the scan shift, TopMetal2, loop
-slack and unloaded-cell scripts.
+clock gating and repair were changed for power. Two runs of ``make signoff
+NUM_CORES=8 SIGNOFF_FLAGS=--record`` on a clean clone with an empty
+``build/`` carried it to sign-off: one of cca271c (179 min to the end of the
+views), and one of 9c69f0d, which adds useful skew to the repair stage and
+is the release run. The two runs wrote the same database up to the repair
+stage, and the 9c69f0d run's repair added seven clock buffers there.
+
+=======================================  ===============  ===============
+Sign-off and scripts                     cca271c          9c69f0d
+=======================================  ===============  ===============
+power over the workload                  79.896 mW        79.916 mW
+clock network power                      14.023 mW        14.041 mW
+setup, slow corner                       -0.191 ns, 6     -0.054 ns, 2
+                                         endpoints        endpoints
+hold, slow / typical / fast              +0.120 / +0.087  +0.120 / +0.087
+                                         / +0.022 ns      / +0.022 ns
+loop slack, worst lane                   +0.263 (lane 4)  +0.263 (lane 4)
+core_clk insertion / skew, every sink    2.217 / 0.834    2.238 / 0.855
+sign-off verdict                         FAIL (slack)     FAIL (slack)
+clock-tree script                        FAIL (skew)      FAIL (skew)
+scan shift, TopMetal2, loop slack,       PASS             PASS
+unloaded cells, views' check
+=======================================  ===============  ===============
+
+Both power goals are met, by 10.1 and 6.0 mW. The release is not signed off:
+setup misses on two endpoints and skew over every sink is over the 0.6 ns
+limit. Every other check of sign-off passed in both runs. The tables below
+are the cca271c run's unless they say otherwise; the 9c69f0d run's figures
+differ only where the table above shows it, and its power by part only by
+its seven useful-skew buffers (0.020 mW).
 
 Power by part
 -------------

@@ -1,7 +1,7 @@
 name,figure,value
 chubut_fhbb,bench_cycles,49662
 chubut_fhbb,bench_sample_throughput_pct,100
-chubut_fhbb,cell_area_um2,1.12889e+06
+chubut_fhbb,cell_area_um2,1.12896e+06
 chubut_fhbb,core_area_um2,2.99077e+06
 chubut_fhbb,die_area_um2,3.14784e+06
 chubut_fhbb,excepted_endpoints,18080
@@ -9,8 +9,8 @@ chubut_fhbb,exceptions,30
 chubut_fhbb,hold_slack_ns,0.022206
 chubut_fhbb,max_delays_ns,101.944
 chubut_fhbb,period_ns,6.944
-chubut_fhbb,power_mw,79.8963
-chubut_fhbb,setup_slack_ns,-0.190631
+chubut_fhbb,power_mw,79.9157
+chubut_fhbb,setup_slack_ns,-0.053614
 chubut_fhbb,synth_cells,122798
 chubut_fhbb,timed_endpoints,49987
-chubut_fhbb,wire_length_um,3.81539e+06
+chubut_fhbb,wire_length_um,3.81631e+06

@@ -15,14 +15,15 @@ block from its own 40 MHz clock.
 Release 2.0 is a new implementation of the design with the saturation flag
 `STATUS[7]` of release 1.2 rolled into the sources, built for lower power.
 It is **not signed off**. Its release run, `make signoff NUM_CORES=8
-SIGNOFF_FLAGS=--record` on a clean clone of commit cca271c with an empty
+SIGNOFF_FLAGS=--record` on a clean clone of commit 9c69f0d with an empty
 `build/`, met both power goals (79.9 mW over the workload, 14.0 mW of it in
-the clock network), but sign-off failed on setup (-0.191 ns on 6 endpoints)
-and the clock-tree script read 0.834 ns of skew against the 0.6 ns limit.
-Every other check of sign-off passed, and so did the scan shift, TopMetal2,
-loop slack and unloaded-cell scripts. Both misses stand in
-`signoff/pending`. Commit 9c69f0d adds a repair step for the setup miss; its
-run is reported in `runs/power_recovery.rst` where it has finished.
+the clock network, against 93.7 and 24.0 mW for release 1.2), but sign-off
+failed on setup (-0.054 ns on 2 endpoints) and the clock-tree script read
+0.855 ns of skew against the 0.6 ns limit. Every other check of sign-off
+passed, and so did the scan shift, TopMetal2, loop slack and unloaded-cell
+scripts and the views' check. Both misses stand in `signoff/pending`. An
+earlier run of cca271c, without the repair stage's useful skew, missed setup
+by 0.191 ns on 6 endpoints.
 
 Releases 1.2 and 1.1 are signed off. `make signoff NUM_CORES=8` on a clean
 checkout of commit e4b0129 rebuilds both exactly (release 1.1 to GDS, then
@@ -31,28 +32,28 @@ records are kept below as history.
 
 ## Targets and results
 
-Figures come from the cca271c run (`runs/power_recovery.rst`), with sign-off's
-parasitics, unless the row says otherwise. Release 1.2's figures are those of
-the e4b0129 run.
+Figures come from the 9c69f0d run (`runs/power_recovery.rst`), with
+sign-off's parasitics, unless the row says otherwise. Release 1.2's figures
+are those of the e4b0129 run.
 
 | Target (the specification's) | Limit | Release 2.0 | Release 1.2 | Run |
 |---|---|---|---|---|
 | power over the workload, typical corner | at most 90.0 mW | **79.9 mW** | 93.7 mW | signoff, `power`, `goals` |
 | clock network power | at most 20.0 mW | **14.0 mW** | 24.0 mW | signoff, `power`, `goals` |
-| setup, slow corner | slack >= 0 | **-0.191 ns** on 6 endpoints (lane 5 `end_stage_q[10]` to `mark_energy_q[19]`) | +0.010 ns | signoff, `slack` |
+| setup, slow corner | slack >= 0 | **-0.054 ns** on 2 endpoints (lane 2 `mult_yq_q[1]` to `prod_yq_low_q[14]`) | +0.010 ns | signoff, `slack` |
 | hold, every corner | slack >= 0 | +0.120 / +0.087 / +0.022 ns (slow, typical, fast) | +0.139 / +0.051 / +0.008 ns | signoff, `slack` |
 | accumulate loop, every lane | setup met, no exception | met, worst +0.263 ns (lane 4) | +0.057 ns (lane 4) | `scripts/loop_slack.tcl` |
-| core_clk insertion / skew | 2.7 ns / 0.6 ns | 2.217 ns / **0.834 ns** over 8,112 sinks | 1.898 / 0.513 ns | `scripts/clock_tree_check.tcl` |
+| core_clk insertion / skew | 2.7 ns / 0.6 ns | 2.238 ns / **0.855 ns** over 8,112 sinks | 1.898 / 0.513 ns | `scripts/clock_tree_check.tcl` |
 | clock-pin slew, typical corner | 150 ps | 80.1 ps | 86.2 ps | signoff, `clocks` |
 | transition | 1.39 ns, both modes | met, worst 1.343 ns | 2.428 ns (Liberty limit then) | signoff, `electrical`, `sdc`; `make electrical-worst` |
 | capacitance | Liberty limits, 10% repair margin | met, worst 70.3% of its limit | 99.7% | signoff, `electrical`; `make electrical-worst` |
 | antenna | ratio 200 | 0 nets over | 0 | signoff, `antenna` |
 | static IR drop per rail | 3% | 0.14% | 0.21% | signoff, `ir` |
-| port budgets | 2.8 / 3.1 / 3.5 / 10 ns | met; port skew 0.274 ns | 0.284 ns | signoff, `clocks` |
-| cell count | about 32,000 (ceiling 64,000) | 59,422 logic cells; 72,651 placed | 59,505; 72,985 | signoff, `size` |
+| port budgets | 2.8 / 3.1 / 3.5 / 10 ns | met; port skew 0.275 ns | 0.284 ns | signoff, `clocks` |
+| cell count | about 32,000 (ceiling 64,000) | 59,422 logic cells; 72,656 placed | 59,505; 72,985 | signoff, `size` |
 | outline | 3,147,000 to 3,148,500 um2, 3:2 | 2172.96 x 1448.64 um, ports and SRAMs as release 1.2 | same | signoff, `goals`; `make check-floorplan` |
 | starting utilization | 52% | 52.53% | 52.59% | `make check-floorplan` |
-| cells without a load | none but ties, fill, decaps, diodes | none of 70,785 | 648 | `make check-unloaded` |
+| cells without a load | none but ties, fill, decaps, diodes | none of 70,792 | 648 | `make check-unloaded` |
 | sustained throughput | 100% of samples | 100% | 100% | signoff, `bench` |
 | bit-exact against the model | every run | 16 of 16 items, on RTL and netlists | same | signoff, `bench`, `gatesim` |
 | coverage | 90% lines and branches | 100% lines, 99.64% branches | 100 / 99.64% | signoff, `coverage` |
@@ -69,13 +70,13 @@ Power by part (sign-off's per-instance power, `make power-parts`):
 | inner tree buffers | 2.79 mW | 4.30 mW |
 | balance buffers | 0.15 mW (61) | 3.09 mW (694) |
 | dummy loads of the tree builder | none | 0.96 mW (287) |
-| root, spines, taps, feeders, splits, cfg_clk tree | 1.16 mW | 1.33 mW |
+| root, spines, taps, feeders, splits, cfg_clk tree, useful-skew buffers | 1.18 mW | 1.33 mW |
 | clock gates and gated subtrees | 2.48 mW (120 gates) | 1.94 mW (111 gates) |
 | registers, clock pins | 24.86 mW | 28.88 mW |
 | registers, the rest | 7.76 mW | 7.75 mW |
 | SRAMs | 22.49 mW | 22.49 mW |
 | combinational logic and delay cells | 10.76 mW | 10.56 mW |
-| total | 79.90 mW | 93.71 mW |
+| total | 79.92 mW | 93.71 mW |
 
 ## Release 2.0
 
@@ -96,7 +97,9 @@ proved equivalent to its release 1.2 source in `make proofs`.
 - Cells without a load go: three never-read bits of the peak compare, and
   the dead logic that synthesis leaves at kept nets (`make check-unloaded`).
 - Constraints: a design-wide transition limit of 1.39 ns in both modes; the
-  routed repair leaves every driver at 90% of its capacitance limit or less.
+  routed repair leaves every driver at 90% of its capacitance limit or less,
+  and delays the clock leaf of a failing setup endpoint where its own paths
+  have slack.
 - Floorplan: ports and SRAMs are placed from `flow/floorplan_table.tsv`,
   written from release 1.2's database, and `make check-floorplan` compares
   them with it.
@@ -105,30 +108,30 @@ proved equivalent to its release 1.2 source in `make proofs`.
 
 ## Open items
 
-- Setup misses by 0.191 ns on six long correlator datapaths (lanes 5 and 2)
-  whose capture registers are clocked 0.12 to 0.19 ns before the launch.
-  9c69f0d delays those capture leaves in the repair stage where their own
-  paths have slack; it is not yet confirmed by a complete run.
-- Skew over every sink is 0.834 ns against 0.6 ns: gated trees whose
+- Setup misses by 0.054 ns on two product registers of lane 2. The repair
+  stage's useful skew delayed their clock leaf once, and held back a second
+  buffer because their scan inputs would keep under 0.15 ns of hold at the
+  fast corner (0.149 and 0.135 ns); hold repair could take a lower bar.
+- Skew over every sink is 0.855 ns against 0.6 ns: gated trees whose
   registers lie in both logic bands cross the SRAM rows through the
-  channels, at up to 2.5 times the estimated wire, which the tree stage
-  does not see. No fix is in place yet.
-- `signoff run --release` was not run, because the run failed sign-off.
+  channels, at up to 2.5 times the wire that the tree stage estimates. A
+  trial that hangs such sinks on a buffer in the nearest channel brought
+  the routed skew from 0.871 to 0.635 ns before balancing had converged
+  (`runs/power_recovery.rst`); it is not in the flow yet.
+- `signoff run --release` was not run, because sign-off failed.
 - Mutants: two new survivors in `corr_lane` (`window_slot_q[4]` stuck at 0,
   `window_track_q`'s load condition inverted) also survive on release 1.2's
-  RTL; the locked bench cannot be changed in this release, so they stand as
+  RTL; the locked bench cannot change in this release, so they stand as
   weaknesses (`doc/verification.rst`).
 - The search and peak registers of `accum_threshold` (546 flops, about
   3.7 mW) and the framer's counters are not gated yet.
-- The rebuild of the rolled-in RTL at release 1.2's settings put 5,408
-  balance buffers in its tree and missed setup by 1.15 ns after it, so
-  release 1.2's signed-off database stands as the power baseline.
+- The rebuild of the rolled-in RTL at release 1.2's settings drew 114.1 mW
+  (5,408 balance buffers), so release 1.2's signed-off database stands as
+  the power baseline (`runs/power_baseline.rst`).
 - Items carried from release 1.2: no placement regions (part of each lane
   still spreads away from its SRAM, `runs/images/units_release_2_0.png`),
   ripple-carry adders in the lanes, the cell count 1.9 times the estimate,
   and the port A proof's one assumption.
-- The integration notes (`doc/integration.rst`) describe the views of the
-  cca271c run.
 
 ## Release 1.2
 
