@@ -339,7 +339,7 @@ use ideal clocks and placement parasitics, before timing repair.
      - not run
      - 160 balance buffers
      - ``power_recovery.rst``
-   * - release 2.0 release run
+   * - release 2.0, first full run
      - cca271c, clean checkout
      - sign-off (FAIL on setup), own scripts (clock tree FAIL), views
      - -0.191
@@ -348,4 +348,34 @@ use ideal clocks and placement parasitics, before timing repair.
      - 0
      - 0
      - 1,128,894 (72,651 cells)
+     - ``power_recovery.rst``
+   * - post-route balancing on the cca271c database
+     - cca271c's repair stage database, trial script
+     - routed, unannotated new nets
+     - -0.29
+     - -1.43
+     - -0.005
+     - 
+     - 
+     - 75 delay buffers
+     - ``power_recovery.rst``
+   * - gated trees split by band, on the cca271c placement
+     - cca271c with a trial tree script
+     - detailed route (skew 0.635 ns)
+     - -0.49 at global route
+     - -8.0
+     - 
+     - 0
+     - not run
+     - 149 balance buffers
+     - ``power_recovery.rst``
+   * - release 2.0 release run
+     - 9c69f0d, clean checkout
+     - sign-off (FAIL on setup), own scripts (clock tree FAIL), views
+     - -0.054
+     - -0.089
+     - +0.022
+     - 0
+     - 0
+     - 1,128,963 (72,656 cells)
      - ``power_recovery.rst``
