@@ -23,14 +23,14 @@ The views described here, and every figure below, are those of release 2.0. It
 is a new implementation from the RTL, in which the saturation flag
 (``STATUS[7]``) that release 1.2 added to the routed database is part of the
 sources. The views and figures come from one run of ``make signoff`` from a
-clean checkout of commit cca271c, whose final database has the SHA-256
-checksum ``7fce54ceea785741006b41819f67308de1919b9b9d1855b8ff94699ed87ea5a8``.
+clean checkout of commit 9c69f0d, whose final database has the SHA-256
+checksum ``a270575d49dcd16ebc50a17c5dfab936bf456d7e262a461bfa6bfae92c9dd2f7``.
 The parasitics are those that sign-off extracted from it under the block's
 configuration (``signoff/chubut_fhbb.toml``, named ``chubut_fhbb``), and every
 timing figure below was read with them. Sign-off of that database failed on
-setup alone, where 6 correlator endpoints miss by up to 0.191 ns at the slow
-corner, and the project's clock tree check failed on skew (see Clocks). These
-views are therefore not yet those of a signed-off release.
+setup alone, where 2 endpoints miss by up to 0.054 ns at the slow corner, and
+the project's clock tree check failed on skew (see Clocks). These views are
+therefore not yet those of a signed-off release.
 
 .. list-table::
    :header-rows: 1
@@ -308,22 +308,22 @@ drives it, with the 5% derates.
      - ``core_clk`` skew
      - ``cfg_clk`` mean (early, late)
    * - slow
-     - 1.601 ns (1.521, 1.681)
-     - 2.217 ns
+     - 1.602 ns (1.522, 1.682)
+     - 2.238 ns
      - 1.383 ns
-     - 0.834 ns
+     - 0.855 ns
      - 0.517 ns (0.491, 0.543)
    * - typical
-     - 1.063 ns (1.009, 1.116)
-     - 1.552 ns
+     - 1.063 ns (1.010, 1.116)
+     - 1.567 ns
      - 0.924 ns
-     - 0.629 ns
+     - 0.644 ns
      - 0.320 ns (0.304, 0.336)
    * - fast
-     - 0.749 ns (0.711, 0.786)
-     - 1.141 ns
+     - 0.749 ns (0.712, 0.787)
+     - 1.152 ns
      - 0.657 ns
-     - 0.484 ns
+     - 0.495 ns
      - 0.210 ns (0.199, 0.220)
 
 The means come from the flat timing that ``make views`` runs at each corner
@@ -331,18 +331,18 @@ The means come from the flat timing that ``make views`` runs at each corner
 the slow corner. The sinks come from ``scripts/clock_tree_check.tcl`` on the
 release 2.0 database with sign-off's parasitics and the libraries of each
 corner. The skew is computed from the unrounded arrivals. Against the
-specification's limits at the slow corner, the insertion of 2.217 ns is within
-2.7 ns, but the skew of 0.834 ns is over 0.6 ns, and
-``scripts/clock_tree_check.tcl`` fails on it.
+specification's limits at the slow corner, the insertion of 2.238 ns is within
+2.7 ns but the skew of 0.855 ns is over 0.6 ns, so
+``scripts/clock_tree_check.tcl`` fails.
 
 The chip's clock must reach the block's ``core_clk`` pin earlier than the
 registers that exchange data with the block, by the mean insertion of the
-corner (1.601 ns at the slow corner). The Liberty views also carry the
+corner (1.602 ns at the slow corner). The Liberty views also carry the
 insertion as ``min_clock_tree_path`` and ``max_clock_tree_path``, without
-derates, from the earliest and latest register: 1.294 and 2.088 ns at the
-slow corner, 0.865 and 1.463 ns at the typical corner, 0.616 and 1.077 ns at
+derates, from the earliest and latest register: 1.294 and 2.108 ns at the
+slow corner, 0.865 and 1.478 ns at the typical corner, 0.616 and 1.087 ns at
 the fast corner. A tree builder that balances against the latest of these
-runs the block's registers about 0.49 ns early against the budgets at the
+runs the block's registers about 0.51 ns early against the budgets at the
 slow corner.
 
 Resets
@@ -425,7 +425,7 @@ from the clock edge at the block's pin, an input budget grows by the
 insertion and an output budget shrinks by it. The integration constraints
 write them so, with the late insertion in setup and the early one in hold.
 At the slow corner the ADC samples must therefore arrive at the pins within
-2.8 + 1.681 = 4.481 ns of the ``core_clk`` edge at the block's pin.
+2.8 + 1.682 = 4.482 ns of the ``core_clk`` edge at the block's pin.
 
 The slacks below are flat timing of the release 2.0 database as sign-off
 times it (the functional constraints on sign-off's parasitics, one corner a
@@ -445,22 +445,22 @@ for every interface.
    * - ADC samples in (``adc_*``)
      - ``core_clk``
      - 2.8 ns
-     - 2.084 ns (``adc_valid``)
-     - 0.150 ns (``adc_q[5]``)
+     - 2.083 ns (``adc_valid``)
+     - 0.151 ns (``adc_q[5]``)
    * - hop command out (``hop_*``)
      - ``core_clk``
      - 3.1 ns
-     - 1.294 ns (``hop_channel[0]``)
+     - 1.295 ns (``hop_channel[0]``)
      - 0.183 ns (``hop_strobe``)
    * - MAC stream in (``m_axis_tready``)
      - ``core_clk``
      - 3.5 ns
-     - 0.259 ns
-     - 0.176 ns
+     - 0.256 ns
+     - 0.177 ns
    * - MAC stream out
      - ``core_clk``
      - 3.5 ns
-     - 1.505 ns (``m_axis_tdata[3]``)
+     - 1.506 ns (``m_axis_tdata[3]``)
      - 0.261 ns (``m_axis_tdata[5]``)
    * - register port in
      - ``cfg_clk``
@@ -475,12 +475,12 @@ for every interface.
    * - scan in, functional mode
      - chain's clock
      - 25% of the period
-     - 3.637 ns (``scan_in[7]``)
+     - 3.636 ns (``scan_in[7]``)
      - 0.039 ns (``scan_in[2]``)
    * - scan out, functional mode
      - chain's clock
      - 25% of the period
-     - 3.379 ns (``scan_out[7]``)
+     - 3.380 ns (``scan_out[7]``)
      - 0.211 ns (``scan_out[2]``)
 
 Timing views
@@ -563,9 +563,8 @@ Not covered
 The views have not been through a chip flow, a chip-level DRC or LVS. There is
 no Liberty view of the ``scan_shift`` mode, whose timing needs the netlist,
 the parasitics and the ``scan_shift`` constraints. The drop and power figures
-are at the typical corner only. The run that made these views missed
-sign-off's setup by 0.191 ns and the skew limit of the clock tree check, so
-every figure here must be taken again from the run that passes.
+are at the typical corner only. The run that made these views did not sign
+off, so every figure here must be taken again from the run that does.
 
 What the integrator must not do
 -------------------------------
