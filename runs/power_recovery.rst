@@ -5,8 +5,8 @@ Release 2.0 is a new implementation of the rolled-in RTL whose clock tree,
 clock gating and repair were changed for power. Two runs of ``make signoff
 NUM_CORES=8 SIGNOFF_FLAGS=--record`` on a clean clone with an empty
 ``build/`` carried it to sign-off: one of cca271c (179 min to the end of the
-views), and one of 9c69f0d, which adds useful skew to the repair stage and
-is the release run. The two runs wrote the same database up to the repair
+views), and one of 9c69f0d (162 min), which adds useful skew to the repair
+stage and is the release run. The two runs wrote the same database up to the repair
 stage, and the 9c69f0d run's repair added seven clock buffers there.
 
 =======================================  ===============  ===============
