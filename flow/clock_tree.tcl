@@ -70,6 +70,13 @@ foreach inst [$block getInsts] {
     lappend spans [list [$box yMin] [$box yMax]]
   }
 }
+set sram_x_spans {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend sram_x_spans [list [$box xMin] [$box xMax]]
+  }
+}
 set bands {}
 set bottom $core_y0
 foreach span [lsort -integer -index 0 $spans] {
@@ -186,35 +193,54 @@ proc split_sinks {items size {span 0}} {
     [split_sinks [lrange $ordered $cut end] $size $span]]
 }
 
-proc build_gated_tree {gate tag} {
-  set size $::env(CTS_CLUSTER_SIZE)
-  set gclk [$gate findITerm GCLK]
-  set net [$gclk getNet]
-  if {[load_count $net] <= 1} {
-    return 0
+# nearest logic band to a y position
+proc band_of {y} {
+  set nearest 0
+  set distance 1e18
+  set band 0
+  foreach span $::bands {
+    lassign $span y0 y1
+    set gap [expr {$y < $y0 ? $y0 - $y : ($y > $y1 ? $y - $y1 : 0)}]
+    if {$gap < $distance} {
+      set distance $gap
+      set nearest $band
+    }
+    incr band
   }
-  lassign [pin_location $gclk] gate_x gate_y
-  set root [place_buffer clock_gated_${tag} $::env(CTS_TRUNK_BUFFER) $gate_x $gate_y]
-  set root_net [[$root findITerm X] getNet]
-  foreach pin [$net getITerms] {
-    if {[[$pin getMTerm] getIoType] eq "INPUT"} {
-      $pin disconnect
-      $pin connect $root_net
+  return $nearest
+}
+
+# nearest x that lies in a vertical channel beside the SRAM columns
+proc channel_x {x} {
+  set margin [expr {20 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  foreach span $::sram_x_spans {
+    lassign $span x0 x1
+    if {$x > $x0 - $margin && $x < $x1 + $margin} {
+      return [expr {$x - $x0 < $x1 - $x ? $x0 - $margin : $x1 + $margin}]
     }
   }
-  [$root findITerm A] connect $net
-  set count 1
+  return $x
+}
+
+# groups of at most CTS_CLUSTER_SIZE loads below a net, compact at the sinks.
+# RESERVE loads of the net are left free for buffers added after, and then
+# every sink gets a group buffer, which the balance rounds can delay apart
+# from the added buffers' subtrees.
+proc group_below {root_net tag {reserve 0}} {
+  set size $::env(CTS_CLUSTER_SIZE)
+  set count 0
   set level 0
   set span [expr {$::env(CTS_GATED_SPAN) * [[ord::get_db_block] getDbUnitsPerMicron]}]
-  while {[load_count $root_net] > $size || $level == 0} {
+  while {[load_count $root_net] > $size - $reserve || $level == 0} {
     set items {}
     foreach pin [$root_net getITerms] {
       if {[[$pin getMTerm] getIoType] eq "INPUT"} {
         lappend items [concat [pin_location $pin] [list $pin]]
       }
     }
+    if {![llength $items]} break
     set groups [split_sinks $items $size [expr {$level == 0 ? $span : 0}]]
-    if {[llength $groups] <= 1} break
+    if {[llength $groups] <= 1 && $reserve == 0} break
     set index 0
     foreach group $groups {
       set sum_x 0.0
@@ -236,6 +262,58 @@ proc build_gated_tree {gate tag} {
       incr count
     }
     incr level
+  }
+  return $count
+}
+
+# Sinks of a gate that lie in another band than the gate hang on a buffer of
+# their own in the channel nearest to them, on that band's edge, because the
+# SRAMs block every vertical route between the bands but in the channels.
+# Left to the groups, such nets crossed an SRAM row at up to 2.5 times the
+# length that the tree stage estimated, and skew rose to 0.83 ns after
+# routing. The channel buffer hangs on the buffer beside the gate, beside
+# the groups of the gate's own band, so that the crossing wire has one
+# strong driver and no group buffers ahead of it.
+proc build_gated_tree {gate tag} {
+  set gclk [$gate findITerm GCLK]
+  set net [$gclk getNet]
+  if {[load_count $net] <= 1} {
+    return 0
+  }
+  lassign [pin_location $gclk] gate_x gate_y
+  set root [place_buffer clock_gated_${tag} $::env(CTS_TRUNK_BUFFER) $gate_x $gate_y]
+  set root_net [[$root findITerm X] getNet]
+  set gate_band [band_of $gate_y]
+  set far [dict create]
+  foreach pin [$net getITerms] {
+    if {[[$pin getMTerm] getIoType] ne "INPUT"} continue
+    $pin disconnect
+    lassign [pin_location $pin] x y
+    set band [band_of $y]
+    if {$band == $gate_band} {
+      $pin connect $root_net
+    } else {
+      dict lappend far $band [list $x $y $pin]
+    }
+  }
+  [$root findITerm A] connect $net
+  set count [group_below $root_net $tag [dict size $far]]
+  incr count
+  dict for {band items} $far {
+    set sum_x 0.0
+    foreach item $items {
+      set sum_x [expr {$sum_x + [lindex $item 0]}]
+    }
+    lassign [lindex $::bands $band] y0 y1
+    set cross [place_buffer clock_gated_${tag}_band_$band $::env(CTS_TRUNK_BUFFER) \
+      [channel_x [expr {$sum_x / [llength $items]}]] [expr {$band > $gate_band ? $y0 : $y1}]]
+    set cross_net [[$cross findITerm X] getNet]
+    foreach item $items {
+      [lindex $item 2] connect $cross_net
+    }
+    [$cross findITerm A] connect $root_net
+    incr count
+    incr count [group_below $cross_net ${tag}_band_$band]
   }
   return $count
 }

@@ -81,13 +81,17 @@ export CTS_CLUSTER_DIAMETER = 60
 export CTS_GATED_SPAN = 120
 export CTS_BUF_DISTANCE = 200
 export CTS_BALANCE_BUFFER = sg13g2_buf_4
-export CTS_BALANCE_ROUNDS = 5
+export CTS_BALANCE_ROUNDS = 8
 export CTS_BALANCE_STEP = 0.15
 export CTS_SINK_SLEW_AIM = 0.15
-export CTS_SKEW_TARGET = 0.45
+# The tree stage estimates wires from placement. The routed latest sinks came
+# out up to 0.15 ns later than estimated (trial on cca271c's placement with
+# gated trees split by band), so the stage aims 0.27 ns under the
+# specification's skew limit of 0.6 ns.
+export CTS_SKEW_TARGET = 0.33
 # a leaf within the skew limit gets no delay buffer where one of its sinks
 # launches a path with less setup slack than this
-export CTS_SKEW_LIMIT = 0.48
+export CTS_SKEW_LIMIT = 0.36
 export CTS_LAUNCH_SLACK = 0.4
 export SETUP_REPAIR_TNS = 100
 export HOLD_SLACK_MARGIN = 0.05
@@ -109,5 +113,9 @@ export ECO_PATH_SLEW = 0.8
 export ECO_CAP_SHARE = 0.9
 # useful skew: slack that a delayed clock leaf must leave on its own paths
 export ECO_SKEW_SLACK = 0.4
-export ECO_SKEW_HOLD = 0.15
+# The delay buffer (about 0.15 ns) can take the other inputs of a leaf's
+# sinks below ECO_HOLD_MARGIN; the hold repair of the same round mends them.
+# At 0.15 ns, lane 2's two leaves stayed early (0.149 and 0.135 ns of hold
+# at scan inputs) and setup missed by 0.054 ns in make signoff of 9c69f0d.
+export ECO_SKEW_HOLD = 0.10
 export ECO_ANTENNA_PASSES = 3
