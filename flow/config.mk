@@ -118,4 +118,9 @@ export ECO_SKEW_SLACK = 0.4
 # At 0.15 ns, lane 2's two leaves stayed early (0.149 and 0.135 ns of hold
 # at scan inputs) and setup missed by 0.054 ns in make signoff of 9c69f0d.
 export ECO_SKEW_HOLD = 0.10
+# skew over every sink that the repair stage holds on extracted parasitics,
+# under the specification's 0.6 ns, and the stage delay over which a tree
+# buffer above a late sink is sized up
+export ECO_SKEW_WINDOW = 0.55
+export ECO_SKEW_STAGE = 0.25
 export ECO_ANTENNA_PASSES = 3

@@ -413,6 +413,180 @@ proc skew_leaves {} {
   return $chosen
 }
 
+# Skew over every sink, SRAM clock pins included, is held to
+# ECO_SKEW_WINDOW on the extracted parasitics, because the tree stage
+# estimates wires from placement and the router detours some clock nets: in
+# a trial, one leaf-level net at the mouth of the channel between two SRAMs
+# routed 553 um for 155 um of spread, and its 42 sinks came out 0.34 ns later
+# than estimated. On the late side, the slowest tree-buffer stage above a
+# sink later than the window allows goes one size up (sg13g2_buf_4 to
+# sg13g2_buf_8 took that net's sinks 0.16 ns earlier), unless the sinks'
+# setup slack would then fall below the worst slack of the design. On the
+# early side, the sinks of one leaf that lie below the window get a delay
+# buffer ahead of them where the useful-skew rules for their launch and hold
+# slack allow it. SRAM clock pins launch the accumulate loop, so they move
+# only where their paths keep ECO_SKEW_SLACK.
+proc sink_arrivals {} {
+  set arrivals {}
+  foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+    lappend arrivals [list [get_property $pin arrival_max_rise] $pin]
+  }
+  return [lsort -real -index 0 $arrivals]
+}
+
+proc driver_of {pin} {
+  return [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+}
+
+# the registers and SRAMs below a clock buffer, through buffers and gates
+proc subtree_sinks {inst} {
+  set sinks {}
+  set queue [list [[$inst findITerm X] getNet]]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach pin [$net getITerms] {
+      if {[[$pin getMTerm] getIoType] ne "INPUT"} continue
+      set load [$pin getInst]
+      set master [[$load getMaster] getName]
+      set output ""
+      if {[string match sg13g2_buf_* $master]} {
+        set output [$load findITerm X]
+      } elseif {$master in $::env(CLOCK_GATE_CELLS)} {
+        set output [$load findITerm GCLK]
+      }
+      if {$output eq ""} {
+        lappend sinks $load
+      } elseif {[$output getNet] ne "NULL"} {
+        lappend queue [$output getNet]
+      }
+    }
+  }
+  return $sinks
+}
+
+proc repair_skew {tag} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set window $::env(ECO_SKEW_WINDOW)
+  set arrivals [sink_arrivals]
+  set earliest [lindex $arrivals 0 0]
+  set latest [lindex $arrivals end 0]
+  puts [format "eco: sinks from %.3f to %.3f ns, skew %.3f ns" $earliest $latest [expr {$latest - $earliest}]]
+  if {$latest - $earliest <= $window} {
+    return
+  }
+
+  # late side: the slowest buffer stage above each late sink
+  set worst [sta::worst_slack -max]
+  set stages [dict create]
+  foreach item [lreverse $arrivals] {
+    lassign $item arrival pin
+    if {$arrival <= $earliest + $window} break
+    set child_arrival $arrival
+    set best ""
+    set best_delay 0.0
+    set driver [driver_of $pin]
+    while {[llength $driver]} {
+      set cell [get_cells -of_objects $driver]
+      set input [get_pins -quiet [get_full_name $cell]/A]
+      if {![llength $input]} break
+      set input_arrival [get_property $input arrival_max_rise]
+      set delay [expr {$child_arrival - $input_arrival}]
+      if {[get_property $cell ref_name] in {sg13g2_buf_4 sg13g2_buf_8} && $delay > $best_delay} {
+        set best [get_full_name $cell]
+        set best_delay $delay
+      }
+      set child_arrival $input_arrival
+      set driver [driver_of $input]
+    }
+    if {$best ne "" && $best_delay > $::env(ECO_SKEW_STAGE)} {
+      dict set stages $best $best_delay
+    }
+  }
+  set upsized 0
+  dict for {name delay} $stages {
+    set cell [get_cells $name]
+    set gain [expr {0.45 * $delay}]
+    set slack 1e9
+    foreach sink [subtree_sinks [$block findInst $name]] {
+      foreach data [get_pins -of_objects [get_cells [$sink getName]] -filter "direction == input"] {
+        set value [get_property $data slack_max]
+        if {$value ne "" && $value < $slack} {
+          set slack $value
+        }
+      }
+    }
+    if {$slack - $gain < $worst} {
+      puts [format "eco: %s (%.3f ns) left, its sinks' setup slack %.3f ns" $name $delay $slack]
+      continue
+    }
+    set inst [$block findInst $name]
+    set bigger [expr {[[$inst getMaster] getName] eq "sg13g2_buf_4" ? "sg13g2_buf_8" : "sg13g2_buf_16"}]
+    $inst swapMaster [[ord::get_db] findMaster $bigger]
+    puts [format "eco: %s (%.3f ns) sized to %s" $name $delay $bigger]
+    incr upsized
+  }
+
+  # early side, against the latest sink after the late side
+  set arrivals [sink_arrivals]
+  set latest [lindex $arrivals end 0]
+  set floor [expr {$latest - $window}]
+  set groups [dict create]
+  foreach item $arrivals {
+    lassign $item arrival pin
+    if {$arrival >= $floor} break
+    set driver [driver_of $pin]
+    if {![llength $driver]} continue
+    dict lappend groups [get_full_name $driver] $item
+  }
+  set delayed 0
+  dict for {driver items} $groups {
+    set fit 1
+    set pins {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach item $items {
+      lassign $item arrival sink
+      if {$arrival + $::env(CTS_BALANCE_STEP) > $latest} {
+        set fit 0
+      }
+      foreach pin [get_pins -of_objects [get_cells -of_objects $sink]] {
+        set direction [get_property $pin direction]
+        if {$direction eq "output"} {
+          set slack [get_property $pin slack_max]
+          if {$slack ne "" && $slack < $::env(ECO_SKEW_SLACK)} {
+            set fit 0
+          }
+        } elseif {$pin ne $sink} {
+          set slack [get_property $pin slack_min]
+          if {$slack ne "" && $slack < $::env(ECO_SKEW_HOLD)} {
+            set fit 0
+          }
+        }
+      }
+      lassign [[sta::sta_to_db_pin $sink] getAvgXY] found x y
+      if {!$found} {
+        lassign [[sta::sta_to_db_inst [get_cells -of_objects $sink]] getLocation] x y
+      }
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      lappend pins $sink
+    }
+    if {!$fit} {
+      puts "eco: [llength $pins] early sinks of $driver left"
+      continue
+    }
+    incr delayed
+    set count [llength $pins]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins \
+      -location [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]] \
+      -buffer_name clock_window_buffer_${tag}_$delayed -net_name clock_window_${tag}_$delayed
+    puts "eco: $count early sinks of $driver delayed by clock_window_buffer_${tag}_$delayed"
+  }
+  puts "eco: skew repair, [dict size $stages] slow stages over late sinks, $upsized sized up, [dict size $groups] early groups, $delayed delayed"
+}
+
 proc delay_leaves {leaves tag} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -462,6 +636,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   global_route -start_incremental
   remove_chains
   repair_electrical $pins
+  repair_skew $round
   if {$round > 1} {
     delay_leaves [skew_leaves] $round
   }
