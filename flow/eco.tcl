@@ -363,7 +363,7 @@ proc repair_electrical {pins} {
 # whose clock leaf can come later gets a delay buffer ahead of that leaf
 # (useful skew). The leaf qualifies where every path that its sinks launch
 # has ECO_SKEW_SLACK of setup slack, every input of its sinks has
-# ECO_SKEW_HOLD of hold slack, and its sinks stay ECO_SKEW_SLACK ahead of the
+# ECO_SKEW_HOLD of hold slack, and its sinks stay ECO_SKEW_ROOM ahead of the
 # latest sink, so the skew window holds. Sizing alone stopped at -0.19 ns on
 # long correlator paths whose capture leaves launched nothing with less than
 # 1.0 ns of slack.
@@ -387,7 +387,7 @@ proc skew_leaves {} {
     set fit 1
     foreach sink [get_pins -of_objects $net -filter "direction == input"] {
       set cell [get_cells -of_objects $sink]
-      if {[get_property $sink arrival_max_rise] > $latest - $::env(ECO_SKEW_SLACK)} {
+      if {[get_property $sink arrival_max_rise] > $latest - $::env(ECO_SKEW_ROOM)} {
         set fit 0
       }
       foreach pin [get_pins -of_objects $cell] {
@@ -628,7 +628,7 @@ puts [format "eco: score %.3f before repair" $best_score]
 # until then, so the next round sees what the last one left. The release 1.1
 # run ended its second round 5 ps short on one endpoint, which a third round
 # repaired.
-set rounds 4
+set rounds 5
 for {set round 1} {$round <= $rounds} {incr round} {
   remove_fillers
   set before [snapshot]
