@@ -116,9 +116,6 @@ export ECO_PATH_SLEW = 0.5
 export ECO_CAP_SHARE = 0.9
 # useful skew: slack that a delayed clock leaf must leave on its own paths
 export ECO_SKEW_SLACK = 0.4
-# room under the latest sink that a delayed leaf keeps: one delay buffer
-# (about 0.15 ns) and a margin, now that the stage holds the skew window
-export ECO_SKEW_ROOM = 0.2
 # The delay buffer (about 0.15 ns) can take the other inputs of a leaf's
 # sinks below ECO_HOLD_MARGIN; the hold repair of the same round mends them.
 # At 0.15 ns, lane 2's two leaves stayed early (0.149 and 0.135 ns of hold

@@ -363,15 +363,15 @@ proc repair_electrical {pins} {
 # whose clock leaf can come later gets a delay buffer ahead of that leaf
 # (useful skew). The leaf qualifies where every path that its sinks launch
 # has ECO_SKEW_SLACK of setup slack, every input of its sinks has
-# ECO_SKEW_HOLD of hold slack, and its sinks stay ECO_SKEW_ROOM ahead of the
-# latest sink, so the skew window holds. Sizing alone stopped at -0.19 ns on
+# ECO_SKEW_HOLD of hold slack, and its sinks stay within ECO_SKEW_WINDOW of
+# the earliest sink after one more delay buffer (CTS_BALANCE_STEP), so the
+# skew window holds. A rule that kept them 0.4 ns, then 0.2 ns, under the
+# latest sink held lane 2's product registers back in the band-split trial,
+# 0.13 ns under the latest sink with the window 0.03 ns short of full. Sizing alone stopped at -0.19 ns on
 # long correlator paths whose capture leaves launched nothing with less than
 # 1.0 ns of slack.
 proc skew_leaves {} {
-  set latest 0.0
-  foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
-    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
-  }
+  set ceiling [expr {[lindex [sink_arrivals] 0 0] + $::env(ECO_SKEW_WINDOW) - $::env(CTS_BALANCE_STEP)}]
   set leaves [dict create]
   foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0 -corner slow] {
     set cell [get_cells -of_objects [$path_end pin]]
@@ -387,7 +387,7 @@ proc skew_leaves {} {
     set fit 1
     foreach sink [get_pins -of_objects $net -filter "direction == input"] {
       set cell [get_cells -of_objects $sink]
-      if {[get_property $sink arrival_max_rise] > $latest - $::env(ECO_SKEW_ROOM)} {
+      if {[get_property $sink arrival_max_rise] > $ceiling} {
         set fit 0
       }
       foreach pin [get_pins -of_objects $cell] {
