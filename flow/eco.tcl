@@ -628,7 +628,7 @@ puts [format "eco: score %.3f before repair" $best_score]
 # until then, so the next round sees what the last one left. The release 1.1
 # run ended its second round 5 ps short on one endpoint, which a third round
 # repaired.
-set rounds 5
+set rounds 6
 for {set round 1} {$round <= $rounds} {incr round} {
   remove_fillers
   set before [snapshot]
@@ -637,15 +637,27 @@ for {set round 1} {$round <= $rounds} {incr round} {
   remove_chains
   repair_electrical $pins
   repair_skew $round
+  set delayed -1
   if {$round > 1} {
-    delay_leaves [skew_leaves] $round
+    set leaves [skew_leaves]
+    set delayed [llength $leaves]
+    delay_leaves $leaves $round
   }
 
   # Setup is repaired by sizing only. A new net has no parasitics until it is
   # routed and extracted, so the resizer chose buffers for wire-free nets: a
   # buffering round took the reset tree of lane 5 from +0.23 to -1.79 ns.
-  repair_timing -setup -repair_tns 100 -max_passes 10000 -skip_pin_swap \
-    -skip_buffering -skip_gate_cloning -skip_buffer_removal
+  # Once useful skew finds no leaf to delay, a round may buffer too, and like
+  # any round it is kept only if its routed and extracted score is the best:
+  # in the band-split trial sizing and useful skew stopped at -0.06 ns.
+  if {$delayed == 0 && [sta::worst_slack -max] < 0} {
+    puts "eco: round $round repairs setup with buffers as well"
+    repair_timing -setup -repair_tns 100 -max_passes 10000 -skip_pin_swap \
+      -skip_gate_cloning -skip_buffer_removal
+  } else {
+    repair_timing -setup -repair_tns 100 -max_passes 10000 -skip_pin_swap \
+      -skip_buffering -skip_gate_cloning -skip_buffer_removal
+  }
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
   # only new and resized cells are legalized
