@@ -362,10 +362,12 @@ proc repair_electrical {pins} {
 # Once sizing has had a round, a capture register of a failing setup path
 # whose clock leaf can come later gets a delay buffer ahead of that leaf
 # (useful skew). The leaf qualifies where every path that its sinks launch
-# has ECO_SKEW_SLACK of setup slack, every input of its sinks has
-# ECO_SKEW_HOLD of hold slack, and its sinks stay within ECO_SKEW_WINDOW of
-# the earliest sink after one more delay buffer (CTS_BALANCE_STEP), so the
-# skew window holds. A rule that kept them 0.4 ns, then 0.2 ns, under the
+# has ECO_SKEW_SLACK of setup slack, every input of its sinks but the scan
+# input has ECO_SKEW_HOLD of hold slack (hold repair mends a scan input on
+# the chain's own wire, where it costs no functional path; the rule held lane
+# 5's energy leaf back at 0.092 ns on one scan input), and its sinks stay
+# within ECO_SKEW_WINDOW of the earliest sink after one more delay buffer
+# (CTS_BALANCE_STEP), so the skew window holds. A rule that kept them 0.4 ns, then 0.2 ns, under the
 # latest sink held lane 2's product registers back in the band-split trial,
 # 0.13 ns under the latest sink with the window 0.03 ns short of full. Sizing alone stopped at -0.19 ns on
 # long correlator paths whose capture leaves launched nothing with less than
@@ -397,7 +399,7 @@ proc skew_leaves {} {
           if {$slack ne "" && $slack < $::env(ECO_SKEW_SLACK)} {
             set fit 0
           }
-        } elseif {$pin ne $sink} {
+        } elseif {$pin ne $sink && [get_property $pin name] ne "SCD"} {
           set slack [get_property $pin slack_min]
           if {$slack ne "" && $slack < $::env(ECO_SKEW_HOLD)} {
             set fit 0
@@ -647,13 +649,17 @@ for {set round 1} {$round <= $rounds} {incr round} {
   # Setup is repaired by sizing only. A new net has no parasitics until it is
   # routed and extracted, so the resizer chose buffers for wire-free nets: a
   # buffering round took the reset tree of lane 5 from +0.23 to -1.79 ns.
-  # Once useful skew finds no leaf to delay, a round may buffer too, and like
-  # any round it is kept only if its routed and extracted score is the best:
-  # in the band-split trial sizing and useful skew stopped at -0.06 ns.
+  # Once useful skew finds no leaf to delay, a round may swap pins too, and
+  # like any round it is kept only if its routed and extracted score is the
+  # best: in the band-split trial sizing and useful skew stopped at -0.06 ns.
+  # Buffering there stopped the resizer on a net whose global route reached
+  # one of its two pins (RSZ-0074), so it stays off.
   if {$delayed == 0 && [sta::worst_slack -max] < 0} {
-    puts "eco: round $round repairs setup with buffers as well"
-    repair_timing -setup -repair_tns 100 -max_passes 10000 -skip_pin_swap \
-      -skip_gate_cloning -skip_buffer_removal
+    puts "eco: round $round repairs setup with pin swaps as well"
+    if {[catch {repair_timing -setup -repair_tns 100 -max_passes 10000 \
+                  -skip_buffering -skip_gate_cloning -skip_buffer_removal} message]} {
+      puts "eco: repair_timing stopped in round $round: $message"
+    }
   } else {
     repair_timing -setup -repair_tns 100 -max_passes 10000 -skip_pin_swap \
       -skip_buffering -skip_gate_cloning -skip_buffer_removal
