@@ -309,8 +309,9 @@ the power and clock figures of release 1.2's sign-off.
        delay cells would take the saving back.
      - serious
      - Balance delay stays where skew needs it but goes ahead of the highest
-       subtree that can take it, with a skew target of 0.45 ns (at most
-       0.54). The clock goal is 20.0 mW.
+       subtree that can take it, with a skew target of 0.33 ns (at most
+       0.54), and the repair stage holds skew over every sink to 0.55 ns on
+       the extracted parasitics. The clock goal is 20.0 mW.
      - Clock-tree script (insertion, skew over every sink), ``loop_slack``,
        sign-off ``slack`` hold at the fast corner, sign-off ``power`` with
        the table by part in the power recovery record.

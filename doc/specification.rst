@@ -593,7 +593,15 @@ Each spine drives eight taps, and a tap drives the leaf tree of an equal share
 of its band's free-running registers. Every clock gate hangs on the tap
 nearest to it. A tap with more gates than free loads feeds them through
 buffers of at most eight gates each, placed at the middle of their group.
-Below a gate, one buffer beside it drives a tree of fanout eight. The tree
+Below a gate, one buffer beside it drives a tree of fanout eight. A gate's
+registers that lie in the other logic band hang on a buffer of their own,
+placed on that band's edge in the channel beside the SRAM column nearest to
+them, which the buffer beside the gate drives directly; its own band's
+registers then always sit below at least one group buffer, so that balancing
+can delay them apart from the crossing subtree. The SRAMs block Metal1 to
+Metal4 between the bands, so a tree net that crossed a row routed through
+the west band, the spine or the east band at up to 2.5 times the length that
+the tree stage estimated. The tree
 builder adds no dummy loads, and each buffer that it places below a tap is
 ``sg13g2_buf_4`` unless a clock pin that it drives would then exceed the slew
 aim of 0.15 ns at the slow corner, in which case it stays ``sg13g2_buf_8``.
@@ -639,7 +647,7 @@ chains and repairs again by sizing, and with the limit placement ended at
 -0.60 ns instead of -0.11 ns (see the run records). Hold repair chooses among
 the allowed buffers and the kit's delay cells.
 
-Clock balancing. Sinks earlier than the skew target of 0.45 ns allows are
+Clock balancing. Sinks earlier than the skew target of 0.33 ns allows are
 delayed by ``sg13g2_buf_4`` cells of about 0.15 ns each at the slow corner.
 Each round puts one buffer ahead of the highest driver in the tree (a spine,
 a tap, a feeder, a gate or a tree buffer) whose sinks include one below the
@@ -647,11 +655,28 @@ target and could all take 0.15 ns more without passing the latest sink. A
 subtree that is early as a whole so costs one buffer, where release 1.2 put
 one ahead of each of its leaves (694 in all). A delay buffer on the launch
 side of a path costs that path its delay, so a leaf that already lies within
-0.48 ns of the latest sink keeps its timing where one of its sinks launches a
-path with less than 0.4 ns of setup slack. The target stays at 0.45 ns,
-below the 0.54 ns that the power plan allows, because the 0.6 ns skew limit
-also has to cover the change from the placement estimate to the routed tree
-(0.06 ns in release 1.0).
+0.36 ns of the latest sink keeps its timing where one of its sinks launches a
+path with less than 0.4 ns of setup slack. The target is 0.33 ns, below the
+0.54 ns that the power plan allows, because the 0.6 ns skew limit also has to
+cover the change from the placement estimate to the routed tree: 0.06 ns in
+release 1.0, and up to 0.15 ns at the latest sinks of the band-split trial of
+release 2.0 (runs/power_recovery.rst). Up to eight rounds are run.
+
+Skew after routing. The router detours a few clock nets around crowded
+Metal4 at the mouths of the channels between the SRAMs, which the placement
+estimate cannot see: on the band-split trial's routed database one leaf-level
+net routed 553 um for 155 um of spread, and its 42 sinks came out 0.34 ns
+later than estimated (runs/power_recovery.rst). So the repair stage holds the
+skew over every sink to 0.55 ns on the extracted parasitics, which are
+sign-off's (the flow's extraction of the 9c69f0d database read the same
+2.238 ns and 0.855 ns as sign-off's). In each round the slowest buffer stage
+(over 0.25 ns) above a sink later than the window allows goes from
+``sg13g2_buf_4`` to ``sg13g2_buf_8``, unless its sinks' setup slack would
+then fall below the design's worst slack, and the sinks of one leaf that lie
+below the window get a ``sg13g2_buf_4`` ahead of them where every path that
+they launch keeps 0.4 ns of setup slack and every other input 0.10 ns of
+hold slack, as for useful skew. SRAM clock pins launch the accumulate loop,
+whose slack is under 0.4 ns, so that rule leaves them where they are.
 
 Transition limit. Both modes' constraints set a design-wide transition limit
 of 1.39 ns, a fifth of the 6.944 ns core_clk period, in place of the Liberty's

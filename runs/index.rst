@@ -379,3 +379,53 @@ use ideal clocks and placement parasitics, before timing repair.
      - 0
      - 1,128,963 (72,656 cells)
      - ``power_recovery.rst``
+   * - trial A: band split, skew target 0.33 ns
+     - 25439b4's placement (cca271c's), trial tree script
+     - global route
+     - -0.32
+     - -5.5
+     - +0.05
+     - 0
+     - not run
+     - 218 balance buffers
+     - ``power_recovery.rst``
+   * - trial B: crossing buffer on the gate's buffer
+     - 25439b4, stages from the placement
+     - repair stage round 2 (routed skew 0.692 ns before repair)
+     - -0.26
+     - -0.94
+     - +0.021
+     - 0
+     - not run
+     - 193 balance buffers
+     - ``power_recovery.rst``
+   * - trial C: skew repair in the repair stage
+     - 5b52133's repair stage on B's routed database
+     - repair stage (skew 0.526 ns)
+     - -0.40
+     - -2.22
+     - +0.021
+     - 0
+     - not run
+     - 
+     - ``power_recovery.rst``
+   * - trial D: C with slow drivers over 0.5 ns and 0.2 ns of room
+     - 9a80cdf's repair stage on B's routed database
+     - repair stage (skew 0.524 ns)
+     - -0.15
+     - -0.58
+     - +0.022
+     - 0
+     - not run
+     - 
+     - ``power_recovery.rst``
+   * - trial E: useful skew bounded by the skew window
+     - aeae358's repair stage on B's routed database
+     - repair stage (skew 0.534 ns)
+     - -0.06
+     - -0.10
+     - +0.024
+     - 0
+     - not run
+     - 
+     - ``power_recovery.rst``

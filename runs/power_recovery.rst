@@ -251,8 +251,86 @@ after routing, with the flow's extraction at the slow corner, skew over every
 sink was 0.635 ns with 2.283 ns of insertion, against 0.871 and 2.262 ns for
 the cca271c tree at the same stage. The balancing had not converged in its
 five rounds (1.654 to 2.129 ns, 149 balance buffers), and setup after the
-tree was -0.33 ns (TNS -47.5 ns) against -0.44 ns (-6.0 ns). It is not in
-the flow yet.
+tree was -0.33 ns (TNS -47.5 ns) against -0.44 ns (-6.0 ns).
+
+Skew and setup after the 9c69f0d run
+------------------------------------
+
+Four trials ran from the cca271c placement (which a clean run repeats) at 8
+threads, each stage with the scripts of the commit named.
+
+A. The band split above with a skew target of 0.33 ns (limit 0.36 ns, eight
+   rounds): the balancing stopped at 1.750 to 2.126 ns (218 balance buffers),
+   because the crossing subtrees hung below two levels of group buffers, so
+   the latest sinks stayed those of the crossing trees. Stopped after global
+   route (setup -0.32 ns, TNS -5.48 ns).
+B. The crossing buffer fed from the buffer beside the gate, whose own band's
+   registers always get a group buffer (commit 25439b4): round 0 1.064 to
+   1.992 ns, balanced to 1.539 to 1.903 ns with 193 balance buffers (62
+   ahead of a subtree); setup after the tree -0.47 ns (TNS -16.8 ns), after
+   global route -0.66 ns (TNS -9.7 ns), no overflow. The clock network's
+   estimate at the tree stage (typical corner, the 9c69f0d run's activity,
+   placement parasitics) was 14.60 mW against 14.18 mW for the 9c69f0d
+   tree: the balance buffers went from 0.15 to 0.61 mW.
+   After routing, with the flow's extraction at the slow corner, the sinks
+   lay from 1.492 to 2.184 ns (skew 0.692 ns, insertion 2.184 ns). Sinks
+   came out 0.038 ns later than the tree stage's estimate on average, but up
+   to 0.342 ns: the 42 latest sinks hang on one leaf-level net of tap 0.4,
+   ``clknet_3_5__leaf_clock_tap_0_4``, which the router took 553 um for
+   155 um of spread (Metal5 west to x = 957 um and back, around crowded
+   Metal4 at the mouth of the channel between lane 1's and lane 3's SRAMs).
+   Of the other 174 nets that carry the clock signal type (the leaf nets
+   to the registers do not, and were not measured), none routed over 1.7
+   times its spread. Sized from
+   ``sg13g2_buf_4`` to ``sg13g2_buf_8`` on the same parasitics, its driver
+   took those sinks 0.16 ns earlier. The repair stage of 25439b4 (useful
+   skew with a hold bar of 0.10 ns) went from -1.10 ns after routing to
+   -0.48 and -0.26 ns in two rounds; the trial was stopped there, with lane
+   2's ``mult_yq_q[1]`` to ``prod_yq_low_q[14]`` worst: 0.73 ns in the launch
+   flop (``sg13g2_sdfrbpq_2``, the largest size) at 0.54 ns of slew into
+   166 fF, and a capture leaf that the 0.4 ns room under the latest sink no
+   longer let the useful-skew step delay once more.
+C. The repair stage of 5b52133 on B's routed database: a skew repair step
+   in each round (``flow/eco.tcl``, ``repair_skew``). Skew 0.526 ns after
+   round 1 (sinks 1.505 to 2.031 ns), but setup stopped at -0.40 ns: after
+   round 2 no failing capture leaf lay 0.4 ns under the latest sink, which
+   the skew repair had brought 0.15 ns earlier.
+D. The repair stage of 9a80cdf on B's routed database: C, with failing-path
+   drivers over 0.5 ns of slew sized or buffered (was 0.8 ns), 0.2 ns of
+   room under the latest sink for useful skew (was 0.4 ns) and five rounds.
+   Skew 0.524 ns after round 1; setup -0.52 ns after round 1 and -0.19 ns
+   after round 2 (lane 5's energy registers, then lane 2's product
+   registers at -0.15 ns). Lane 2's product leaves, at 1.896 to 1.899 ns,
+   had no setup or hold bar against a delay, but lay 0.13 ns under the
+   latest sink (2.029 ns), inside the 0.2 ns room, with the window (0.524
+   ns) not yet full.
+E. The repair stage of aeae358 on B's routed database: D, with a delayed
+   leaf bounded by the skew window over the earliest sink after one more
+   buffer, in place of a room under the latest sink. Setup -0.52, -0.19,
+   -0.06, -0.06 and -0.06 ns after rounds 1 to 5 (TNS -0.10 ns at round 4,
+   which was kept), skew 0.534 ns (1.505 to 2.039 ns), fast hold +0.024 ns.
+   The two endpoints left, lane 5's ``dump_energy_q[19]`` (-0.06 ns) and
+   lane 2's ``prod_yi_high_q[13]`` (-0.04 ns), sit on leaves that the window
+   then held, and sizing found nothing more in round 5. On E's round-4
+   database, lane 5's leaf (at 1.889 ns, under the window's ceiling) was
+   held back by the hold bar on one scan input (``dump_energy_q[17]/SCD``,
+   +0.092 ns), and lane 2's leaf lay at 2.032 ns, where one more buffer
+   would pass the window.
+F. The repair stage of 27790f4 on E's round-4 database (useful skew called
+   from its first round): a round that repairs with buffers once useful
+   skew finds nothing. The resizer stopped the stage in that round on a
+   net whose global route reached one of its two pins (RSZ-0074), so that
+   step was replaced before any clean run reached it.
+G. The repair stage of eb962a0 on E's round-4 database (useful skew called
+   from its first round): useful skew ignores the hold of scan inputs, and
+   the round after it finds nothing swaps pins, inside a catch.
+
+A dry run of C's first skew repair on B's routed database sized two stages
+(``clkbuf_3_5__f_clock_tap_0_4``, 0.313 ns, and ``clkbuf_3_6__f_clock_tap_0_4``,
+0.252 ns) and delayed one early sink (``u_dehop_mixer.mix_valid_q``); the
+sinks then lay from 1.515 to 2.045 ns (0.530 ns) with the new net
+unannotated. The earliest sink is then lane 4's SRAM ``A_CLK``, which the
+launch rule leaves.
 
 Electrical
 ----------
