@@ -589,6 +589,84 @@ proc repair_skew {tag} {
   puts "eco: skew repair, [dict size $stages] slow stages over late sinks, $upsized sized up, [dict size $groups] early groups, $delayed delayed"
 }
 
+# Where a failing endpoint's capture leaf can take no more delay, its launch
+# can come earlier: a delay buffer of the tree (a balance, useful-skew or
+# window buffer) above the launch register is removed where its subtree's
+# sinks then stay within ECO_SKEW_WINDOW of the latest sink, every data input
+# of them keeps its buffer's delay and ECO_SKEW_SLACK of setup slack, and
+# every path that they launch keeps that delay of hold slack. In the
+# band-split trial lane 2's multipliers launched behind a balance buffer of
+# 0.15 ns while their product registers sat at the top of the window.
+proc advance_launches {} {
+  set block [ord::get_db_block]
+  set arrivals [sink_arrivals]
+  set latest [lindex $arrivals end 0]
+  set floor [expr {$latest - $::env(ECO_SKEW_WINDOW)}]
+  set candidates [dict create]
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max 0 -corner slow] {
+    set start [get_cells -quiet -of_objects [lindex [[$path_end path] pins] 0]]
+    if {![llength $start]} continue
+    set launch [get_pins -quiet [get_full_name $start]/CLK]
+    if {![llength $launch]} continue
+    set driver [driver_of $launch]
+    while {[llength $driver]} {
+      set cell [get_cells -of_objects $driver]
+      set name [get_full_name $cell]
+      if {[regexp {^clock_(delay|skew|window)_buffer_} $name]} {
+        dict set candidates $name 1
+        break
+      }
+      set input [get_pins -quiet $name/A]
+      if {![llength $input]} break
+      set driver [driver_of $input]
+    }
+  }
+  set removed {}
+  foreach name [dict keys $candidates] {
+    set inst [$block findInst $name]
+    set delay [expr {[get_property [get_pins $name/X] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
+    set fit 1
+    foreach sink [subtree_sinks $inst] {
+      foreach pin [get_pins -of_objects [get_cells [$sink getName]]] {
+        set direction [get_property $pin direction]
+        if {$direction eq "output"} {
+          set slack [get_property $pin slack_min]
+          if {$slack ne "" && $slack < $delay + $::env(ECO_HOLD_MARGIN)} {
+            set fit 0
+          }
+        } elseif {[get_property $pin name] in {CLK A_CLK B_CLK}} {
+          if {[get_property $pin arrival_max_rise] - $delay < $floor} {
+            set fit 0
+          }
+        } else {
+          set slack [get_property $pin slack_max]
+          if {$slack ne "" && $slack < $delay + $::env(ECO_SKEW_SLACK)} {
+            set fit 0
+          }
+        }
+      }
+      if {!$fit} break
+    }
+    if {!$fit} {
+      puts [format "eco: %s (%.3f ns) above a failing launch kept" $name $delay]
+      continue
+    }
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    foreach pin [$output getITerms] {
+      if {[$pin getInst] ne $inst} {
+        $pin disconnect
+        $pin connect $input
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    lappend removed $name
+    puts [format "eco: %s (%.3f ns) above a failing launch removed" $name $delay]
+  }
+  return [llength $removed]
+}
+
 proc delay_leaves {leaves tag} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -644,6 +722,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     set leaves [skew_leaves]
     set delayed [llength $leaves]
     delay_leaves $leaves $round
+    incr delayed [advance_launches]
   }
 
   # Setup is repaired by sizing only. A new net has no parasitics until it is
