@@ -622,6 +622,9 @@ proc advance_launches {} {
         break
       }
       set input [get_pins -quiet $name/A]
+      if {![llength $input]} {
+        set input [get_pins -quiet $name/CLK]
+      }
       if {![llength $input]} break
       set driver [driver_of $input]
     }
