@@ -604,13 +604,8 @@ proc advance_launches {} {
   set floor [expr {$latest - $::env(ECO_SKEW_WINDOW)}]
   set candidates [dict create]
   foreach path_end [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max 0 -corner slow] {
-    set end_cell [get_full_name [get_cells -of_objects [$path_end pin]]]
-    set pins [[$path_end path] pins]
-    set start [get_cells -quiet -of_objects [lindex $pins 0]]
-    if {[llength $start] && [get_full_name $start] eq $end_cell} {
-      set start [get_cells -quiet -of_objects [lindex $pins end]]
-    }
-    if {![llength $start] || [get_full_name $start] eq $end_cell} continue
+    set start [get_cells -quiet -of_objects [get_property $path_end startpoint]]
+    if {![llength $start]} continue
     set launch [get_pins -quiet [get_full_name $start]/CLK]
     if {![llength $launch]} continue
     set driver [driver_of $launch]
