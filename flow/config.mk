@@ -126,4 +126,7 @@ export ECO_SKEW_HOLD = 0.10
 # buffer above a late sink is sized up
 export ECO_SKEW_WINDOW = 0.55
 export ECO_SKEW_STAGE = 0.25
+# the stage delay over which a tree buffer above a failing launch may be
+# sized up, for about 0.07 ns or more
+export ECO_LAUNCH_STAGE = 0.15
 export ECO_ANTENNA_PASSES = 3

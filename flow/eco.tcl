@@ -591,23 +591,53 @@ proc repair_skew {tag} {
 
 # Where a failing endpoint's capture leaf can take no more delay, its launch
 # can come earlier: a delay buffer of the tree (a balance, useful-skew or
-# window buffer) above the launch register is removed where its subtree's
-# sinks then stay within ECO_SKEW_WINDOW of the latest sink, every data input
-# of them keeps its buffer's delay and ECO_SKEW_SLACK of setup slack, and
-# every path that they launch keeps that delay of hold slack. In the
-# band-split trial lane 2's multipliers launched behind a balance buffer of
-# 0.15 ns while their product registers sat at the top of the window.
+# window buffer) above the launch register is removed, or where there is
+# none that may go, the slowest sg13g2_buf_4 stage of the launch's tree
+# (over ECO_LAUNCH_STAGE) goes to sg13g2_buf_8, for about 0.45 of its stage
+# delay. Either move needs the subtree's sinks to stay within
+# ECO_SKEW_WINDOW of the latest sink, every data input of them to keep the
+# gain and ECO_SKEW_SLACK of setup slack, and every path that they launch to
+# keep the gain and ECO_HOLD_MARGIN of hold slack. In the band-split trial
+# lane 2's product registers sat at the top of the window, 0.03 ns short.
+proc advance_fits {inst gain floor} {
+  foreach sink [subtree_sinks $inst] {
+    foreach pin [get_pins -of_objects [get_cells [$sink getName]]] {
+      set direction [get_property $pin direction]
+      if {$direction eq "output"} {
+        set slack [get_property $pin slack_min]
+        if {$slack ne "" && $slack < $gain + $::env(ECO_HOLD_MARGIN)} {
+          return 0
+        }
+      } elseif {[get_property $pin name] in {CLK A_CLK B_CLK}} {
+        if {[get_property $pin arrival_max_rise] - $gain < $floor} {
+          return 0
+        }
+      } else {
+        set slack [get_property $pin slack_max]
+        if {$slack ne "" && $slack < $gain + $::env(ECO_SKEW_SLACK)} {
+          return 0
+        }
+      }
+    }
+  }
+  return 1
+}
+
 proc advance_launches {} {
   set block [ord::get_db_block]
   set arrivals [sink_arrivals]
   set latest [lindex $arrivals end 0]
   set floor [expr {$latest - $::env(ECO_SKEW_WINDOW)}]
   set candidates [dict create]
+  set stages [dict create]
   foreach path_end [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max 0 -corner slow] {
     set start [get_cells -quiet -of_objects [get_property $path_end startpoint]]
     if {![llength $start]} continue
     set launch [get_pins -quiet [get_full_name $start]/CLK]
     if {![llength $launch]} continue
+    set child_arrival [get_property $launch arrival_max_rise]
+    set slowest ""
+    set slowest_delay 0.0
     set driver [driver_of $launch]
     while {[llength $driver]} {
       set cell [get_cells -of_objects $driver]
@@ -621,36 +651,24 @@ proc advance_launches {} {
         set input [get_pins -quiet $name/CLK]
       }
       if {![llength $input]} break
+      set input_arrival [get_property $input arrival_max_rise]
+      set delay [expr {$child_arrival - $input_arrival}]
+      if {[get_property $cell ref_name] eq "sg13g2_buf_4" && $delay > $slowest_delay} {
+        set slowest $name
+        set slowest_delay $delay
+      }
+      set child_arrival $input_arrival
       set driver [driver_of $input]
     }
+    if {$slowest ne "" && $slowest_delay > $::env(ECO_LAUNCH_STAGE)} {
+      dict set stages $slowest $slowest_delay
+    }
   }
-  set removed {}
+  set moves 0
   foreach name [dict keys $candidates] {
     set inst [$block findInst $name]
     set delay [expr {[get_property [get_pins $name/X] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
-    set fit 1
-    foreach sink [subtree_sinks $inst] {
-      foreach pin [get_pins -of_objects [get_cells [$sink getName]]] {
-        set direction [get_property $pin direction]
-        if {$direction eq "output"} {
-          set slack [get_property $pin slack_min]
-          if {$slack ne "" && $slack < $delay + $::env(ECO_HOLD_MARGIN)} {
-            set fit 0
-          }
-        } elseif {[get_property $pin name] in {CLK A_CLK B_CLK}} {
-          if {[get_property $pin arrival_max_rise] - $delay < $floor} {
-            set fit 0
-          }
-        } else {
-          set slack [get_property $pin slack_max]
-          if {$slack ne "" && $slack < $delay + $::env(ECO_SKEW_SLACK)} {
-            set fit 0
-          }
-        }
-      }
-      if {!$fit} break
-    }
-    if {!$fit} {
+    if {![advance_fits $inst $delay $floor]} {
       puts [format "eco: %s (%.3f ns) above a failing launch kept" $name $delay]
       continue
     }
@@ -664,10 +682,22 @@ proc advance_launches {} {
     }
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $output
-    lappend removed $name
+    incr moves
     puts [format "eco: %s (%.3f ns) above a failing launch removed" $name $delay]
   }
-  return [llength $removed]
+  if {$moves == 0} {
+    dict for {name delay} $stages {
+      set inst [$block findInst $name]
+      if {![advance_fits $inst [expr {0.45 * $delay}] $floor]} {
+        puts [format "eco: %s (%.3f ns) of a failing launch kept" $name $delay]
+        continue
+      }
+      $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
+      incr moves
+      puts [format "eco: %s (%.3f ns) of a failing launch sized to sg13g2_buf_8" $name $delay]
+    }
+  }
+  return $moves
 }
 
 proc delay_leaves {leaves tag} {
