@@ -429,3 +429,23 @@ use ideal clocks and placement parasitics, before timing repair.
      - not run
      - 
      - ``power_recovery.rst``
+   * - trial G: scan inputs free of the hold bar, pin swaps
+     - eb962a0's repair stage on E's round-4 database
+     - repair stage (skew 0.534 ns)
+     - -0.03
+     - -0.03
+     - +0.024
+     - 0
+     - not run
+     - 
+     - ``power_recovery.rst``
+   * - trial H: launch tree sized up
+     - 166bccc's repair stage on G's database
+     - repair stage (skew 0.534 ns)
+     - 0.00
+     - 0.00
+     - +0.024
+     - 0
+     - not run
+     - 
+     - ``power_recovery.rst``

@@ -323,7 +323,21 @@ F. The repair stage of 27790f4 on E's round-4 database (useful skew called
    step was replaced before any clean run reached it.
 G. The repair stage of eb962a0 on E's round-4 database (useful skew called
    from its first round): useful skew ignores the hold of scan inputs, and
-   the round after it finds nothing swaps pins, inside a catch.
+   the round after it finds nothing swaps pins, inside a catch. Round 1
+   delayed lane 5's energy leaf once more, and setup went to -0.04 ns (TNS
+   -0.04 ns); round 2 swapped pins, -0.03 ns, and was kept. The one endpoint
+   left is lane 2's ``prod_yi_high_q[13]``, launched by ``coef_yi_q[6]``
+   behind a 0.263 ns balance buffer ahead of tap 1.3, whose removal would
+   take that tap's earliest sinks out of the window.
+H. The repair stage of 166bccc on G's kept database (useful skew and the
+   launch step called from its first round): where no delay buffer above a
+   failing launch may go, the slowest ``sg13g2_buf_4`` stage of its tree
+   goes to ``sg13g2_buf_8``. Round 1 sized ``clkbuf_leaf_20_clock_tap_1_3``
+   (0.221 ns stage): -0.01 ns; round 2 sized ``clkbuf_3_3__f_clock_tap_1_3``
+   (0.221 ns): setup met (WNS and TNS 0.00 ns in the flow's report), fast
+   hold +0.024 ns, skew 0.534 ns. Trials B, E, G and H chain four repair
+   stages; a clean run goes through one, from the routed database, and
+   reaches other rounds.
 
 A dry run of C's first skew repair on B's routed database sized two stages
 (``clkbuf_3_5__f_clock_tap_0_4``, 0.313 ns, and ``clkbuf_3_6__f_clock_tap_0_4``,

@@ -21,9 +21,23 @@ the clock network, against 93.7 and 24.0 mW for release 1.2), but sign-off
 failed on setup (-0.054 ns on 2 endpoints) and the clock-tree script read
 0.855 ns of skew against the 0.6 ns limit. Every other check of sign-off
 passed, and so did the scan shift, TopMetal2, loop slack and unloaded-cell
-scripts and the views' check. Both misses stand in `signoff/pending`. An
+scripts and the views' check. Both misses stood in `signoff/pending` after
+that run (they stand under Open items below). An
 earlier run of cca271c, without the repair stage's useful skew, missed setup
 by 0.191 ns on 6 endpoints.
+
+Since that run the clock tree stage and the repair stage changed (commits
+25439b4 to 166bccc, `runs/power_recovery.rst`, section "Skew and setup after
+the 9c69f0d run"): a gate's registers in the other logic band hang on a
+buffer in the nearest channel, the balance target is 0.33 ns, and the repair
+stage holds skew over every sink to 0.55 ns on the extracted parasitics,
+bounds useful skew by that window, lets scan inputs take hold repair, and
+advances a failing path's launch where its capture can take no more delay.
+Trials of those stages from the cca271c placement read 0.534 ns of skew
+after routing and repair, and setup from -0.06 ns to -0.01 ns as the steps
+were added. No clean run of the current flow has reached sign-off, so none
+of its figures is in the table below, and `signoff/pending` is empty for
+such a run, so that a miss in it fails sign-off.
 
 Releases 1.2 and 1.1 are signed off. `make signoff NUM_CORES=8` on a clean
 checkout of commit e4b0129 rebuilds both exactly (release 1.1 to GDS, then
@@ -108,16 +122,13 @@ proved equivalent to its release 1.2 source in `make proofs`.
 
 ## Open items
 
-- Setup misses by 0.054 ns on two product registers of lane 2. The repair
-  stage's useful skew delayed their clock leaf once, and held back a second
-  buffer because their scan inputs would keep under 0.15 ns of hold at the
-  fast corner (0.149 and 0.135 ns); hold repair could take a lower bar.
-- Skew over every sink is 0.855 ns against 0.6 ns: gated trees whose
-  registers lie in both logic bands cross the SRAM rows through the
-  channels, at up to 2.5 times the wire that the tree stage estimates. A
-  trial that hangs such sinks on a buffer in the nearest channel brought
-  the routed skew from 0.871 to 0.635 ns before balancing had converged
-  (`runs/power_recovery.rst`); it is not in the flow yet.
+- In the 9c69f0d run setup misses by 0.054 ns on two product registers of
+  lane 2, and skew over every sink is 0.855 ns against 0.6 ns (gated trees
+  whose registers lie in both logic bands cross the SRAM rows through the
+  channels, at up to 2.5 times the wire that the tree stage estimates).
+  The current flow's stages answer both in trials only
+  (`runs/power_recovery.rst`); a clean run of it has not yet reached
+  sign-off.
 - `signoff run --release` was not run, because sign-off failed.
 - Mutants: two new survivors in `corr_lane` (`window_slot_q[4]` stuck at 0,
   `window_track_q`'s load condition inverted) also survive on release 1.2's
