@@ -752,10 +752,16 @@ for {set round 1} {$round <= $rounds} {incr round} {
   repair_skew $round
   set delayed -1
   if {$round > 1} {
+    # The launch step runs only in a round that delays no capture leaf: run
+    # after delay_leaves, its path search stopped OpenSTA (signal 6, an
+    # index past its vertex table) in the clean run of 166bccc.
     set leaves [skew_leaves]
     set delayed [llength $leaves]
-    delay_leaves $leaves $round
-    incr delayed [advance_launches]
+    if {$delayed} {
+      delay_leaves $leaves $round
+    } else {
+      set delayed [advance_launches]
+    }
   }
 
   # Setup is repaired by sizing only. A new net has no parasitics until it is
