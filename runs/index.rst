@@ -449,3 +449,13 @@ use ideal clocks and placement parasitics, before timing repair.
      - not run
      - 
      - ``power_recovery.rst``
+   * - clean run of 166bccc
+     - 166bccc, clean checkout
+     - repair stage round 2: stopped (OpenSTA signal 6 in the launch step)
+     - -0.52 after round 1
+     - -2.46
+     - +0.022
+     - 0
+     - not run
+     - 
+     - ``power_recovery.rst``

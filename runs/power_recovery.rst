@@ -339,6 +339,25 @@ H. The repair stage of 166bccc on G's kept database (useful skew and the
    stages; a clean run goes through one, from the routed database, and
    reaches other rounds.
 
+Clean run of 166bccc. ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` on
+a clean clone with an empty ``build/`` (started 13:39, stopped 15:09 by the
+failure below) repeated trial B up to the routed database: 193 balance
+buffers, setup -0.47 ns after the tree, -1.10 ns (TNS -36.06 ns) and skew
+0.692 ns after routing. Its repair stage's first round gave -0.52 ns and
+0.524 ns of skew (1.505 to 2.029 ns), as in trial E. In round 2 useful skew
+delayed seven leaves, and the launch step's path search that followed
+stopped OpenSTA (signal 6, an index past its vertex table). The make target
+stopped there, with no final database and no sign-off. Commit 686e29f runs
+the launch step only in a round that delays no capture leaf, the order in
+which trial H ran it without a fault.
+
+I. The repair stage of 686e29f on the 166bccc run's routed database.
+
+Clean runs of 25439b4, 5b52133, 9a80cdf, aeae358, 27790f4, eb962a0,
+7531450, b3b83f6, e062283 and ce481ac were started and stopped before their
+repair stage, each when a trial showed that its repair stage would miss or
+stop; none of them has a figure here.
+
 A dry run of C's first skew repair on B's routed database sized two stages
 (``clkbuf_3_5__f_clock_tap_0_4``, 0.313 ns, and ``clkbuf_3_6__f_clock_tap_0_4``,
 0.252 ns) and delayed one early sink (``u_dehop_mixer.mix_valid_q``); the

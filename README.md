@@ -33,11 +33,13 @@ buffer in the nearest channel, the balance target is 0.33 ns, and the repair
 stage holds skew over every sink to 0.55 ns on the extracted parasitics,
 bounds useful skew by that window, lets scan inputs take hold repair, and
 advances a failing path's launch where its capture can take no more delay.
-Trials of those stages from the cca271c placement read 0.534 ns of skew
-after routing and repair, and setup from -0.06 ns to -0.01 ns as the steps
-were added. No clean run of the current flow has reached sign-off, so none
-of its figures is in the table below, and `signoff/pending` is empty for
-such a run, so that a miss in it fails sign-off.
+Chained trials of those stages from the cca271c placement read 0.534 ns of
+skew after routing and repair, and setup went from -0.06 ns to met as the
+steps were added. The clean run of 166bccc stopped in round 2 of its repair
+stage, where OpenSTA stopped (signal 6) in the launch step, so it has no
+sign-off; commit 686e29f changes the order that stopped it. No clean run of
+the current flow has reached sign-off, so none of its figures is in the
+table below, and the 9c69f0d run's misses stand in `signoff/pending`.
 
 Releases 1.2 and 1.1 are signed off. `make signoff NUM_CORES=8` on a clean
 checkout of commit e4b0129 rebuilds both exactly (release 1.1 to GDS, then
