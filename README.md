@@ -27,7 +27,7 @@ earlier run of cca271c, without the repair stage's useful skew, missed setup
 by 0.191 ns on 6 endpoints.
 
 Since that run the clock tree stage and the repair stage changed (commits
-25439b4 to 166bccc, `runs/power_recovery.rst`, section "Skew and setup after
+25439b4 to 686e29f, `runs/power_recovery.rst`, section "Skew and setup after
 the 9c69f0d run"): a gate's registers in the other logic band hang on a
 buffer in the nearest channel, the balance target is 0.33 ns, and the repair
 stage holds skew over every sink to 0.55 ns on the extracted parasitics,
