@@ -459,3 +459,13 @@ use ideal clocks and placement parasitics, before timing repair.
      - not run
      - 
      - ``power_recovery.rst``
+   * - trial I: the current repair stage on the clean run's routed database
+     - 686e29f's repair stage on 166bccc's routed database
+     - repair stage, 5 rounds (clock-tree script PASS, skew 0.534 ns)
+     - 0.00
+     - 0.00
+     - +0.023
+     - 0
+     - not run
+     - 
+     - ``power_recovery.rst``

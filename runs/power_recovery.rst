@@ -351,7 +351,19 @@ stopped there, with no final database and no sign-off. Commit 686e29f runs
 the launch step only in a round that delays no capture leaf, the order in
 which trial H ran it without a fault.
 
-I. The repair stage of 686e29f on the 166bccc run's routed database.
+I. The repair stage of 686e29f on the 166bccc run's routed database (the
+   routed database that a clean run of 686e29f repeats, since only the
+   repair stage changed): setup -0.52, -0.19, -0.06, -0.04 ns after rounds
+   1 to 4 (TNS -2.46, -0.80, -0.16, -0.04 ns); round 5 found no leaf to
+   delay, kept the balance buffer above tap 1.3 (0.263 ns, its removal
+   would break the window), sized ``clkbuf_leaf_20_clock_tap_1_3`` (a 0.221
+   ns stage above lane 2's ``coef_yi_q[6]``) to ``sg13g2_buf_8``, and met
+   setup (WNS and TNS 0.00 ns in the flow's report); round 5 was kept. Hold
+   +0.120, +0.079 and +0.023 ns at the slow, typical and fast corners. The
+   clock-tree script on that database with the flow's slow extraction:
+   PASS, insertion 2.039 ns, skew 0.534 ns over 8,112 sinks (latest lane
+   4's ``s3_energy_q[16]``, earliest lane 4's SRAM ``A_CLK``). Not run on
+   it: the final stage, GDS and sign-off.
 
 Clean runs of 25439b4, 5b52133, 9a80cdf, aeae358, 27790f4, eb962a0,
 7531450, b3b83f6, e062283 and ce481ac were started and stopped before their

@@ -37,7 +37,10 @@ Chained trials of those stages from the cca271c placement read 0.534 ns of
 skew after routing and repair, and setup went from -0.06 ns to met as the
 steps were added. The clean run of 166bccc stopped in round 2 of its repair
 stage, where OpenSTA stopped (signal 6) in the launch step, so it has no
-sign-off; commit 686e29f changes the order that stopped it. No clean run of
+sign-off; commit 686e29f changes the order that stopped it, and its repair
+stage on that run's routed database met setup in five rounds in the flow's
+report, with hold +0.023 ns at the fast corner and the clock-tree script
+passing at 0.534 ns of skew and 2.039 ns of insertion (trial I). No clean run of
 the current flow has reached sign-off, so none of its figures is in the
 table below, and the 9c69f0d run's misses stand in `signoff/pending`.
 
