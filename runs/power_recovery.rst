@@ -362,8 +362,15 @@ I. The repair stage of 686e29f on the 166bccc run's routed database (the
    +0.120, +0.079 and +0.023 ns at the slow, typical and fast corners. The
    clock-tree script on that database with the flow's slow extraction:
    PASS, insertion 2.039 ns, skew 0.534 ns over 8,112 sinks (latest lane
-   4's ``s3_energy_q[16]``, earliest lane 4's SRAM ``A_CLK``). Not run on
-   it: the final stage, GDS and sign-off.
+   4's ``s3_energy_q[16]``, earliest lane 4's SRAM ``A_CLK``). After the
+   final stage of 686e29f, ``signoff run signoff/chubut_fhbb.toml --only
+   slack,power,clocks,electrical`` (its own ``--out``) on that database:
+   SIGNOFF PARTIAL, the four checks passed: setup +0.004447 ns at the slow
+   corner (lane 2 ``coef_yi_q[7]`` to ``prod_yi_high_q[13]``), hold +0.1196,
+   +0.0792 and +0.0234 ns, power 80.372 mW with 14.488 mW in the clock
+   network, and no pin over a limit, the worst transition at 1.389 ns of the
+   1.39 ns limit (``place21417/A``). Not run on it: GDS, the rest of
+   sign-off, the release bars and the views.
 
 Clean runs of 25439b4, 5b52133, 9a80cdf, aeae358, 27790f4, eb962a0,
 7531450, b3b83f6, e062283 and ce481ac were started and stopped before their

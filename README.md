@@ -40,7 +40,10 @@ stage, where OpenSTA stopped (signal 6) in the launch step, so it has no
 sign-off; commit 686e29f changes the order that stopped it, and its repair
 stage on that run's routed database met setup in five rounds in the flow's
 report, with hold +0.023 ns at the fast corner and the clock-tree script
-passing at 0.534 ns of skew and 2.039 ns of insertion (trial I). No clean run of
+passing at 0.534 ns of skew and 2.039 ns of insertion (trial I). Sign-off's
+slack, power, clocks and electrical checks alone (`--only`, no sign-off) on
+that database passed: setup +0.004 ns, fast hold +0.023 ns, 80.4 mW with
+14.5 mW in the clock network, worst transition 1.389 ns of 1.39 ns. No clean run of
 the current flow has reached sign-off, so none of its figures is in the
 table below, and the 9c69f0d run's misses stand in `signoff/pending`.
 
