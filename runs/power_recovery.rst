@@ -369,8 +369,12 @@ I. The repair stage of 686e29f on the 166bccc run's routed database (the
    corner (lane 2 ``coef_yi_q[7]`` to ``prod_yi_high_q[13]``), hold +0.1196,
    +0.0792 and +0.0234 ns, power 80.372 mW with 14.488 mW in the clock
    network, and no pin over a limit, the worst transition at 1.389 ns of the
-   1.39 ns limit (``place21417/A``). Not run on it: GDS, the rest of
-   sign-off, the release bars and the views.
+   1.39 ns limit (``place21417/A``). The project's scripts on that database
+   and those parasitics: loop slack PASS (lanes 0 to 5 +0.900, +0.454,
+   +0.676, +1.074, +0.241, +0.821 ns), scan shift PASS (9 of 9 chains, 8,170
+   scan flops), unloaded cells PASS (none of 70,689), TopMetal2 PASS on its
+   GDS. Not run on it when this was written: the rest of sign-off, the
+   release bars and the views.
 
 Clean runs of 25439b4, 5b52133, 9a80cdf, aeae358, 27790f4, eb962a0,
 7531450, b3b83f6, e062283 and ce481ac were started and stopped before their

@@ -43,7 +43,9 @@ report, with hold +0.023 ns at the fast corner and the clock-tree script
 passing at 0.534 ns of skew and 2.039 ns of insertion (trial I). Sign-off's
 slack, power, clocks and electrical checks alone (`--only`, no sign-off) on
 that database passed: setup +0.004 ns, fast hold +0.023 ns, 80.4 mW with
-14.5 mW in the clock network, worst transition 1.389 ns of 1.39 ns. No clean run of
+14.5 mW in the clock network, worst transition 1.389 ns of 1.39 ns; the
+loop-slack (worst lane 4, +0.241 ns), scan-shift, unloaded-cell and
+TopMetal2 scripts passed on it. No clean run of
 the current flow has reached sign-off, so none of its figures is in the
 table below, and the 9c69f0d run's misses stand in `signoff/pending`.
 
