@@ -140,6 +140,13 @@ proved equivalent to its release 1.2 source in `make proofs`.
   (`runs/power_recovery.rst`); a clean run of it has not yet reached
   sign-off.
 - `signoff run --release` was not run, because sign-off failed.
+- Next step: `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` on a clean
+  clone of the current flow, with `signoff/pending` emptied at its commit,
+  and `signoff run --release` on its database (about 3 h 40 min in all).
+- In trial I the worst transition is 1.389 ns against the 1.39 ns limit, a
+  repair-tree input with no margin left, and the setup margin is +0.004 ns.
+- A clock net that the router detours at a channel mouth is compensated in
+  the repair stage (its driver sized up), not avoided at the tree stage.
 - Mutants: two new survivors in `corr_lane` (`window_slot_q[4]` stuck at 0,
   `window_track_q`'s load condition inverted) also survive on release 1.2's
   RTL; the locked bench cannot change in this release, so they stand as
