@@ -373,8 +373,15 @@ I. The repair stage of 686e29f on the 166bccc run's routed database (the
    and those parasitics: loop slack PASS (lanes 0 to 5 +0.900, +0.454,
    +0.676, +1.074, +0.241, +0.821 ns), scan shift PASS (9 of 9 chains, 8,170
    scan flops), unloaded cells PASS (none of 70,689), TopMetal2 PASS on its
-   GDS. Not run on it when this was written: the rest of sign-off, the
-   release bars and the views.
+   GDS. A full ``signoff run signoff/chubut_fhbb.toml -j 8`` (own
+   ``--out``) on that database and its GDS: SIGNOFF FAIL, 28 passed (DRC
+   1,940 s, LVS, equivalence, gate-level simulation, antenna, IR, power,
+   slack, clocks, electrical, goals among them); failed: ``record`` only,
+   ``excepted_endpoints`` 18,062 against the 18,080 that runs/signoff.csv
+   holds from the 9c69f0d run, which a run with ``--record`` renews; N/A:
+   lock, frozen, rebuilt, levels, faults. The database is a trial's (its
+   repair stage ran on the clean run's routed database, outside make), so
+   it is no release. Not run on it: the release bars and the views.
 
 Clean runs of 25439b4, 5b52133, 9a80cdf, aeae358, 27790f4, eb962a0,
 7531450, b3b83f6, e062283 and ce481ac were started and stopped before their

@@ -45,7 +45,9 @@ slack, power, clocks and electrical checks alone (`--only`, no sign-off) on
 that database passed: setup +0.004 ns, fast hold +0.023 ns, 80.4 mW with
 14.5 mW in the clock network, worst transition 1.389 ns of 1.39 ns; the
 loop-slack (worst lane 4, +0.241 ns), scan-shift, unloaded-cell and
-TopMetal2 scripts passed on it. No clean run of
+TopMetal2 scripts passed on it, and a full `signoff run` on it failed only
+`record` (one endpoint count against the 9c69f0d record), with 28 checks
+passed, DRC and LVS among them. No clean run of
 the current flow has reached sign-off, so none of its figures is in the
 table below, and the 9c69f0d run's misses stand in `signoff/pending`.
 
