@@ -164,7 +164,8 @@ A sample is taken at a rising edge of ``core_clk`` at which ``adc_valid`` is
 high (its capture edge). It is accepted when no sample was accepted at the
 three edges before, and is otherwise dropped and counted in ``DROPS``. No
 sample is accepted while the core is in reset. The first sample is accepted at
-the third rising edge after ``core_rst_n`` rises at the earliest.
+the third rising edge after ``core_rst_n`` rises at the earliest. Samples at
+earlier edges are ignored and not counted in ``DROPS``.
 
 Hop command
 ~~~~~~~~~~~
@@ -307,7 +308,8 @@ return the shadow value, which may not yet be in effect.
      - RO
      - 0x0000
      - [2:0] state (0 ``IDLE``, 1 ``CLEAR``, 2 ``DWELL``, 3 ``EVAL``,
-       4 ``TRACK``), [3] clear sweep running, [6:4] tracked lane,
+       4 ``TRACK``), [3] clear sweep running, [6:4] tracked lane, the last one
+       outside ``TRACK`` (0 after reset),
        [7] ``saturated`` (from release 1.2, 0 in release 1.1),
        [15:8] ``hit`` bit per lane
    * - 0x21
@@ -340,23 +342,26 @@ return the shadow value, which may not yet be in effect.
      - ``ACQ_FIRST``
      - RO
      - 0
-     - [15] a lane had a result, [13:0] ``h_first`` of the last decision
+     - [15] a lane had a result, [13:0] ``h_first`` of the last decision,
+       0 after a decision with no result
    * - 0x27
      - ``ACQ_LAST``
      - RO
      - 0
-     - [13:0] ``h_last`` of the last decision
+     - [13:0] ``h_last`` of the last decision, 0 after a decision with no
+       result
    * - 0x28
      - ``ACQ_MOVE``
      - RO
      - 0
-     - [15] advance (1) or delay (0), [13:0] samples moved, at the last
-       decision that entered ``TRACK``
+     - [15] advance (1, whenever ``h_first`` is 0, d may be 0) or delay (0),
+       [13:0] samples moved, at the last decision that entered ``TRACK``
    * - 0x29
      - ``PEAK_LO``
      - RO
      - 0
-     - peak energy [15:0] of the last decision
+     - peak energy [15:0] of the last decision, the largest peak over every
+       lane
    * - 0x2A
      - ``PEAK_HI``
      - RO

@@ -294,7 +294,7 @@ word. The results are held until the next search or clear.
 Energy compare
 ~~~~~~~~~~~~~~
 
-The sum of every energy update is also compared with the threshold in the same
+The clipped sum of every energy update is also compared with the threshold in the same
 cycle. A sum over the threshold sets the lane's bit in ``STATUS.hit``. The bits
 are cleared by a clear sweep.
 
@@ -371,8 +371,8 @@ commit, as follows, the first rule that applies winning:
 1. a pending stop command: go to ``IDLE``;
 2. a pending acquire command: start a clear sweep and go to ``CLEAR``;
 3. ``CLEAR``: go to ``DWELL`` with the dwell count at 0;
-4. ``DWELL``: add one to the dwell count; when it reaches ``DWELL``, go to
-   ``EVAL``;
+4. ``DWELL``: add one to the dwell count; when it reaches or passes ``DWELL``,
+   go to ``EVAL``;
 5. ``EVAL``: add one to the evaluation count; when it reaches E, decide (below);
    E is 2 for ``L`` = 2 and 1 otherwise;
 6. otherwise stay.
@@ -415,6 +415,8 @@ Early-late gate
 While tracking with ``CTRL.elg_enable`` set, the gate keeps the symbol energy
 of the tracked lane's latest window of slot 0 (``E_first``) and of slot L - 1
 (``E_last``), each marked valid once such a window has started in ``TRACK``.
+Energies are taken only while ``CTRL.elg_enable`` is set. ``E_first``,
+``E_last``, their valid marks and ``I`` are kept while it is clear.
 It acts once a hop, at the first sample with ``p`` = 4 after a wrap of ``p``.
 When both energies are valid there, it updates its loop filter with a 24-bit
 saturating integrator ``I`` (cleared on entry to ``TRACK``)::
@@ -467,7 +469,8 @@ for ending a packet that has started:
 * a later byte that is not the last is written when 2 entries are free; when
   only 1 is free it is written with ``tlast``, the rest of the packet is
   dropped, and the packet is counted in ``PKT_TRUNCATED``;
-* when tracking ends in the middle of a packet, a byte 0x00 with ``tlast`` ends
+* when tracking ends in the middle of a packet (its first byte written, its
+  ``tlast`` not), a byte 0x00 with ``tlast`` ends
   it and the packet is counted in ``PKT_TRUNCATED``.
 
 Every packet written is counted in ``PACKETS`` when its ``tlast`` entry is
@@ -490,8 +493,9 @@ The registers that steer the datapath (``CTRL``, ``CMD``, ``HOP_LEN``,
 ``DWELL``, ``ESHIFT``, ``THRESH``, ``BASE``, ``SPACING``, ``SEED``,
 ``DEVIATION``, ``ELG_THRESH``, ``OFFSET_k`` and ``STAGGER_k``) are written into
 shadow registers. A write restarts a count of accepted samples. At a
-boundary, if at least 16 samples were accepted since the last such write, every
-shadow value is committed to the datapath; otherwise all wait for a later
+boundary, if at least 16 samples were accepted since the last such write,
+counting the boundary sample and every sample captured at or after the write's
+landing edge, every shadow value is committed to the datapath; otherwise all wait for a later
 boundary. A write therefore takes effect at the first boundary that comes at
 least 16 samples after it, unless a later write holds it back. Settings wider
 than 16 bits are written low half first into a staging register, and the
