@@ -374,14 +374,20 @@ commit, as follows, the first rule that applies winning:
 4. ``DWELL``: add one to the dwell count; when it reaches ``DWELL``, go to
    ``EVAL``;
 5. ``EVAL``: add one to the evaluation count; when it reaches E, decide (below);
-   E is 2 for ``L`` = 2 and 1 otherwise;
 6. otherwise stay.
+
+E is set at the boundary that enters ``EVAL``, from the ``HOP_LEN`` committed
+at that boundary, which is the ``L`` of the first evaluation hop. E is 2 when
+that ``L`` is 2 and 1 otherwise. A ``HOP_LEN`` committed at a later boundary
+of the evaluation does not change E, and the move of the decision uses the
+``L`` committed at the deciding boundary.
 
 In ``EVAL`` the windows that started in the last dwell hop end by ``p`` = 62
 of the first evaluation hop. At the sample with ``p`` = 80 of that hop the
-search starts in every lane. It ends within 262 cycles, while the decision
-comes at least 96 samples (384 cycles) after its start, which is why E is 2
-for the shortest hop.
+search starts in every lane, and it ends within 262 cycles. At ``L`` = 2 the
+first evaluation hop ends 48 samples (192 cycles) after the start, before the
+search is done, which is why E is 2 there. Every decision therefore comes at
+least 112 samples (448 cycles) after the search started.
 
 Decision
 ~~~~~~~~

@@ -55,6 +55,7 @@ module peak_select #(
   reg  [2:0]          state_q;
   reg  [7:0]          dwell_count_q;
   reg  [1:0]          eval_count_q;
+  reg                 eval_short_q;
   reg  [2:0]          tracked_q;
   reg                 search_start_q;
   reg                 decide_q;
@@ -186,7 +187,7 @@ module peak_select #(
 
   // lane scan
   // The search results stay fixed from search_done until the next clear or
-  // search, and the decision comes at least 120 cycles after the last lane is
+  // search, and the decision comes at least 186 cycles after the last lane is
   // done. One lane is fetched and merged per cycle, and the merged result is
   // held for the boundary.
   assign all_done = &search_done;
@@ -430,7 +431,10 @@ module peak_select #(
   end
 
   // receiver state machine, one step per boundary after the commit
-  assign eval_target = (hop_len == 9'd2) ? 2'd2 : 2'd1;
+  // E is taken from the hop length of the first evaluation hop, which the
+  // search runs in. A later commit must not end the evaluation before the
+  // search is done.
+  assign eval_target = eval_short_q ? 2'd2 : 2'd1;
 
   always @(*) begin
     state_next = state_q;
@@ -481,6 +485,7 @@ module peak_select #(
       state_q <= IDLE;
       dwell_count_q <= 8'd0;
       eval_count_q <= 2'd0;
+      eval_short_q <= 1'b0;
       tracked_q <= 3'd0;
       decide_q <= 1'b0;
       decide_track_q <= 1'b0;
@@ -494,6 +499,9 @@ module peak_select #(
         state_q <= state_next;
         dwell_count_q <= dwell_count_next;
         eval_count_q <= eval_count_next;
+        if (state_q != EVAL) begin
+          eval_short_q <= hop_len == 9'd2;
+        end
         if (decide_next & any_result_q) begin
           tracked_q <= best_lane_q;
         end
