@@ -448,6 +448,15 @@ hop's last sample, and ``p`` = 4 comes at least 20 cycles after it, so the gate
 always has it. The gate prepares its filter bounds from ``E_first`` ahead of
 the update and compares ``E_last`` with them in the cycle before.
 
+A window's result is judged by the state and settings of the hop in which the
+window ended. The gate takes the tracking state, ``CTRL.elg_enable`` and the
+``L`` of the slot L - 1 test from that hop, and the framer takes the tracking
+state (see `Slicer and framer`_). At the full rate the result of a hop's last
+window arrives up to 14 cycles after the boundary sample, which is after the
+boundary's commit and state step. These values are therefore held for the
+gate and the framer for 15 cycles after every boundary sample. A window that
+ends at or after a boundary sample arrives at least 17 cycles after it.
+
 Slicer and framer
 -----------------
 
@@ -458,7 +467,7 @@ Barker-13, ``1111100110101``, first bit first, exactly. After a match the next
 frame with no output. Otherwise that many payload bytes follow, each most
 significant bit first, and go to the output FIFO. After the frame the search
 starts afresh with an empty bit history. Leaving ``TRACK`` also resets the
-framer.
+framer, after the bit of the last window that ended in ``TRACK``.
 
 Output FIFO
 ~~~~~~~~~~~

@@ -126,6 +126,11 @@ module chubut_fhbb #(
   reg                     sym_tracked_q;
   wire                    sym_clk;
 
+  reg  [3:0]              result_hold_q;
+  reg                     result_tracking_q;
+  reg                     result_elg_enable_q;
+  reg  [8:0]              result_hop_len_q;
+
   wire                    wr_valid;
   wire [7:0]              wr_data;
   wire                    wr_last;
@@ -400,32 +405,62 @@ module chubut_fhbb #(
     end
   end
 
+  // state and settings by which a window result is judged
+  // The tracked lane's last window of a hop ends before the boundary sample,
+  // but its result arrives up to 14 cycles after that sample, after the
+  // commit. So the values of the ending hop are held for 15 cycles after
+  // every boundary sample. A window that ends at or after the boundary sample
+  // arrives 17 cycles after it at the earliest.
+  always @(posedge core_clk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      result_hold_q <= 4'd0;
+    end else if (boundary) begin
+      result_hold_q <= 4'd14;
+    end else if (result_hold_q != 4'd0) begin
+      result_hold_q <= result_hold_q - 4'd1;
+    end
+  end
+
+  always @(posedge core_clk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      result_tracking_q <= 1'b0;
+      result_elg_enable_q <= 1'b0;
+      result_hop_len_q <= 9'd16;
+    end else if (result_hold_q == 4'd0) begin
+      result_tracking_q <= tracking;
+      result_elg_enable_q <= elg_enable;
+      result_hop_len_q <= hop_len;
+    end
+  end
+
   early_late_gate u_early_late_gate (
-    .clk          (core_clk),
-    .rst_n        (core_rst_sync_n),
-    .scan_mode    (scan_mode),
-    .sample_valid (sample_valid),
-    .sample_pos   (sample_pos),
-    .tracking     (tracking),
-    .track_start  (track_start),
-    .elg_enable   (elg_enable),
-    .elg_thresh   (elg_thresh),
-    .hop_len      (hop_len),
-    .sym_valid    (sym_valid_q),
-    .sym_energy   (sym_energy_q),
-    .sym_slot     (sym_slot_q),
-    .sym_tracked  (sym_tracked_q),
-    .corr_advance (corr_advance),
-    .corr_delay   (corr_delay),
-    .advances     (advances),
-    .delays       (delays)
+    .clk               (core_clk),
+    .rst_n             (core_rst_sync_n),
+    .scan_mode         (scan_mode),
+    .sample_valid      (sample_valid),
+    .sample_pos        (sample_pos),
+    .tracking          (tracking),
+    .track_start       (track_start),
+    .elg_enable        (elg_enable),
+    .elg_thresh        (elg_thresh),
+    .result_tracking   (result_tracking_q),
+    .result_elg_enable (result_elg_enable_q),
+    .result_hop_len    (result_hop_len_q),
+    .sym_valid         (sym_valid_q),
+    .sym_energy        (sym_energy_q),
+    .sym_slot          (sym_slot_q),
+    .sym_tracked       (sym_tracked_q),
+    .corr_advance      (corr_advance),
+    .corr_delay        (corr_delay),
+    .advances          (advances),
+    .delays            (delays)
   );
 
   // packet output
   slicer_framer u_slicer_framer (
     .clk           (core_clk),
     .rst_n         (core_rst_sync_n),
-    .track         (tracking),
+    .track         (result_tracking_q),
     .bit_valid     (sym_valid_q & sym_tracked_q),
     .bit_value     (sym_bit_q),
     .fifo_free     (fifo_free),
@@ -537,6 +572,12 @@ module chubut_fhbb #(
     @(posedge core_clk) disable iff (!core_rst_sync_n)
     (u_early_late_gate.advance_q | u_early_late_gate.delay_q) |=>
       ((u_dehop_nco.corr_advance | u_dehop_nco.corr_delay) & u_dehop_nco.step_d3_q)
+  );
+
+  // no window result arrives as the judged values change
+  result_clear_of_switch: assert property (
+    @(posedge core_clk) disable iff (!core_rst_sync_n)
+    (($past(result_hold_q) == 4'd1) | ($past(result_hold_q, 2) == 4'd1)) |-> !sym_valid_q
   );
 
   advance_seen: cover property (

@@ -8,7 +8,9 @@ module early_late_gate (
   input  wire        track_start,
   input  wire        elg_enable,
   input  wire [15:0] elg_thresh,
-  input  wire [8:0]  hop_len,
+  input  wire        result_tracking,
+  input  wire        result_elg_enable,
+  input  wire [8:0]  result_hop_len,
   input  wire        sym_valid,
   input  wire [20:0] sym_energy,
   input  wire [7:0]  sym_slot,
@@ -57,9 +59,11 @@ module early_late_gate (
   wire               delays_clk;
 
   // first and last symbol energies of the tracked lane
-  assign keep = sym_valid & sym_tracked & tracking & elg_enable;
+  // A window is judged by the tracking state and settings of the hop that it
+  // ended in, which the result inputs hold past the next boundary.
+  assign keep = sym_valid & sym_tracked & result_tracking & result_elg_enable;
   assign keep_first = keep & (sym_slot == 8'd0);
-  assign keep_last = keep & ({1'b0, sym_slot} == hop_len - 9'd1);
+  assign keep_last = keep & ({1'b0, sym_slot} == result_hop_len - 9'd1);
   assign load_first = keep_first & ~first_spoiled_q;
 
   // Clock gates also open while rst_n is low. A reset held from time zero
