@@ -374,14 +374,20 @@ commit, as follows, the first rule that applies winning:
 4. ``DWELL``: add one to the dwell count; when it reaches or passes ``DWELL``,
    go to ``EVAL``;
 5. ``EVAL``: add one to the evaluation count; when it reaches E, decide (below);
-   E is 2 for ``L`` = 2 and 1 otherwise;
 6. otherwise stay.
+
+E is set at the boundary that enters ``EVAL``, from the ``HOP_LEN`` committed
+at that boundary, which is the ``L`` of the first evaluation hop. E is 2 when
+that ``L`` is 2 and 1 otherwise. A ``HOP_LEN`` committed at a later boundary
+of the evaluation does not change E, and the move of the decision uses the
+``L`` committed at the deciding boundary.
 
 In ``EVAL`` the windows that started in the last dwell hop end by ``p`` = 62
 of the first evaluation hop. At the sample with ``p`` = 80 of that hop the
-search starts in every lane. It ends within 262 cycles, while the decision
-comes at least 96 samples (384 cycles) after its start, which is why E is 2
-for the shortest hop.
+search starts in every lane, and it ends within 262 cycles. At ``L`` = 2 the
+first evaluation hop ends 48 samples (192 cycles) after the start, before the
+search is done, which is why E is 2 there. Every decision therefore comes at
+least 112 samples (448 cycles) after the search started.
 
 Decision
 ~~~~~~~~
@@ -444,6 +450,15 @@ hop's last sample, and ``p`` = 4 comes at least 20 cycles after it, so the gate
 always has it. The gate prepares its filter bounds from ``E_first`` ahead of
 the update and compares ``E_last`` with them in the cycle before.
 
+A window's result is judged by the state and settings of the hop in which the
+window ended. The gate takes the tracking state, ``CTRL.elg_enable`` and the
+``L`` of the slot L - 1 test from that hop, and the framer takes the tracking
+state (see `Slicer and framer`_). At the full rate the result of a hop's last
+window arrives up to 14 cycles after the boundary sample, which is after the
+boundary's commit and state step. These values are therefore held for the
+gate and the framer for 15 cycles after every boundary sample. A window that
+ends at or after a boundary sample arrives at least 17 cycles after it.
+
 Slicer and framer
 -----------------
 
@@ -454,7 +469,7 @@ Barker-13, ``1111100110101``, first bit first, exactly. After a match the next
 frame with no output. Otherwise that many payload bytes follow, each most
 significant bit first, and go to the output FIFO. After the frame the search
 starts afresh with an empty bit history. Leaving ``TRACK`` also resets the
-framer.
+framer, after the bit of the last window that ended in ``TRACK``.
 
 Output FIFO
 ~~~~~~~~~~~
