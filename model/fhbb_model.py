@@ -181,6 +181,7 @@ class FhbbModel:
         self.state = IDLE
         self.dwell_count = 0
         self.eval_count = 0
+        self.eval_target = 1
         self.tracked = 0
         self.lanes = [Lane() for _ in range(self.num_lanes)]
         self.words = [[0] * 256 for _ in range(self.num_lanes)]
@@ -565,11 +566,6 @@ class FhbbModel:
         recent = self.offered - self.last_relevant_dump <= 4
         if new["eshift"] != old["eshift"] and recent:
             raise ScheduleHazard(f"ESHIFT commit at sample {self.offered} next to a window dump")
-        if self.state == TRACK and new["ctrl"] & 1:
-            if not old["ctrl"] & 1:
-                raise ScheduleHazard(f"early-late gate enabled while tracking at sample {self.offered}")
-            if new["hop_len"] != old["hop_len"]:
-                raise ScheduleHazard(f"hop length changed while tracking at sample {self.offered}")
         if new["thresh"] != old["thresh"]:
             for k in range(self.num_lanes):
                 if self.offered - self.last_add[k] <= 4:
@@ -591,19 +587,19 @@ class FhbbModel:
         elif self.state == DWELL:
             self.dwell_count += 1
             if self.dwell_count >= self.active["dwell"]:
+                # E follows the hop length of the first evaluation hop, in which the search runs
                 self.state = EVAL
                 self.eval_count = 0
+                self.eval_target = 2 if hop_len == 2 else 1
         elif self.state == EVAL:
             self.eval_count += 1
-            if self.eval_count >= (2 if hop_len == 2 else 1):
+            if self.eval_count >= self.eval_target:
                 p = self._decide(p)
         return p
 
     def _leave_track(self):
         if self.state != TRACK:
             return
-        if self.offered - self.last_bit_event <= 1:
-            raise ScheduleHazard(f"tracking ends at sample {self.offered} right after a framer event")
         if self.packet_open:
             self.fifo_decisions.append(self.offered)
             if self.offered - self.ready_changed <= 8:

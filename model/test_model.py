@@ -113,6 +113,7 @@ def test_move_after_hop_length_commit():
     model.shadow["hop_len"] = 3
     model.state = fm.EVAL
     model.eval_count = 1
+    model.eval_target = 2
     model.search = [(None, None, 0, 0)] * model.num_lanes
     model.search[1] = (0, 0, 0, 1000)
     boundaries = []
@@ -187,6 +188,93 @@ def test_saturation_flag():
         check(f"stagger {stagger} no set while clearing", model.saturated, 0)
 
 
+def test_evaluation_length():
+    # E is set by the hop length in force in the first evaluation hop, whatever commits at its end
+    for entry, later, decision in ((2, 3, 2), (3, 2, 1)):
+        model = fm.FhbbModel()
+        model.first = False
+        model.wrap_next = True
+        model.state = fm.DWELL
+        model.active["hop_len"] = model.shadow["hop_len"] = entry
+        model.active["dwell"] = model.shadow["dwell"] = 1
+        model.offer_sample(4, 0, 0)
+        check(f"E with hop length {entry} at the evaluation start", model.eval_target, 2 if entry == 2 else 1)
+        model.write(fm.HOP_LEN, later, guard=0)
+        states = []
+        for length in (64 * entry, 64 * later):
+            for _ in range(length):
+                model.offer_sample(4, 0, 0)
+            states.append(model.state)
+        expected = [fm.CLEAR, fm.DWELL] if decision == 1 else [fm.EVAL, fm.CLEAR]
+        check(f"states after hop length {entry} then {later}", states, expected)
+        check(f"hop length {later} committed", model.active["hop_len"], later)
+
+
+def tracked_model(hop_len, ctrl=1):
+    """Model tracking lane 0 at 0 Hz from its first boundary, with the FIFO held."""
+    model = fm.FhbbModel()
+    model.ready = False
+    model.state = fm.TRACK
+    model.shadow["spacing"] = 0
+    model.shadow["offset"][0] = 0xF000
+    model.shadow["hop_len"] = hop_len
+    model.shadow["ctrl"] = ctrl
+    return model
+
+
+def test_late_window_framer():
+    # a stop that commits right after the window with the eighth bit of a byte keeps that byte
+    model = tracked_model(2)
+    for _ in range(64):
+        model.offer_sample(4, 511, 0)
+    model._reset_framer()
+    model.frame_mode = "payload"
+    model.packet_open = True
+    model.remaining = 2
+    model.byte_index = 1
+    model.field = 0x2D
+    model.field_bits = 7
+    model.write(fm.CMD, fm.STOP, guard=0)
+    for _ in range(65):
+        model.offer_sample(4, 511, 0)
+    check("stop after a byte's last window", (model.state, list(model.fifo)), (fm.IDLE, [(0x5B, 0), (0x00, 1)]))
+    check("packet cut by the stop", (model.packets, model.pkt_truncated), (1, 1))
+
+    # likewise the last bit of a sync word
+    model = tracked_model(2)
+    for _ in range(64):
+        model.offer_sample(4, 511, 0)
+    model._reset_framer()
+    model.history = fm.BARKER >> 1
+    model.history_bits = 12
+    model.write(fm.CMD, fm.STOP, guard=0)
+    for _ in range(65):
+        model.offer_sample(4, 511, 0)
+    check("stop after the sync word's last window", (model.state, model.syncs, list(model.fifo)), (fm.IDLE, 1, []))
+
+
+def gate_after_commit(hop_len, ctrl, address=None, data=None):
+    """E_last and its flag after the first boundary past a hop whose windows differ in level."""
+    model = tracked_model(hop_len, ctrl)
+    model.offer_sample(4, 511, 0)
+    if address is not None:
+        model.write(address, data, guard=0)
+    for n in range(1, 64 * hop_len + 1):
+        model.offer_sample(4, 511 - 100 * (n // 64), 0)
+    return model.e_last, model.last_valid, model.active["hop_len"], model.active["ctrl"]
+
+
+def test_late_window_gate():
+    # the last window of a hop is slot L - 1 of that hop and is kept under that hop's enable
+    three = gate_after_commit(3, 1)
+    four = gate_after_commit(4, 1)
+    check("E_last kept at hop length 3", three[1], True)
+    check("hop length 3 to 4 at the boundary", gate_after_commit(3, 1, fm.HOP_LEN, 4), three[:2] + (4, 1))
+    check("hop length 4 to 3 at the boundary", gate_after_commit(4, 1, fm.HOP_LEN, 3), four[:2] + (3, 1))
+    check("enable 1 to 0 at the boundary", gate_after_commit(3, 1, fm.CTRL, 0), three[:2] + (3, 0))
+    check("enable 0 to 1 at the boundary", gate_after_commit(3, 0, fm.CTRL, 1), (0, False, 3, 1))
+
+
 def replay(path, delay):
     """Run a case file through a fresh model, with every access landing delay samples late."""
     model = fm.FhbbModel()
@@ -247,7 +335,7 @@ def test_case_files():
 
 for test in (test_lfsr, test_nco_table, test_mixer_rounding, test_known_energy, test_fifo_rules, test_framer,
              test_move_after_hop_length_commit, test_stagger_commit_at_dwell_start, test_saturation_flag,
-             test_case_files):
+             test_evaluation_length, test_late_window_framer, test_late_window_gate, test_case_files):
     test()
 
 for failure in failures:
