@@ -44,6 +44,7 @@ class Transmitter:
         self.deviation = deviation
         self.carrier = carrier
         self.lfsr_seed = lfsr_seed
+        self.alternate = False
         self.bits = deque()
         self.restart(0)
 
@@ -120,8 +121,11 @@ class Transmitter:
         increment = (self.base + self.channel * self.spacing + (tone << 16)) & fm.MASK32
         angle = 2 * math.pi * self.phase / 2.0 ** 32
         self.phase = (self.phase + increment) & fm.MASK32
-        return self._quantise(self.amplitude * math.cos(angle) + noise_i,
-                              self.amplitude * math.sin(angle) + noise_q)
+        amplitude = self.amplitude
+        if self.alternate and self.hop % 2:
+            amplitude = self.amplitude / 2
+        return self._quantise(amplitude * math.cos(angle) + noise_i,
+                              amplitude * math.sin(angle) + noise_q)
 
     @staticmethod
     def _quantise(i, q):
@@ -652,8 +656,6 @@ def clear_midstream():
     case.read(fm.ACQUIRED, 1)
 
     # hop length and staggers committed at the deciding boundary
-    # The writes wait for the second evaluation hop, because a hop length committed at the first
-    # would end the evaluation there, before the search is done.
     case.wait_state(fm.EVAL)
     case.run_until(lambda: case.model.search is not None)
     lanes = [k for k, result in enumerate(case.model.search) if result[0] is not None]
@@ -871,6 +873,133 @@ def core_reset():
     return case
 
 
+def eval_hop_length():
+    tx = Transmitter(seed=83, amplitude=400)
+    tx.restart(24)
+    case = Case("eval_hop_length", tx, [
+        "hop length 2 and a dwell of 1 hop, with the signal late by 24 samples and over the threshold in slot 0",
+        "a hop length of 3 written early in the first evaluation hop commits at its end, while the search runs,",
+        "and the decision waits for the second evaluation boundary and moves by the new length",
+    ])
+    case.free_ready = True
+    case.run(1)
+    setup(case, 2, 1, threshold(1), 0x9B05688C, elg_thresh=4)
+    case.wait_state(fm.EVAL)
+    hops = case.model.hops
+    case.write(fm.HOP_LEN, 3)
+    case.wait_boundaries(1)
+    if case.model.state != fm.EVAL or case.model.active["hop_len"] != 3:
+        raise AssertionError("eval_hop_length: the hop length did not commit at the first evaluation boundary")
+    case.read(fm.STATUS)
+    case.wait_state(fm.TRACK)
+    if case.model.hops != hops + 2:
+        raise AssertionError("eval_hop_length: the decision did not come at the second evaluation boundary")
+    case.read(fm.ACQ_FIRST)
+    case.read(fm.ACQ_LAST)
+    case.read(fm.ACQ_MOVE)
+    case.read(fm.PEAK_LO)
+    case.read(fm.PEAK_HI)
+    case.read(fm.PEAK_WHERE)
+    case.read(fm.STATUS)
+    case.wait_boundaries(1)
+    tx.send(packet_bits([0x4B, 0xB4]))
+    case.run_until(tx.idle)
+    case.run(64 * 3)
+    case.finish(reads=(fm.ACQUIRED, fm.PACKETS, fm.SYNCS, fm.HOPS, fm.HOP_LEN))
+    return case
+
+
+def stop_after_window(case, condition, what):
+    """Write a stop when the condition holds after a slot-0 window, so it commits after the next window."""
+    model = case.model
+    case.run_until(lambda: condition() and model.p == 63)
+    case.write(fm.CMD, fm.STOP)
+    case.wait_state(fm.IDLE)
+    if model.last_bit_event != model.hop_sample_offered - 1:
+        raise AssertionError(f"{case.name}: {what} does not come in the last window before the stop")
+
+
+def stop_late_window():
+    tx = Transmitter(seed=89, amplitude=400)
+    tx.restart(40)
+    case = Case("stop_late_window", tx, [
+        "hop length 2, with a stop committed at the boundary after the window that gives the eighth bit",
+        "of the second payload byte, so that byte comes before the 0x00 byte with tlast",
+        "after a second acquisition a stop commits after the window that completes a Barker-13 match,",
+        "which SYNCS counts",
+    ])
+    case.free_ready = True
+    case.run(1)
+    setup(case, 2, 2, threshold(2), 0x1F83D9AB, elg_thresh=4)
+    case.wait_state(fm.TRACK)
+    case.read(fm.ACQ_FIRST)
+    model = case.model
+
+    # a payload bit with an even index lands in slot 1 when the packet starts in slot 1
+    case.wait_boundaries(1)
+    case.run_until(lambda: model.p == 32)
+    tx.send(packet_bits([0xC6, 0x5B, 0x3D]))
+    stop_after_window(case, lambda: model.frame_mode == "payload" and model.byte_index == 1
+                      and model.field_bits == 7, "the eighth bit of the second byte")
+    if model.pkt_truncated != 1:
+        raise AssertionError("stop_late_window: the packet was not cut by the stop")
+    tx.bits.clear()
+    case.read(fm.PKT_TRUNCATED, 1)
+    case.read(fm.PACKETS, 1)
+    case.read(fm.SYNCS, 1)
+
+    case.write(fm.CMD, fm.ACQUIRE)
+    case.wait_state(fm.TRACK)
+    case.wait_boundaries(1)
+    case.run_until(lambda: model.p == 32)
+    tx.send(packet_bits([0x77]))
+    stop_after_window(case, lambda: model.frame_mode == "sync" and model.history_bits >= 12
+                      and model.history & 0xFFF == fm.BARKER >> 1, "the last bit of the sync word")
+    tx.bits.clear()
+    case.read(fm.SYNCS, 2)
+    case.run(64 * 2)
+    case.finish(reads=(fm.SYNCS, fm.PACKETS, fm.PKT_TRUNCATED, fm.ACQUIRED, fm.STATUS))
+    return case
+
+
+def alternate_tracking(name, description, seed, lfsr_seed, address, values, gaps):
+    tx = Transmitter(seed=seed, amplitude=400)
+    tx.restart(60)
+    case = Case(name, tx, description)
+    case.free_ready = True
+    case.run(1)
+    setup(case, 3, 2, threshold(2), lfsr_seed, elg_thresh=8)
+    case.wait_state(fm.TRACK)
+    case.read(fm.ACQ_FIRST)
+    case.wait_boundaries(2)
+    tx.alternate = True
+    case.wait_boundaries(3)
+    for index, gap in enumerate(gaps):
+        case.write(address, values[index % 2])
+        case.wait_boundaries(gap)
+    case.read(fm.ADVANCES)
+    case.read(fm.DELAYS)
+    case.run(64 * 2)
+    case.finish(reads=(fm.ADVANCES, fm.DELAYS, fm.HOPS, fm.ACQUIRED, fm.STATUS))
+    return case
+
+
+def hop_length_tracking():
+    return alternate_tracking("hop_length_tracking", [
+        "hop length 3 with the early-late gate on and ELG_THRESH 8, and while tracking the hops alternate",
+        "between full and half amplitude and HOP_LEN is written 4 and 3 in turn every 2 to 4 hops,",
+        "so E_last of every update after a commit comes from the hop before, at its old length",
+    ], 97, 0x3C6EF372, fm.HOP_LEN, (4, 3), (2, 3, 4, 2, 3, 2, 4, 3))
+
+
+def elg_enable_tracking():
+    return alternate_tracking("elg_enable_tracking", [
+        "hop length 3 with the early-late gate on and ELG_THRESH 8, and while tracking the hops alternate",
+        "between full and half amplitude and CTRL is written 0 and 1 in turn every 2 to 4 hops,",
+        "so the last window before a disable is kept and the last one before an enable is not",
+    ], 101, 0x6A09E667, fm.CTRL, (0, 1), (3, 3, 2, 3, 4, 3, 3, 3))
+
+
 CASES = {
     "workload": workload,
     "acquire_early": acquire_early,
@@ -881,6 +1010,10 @@ CASES = {
     "backpressure": backpressure,
     "backpressure_truncate": backpressure_truncate,
     "core_reset": core_reset,
+    "eval_hop_length": eval_hop_length,
+    "stop_late_window": stop_late_window,
+    "hop_length_tracking": hop_length_tracking,
+    "elg_enable_tracking": elg_enable_tracking,
 }
 
 
