@@ -37,13 +37,13 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +case=tests/cases/workload.txt",
-      "+test=acquire_early +case=tests/cases/acquire_early.txt",
-      "+test=settings_midstream +case=tests/cases/settings_midstream.txt",
+      "+test=acquire_early +case=tests/cases/acquire_early.txt +case2=tests/cases/hop_length_tracking.txt",
+      "+test=settings_midstream +case=tests/cases/settings_midstream.txt +case2=tests/cases/stop_late_window.txt",
       "+test=drops +case=tests/cases/drops.txt",
-      "+test=clear_midstream +case=tests/cases/clear_midstream.txt",
+      "+test=clear_midstream +case=tests/cases/clear_midstream.txt +case2=tests/cases/eval_hop_length.txt",
       "+test=saturation +case=tests/cases/saturation.txt",
       "+test=backpressure +case=tests/cases/backpressure.txt",
-      "+test=backpressure_truncate +case=tests/cases/backpressure_truncate.txt",
+      "+test=backpressure_truncate +case=tests/cases/backpressure_truncate.txt +case2=tests/cases/elg_enable_tracking.txt",
       "+test=core_reset +case=tests/cases/core_reset.txt",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+5",
       "+test=registers +verilator+rand+reset+2 +verilator+seed+7",
