@@ -1,6 +1,6 @@
 # landing checks and the project's own scripts
 
-.PHONY: ci model-check fourstate scan-shift clock-tree-check check-unloaded topmetal2
+.PHONY: ci model-check fourstate crossing scan-shift clock-tree-check check-unloaded topmetal2
 
 ci:
 	scripts/ci.sh
@@ -11,6 +11,9 @@ model-check:
 
 fourstate:
 	scripts/fourstate.sh
+
+crossing:
+	scripts/crossing.sh
 
 scan-shift:
 	scripts/scan_shift.sh $(FLOW_DIR)/6_final.odb

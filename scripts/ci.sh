@@ -44,6 +44,7 @@ step signoff_function signoff_verdict "$out/signoff_function.txt" \
     run signoff/chubut_fhbb.toml --only lock,design,bench,mutants,coverage -j 8 --out "$out/signoff_function"
 
 step fourstate scripts/fourstate.sh
+step crossing scripts/crossing.sh
 step proofs make proofs
 
 # flow through global placement
