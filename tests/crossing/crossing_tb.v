@@ -58,22 +58,13 @@ module crossing_tb;
     .rst_n_out (cfg_rst_sync_n)
   );
 
+  // the other ports, core_rst_n among them, meet the signals of their names
   reg_port u_reg_port (
-    .cfg_clk    (cfg_clk),
     .cfg_rst_n  (cfg_rst_sync_n),
-    .reg_req    (reg_req),
-    .reg_we     (reg_we),
-    .reg_addr   (reg_addr),
-    .reg_wdata  (reg_wdata),
-    .core_ack   (core_ack),
-    .core_rdata (core_rdata),
-    .core_ready (core_ready),
-    .reg_ack    (reg_ack),
-    .reg_rdata  (reg_rdata),
-    .req        (req),
     .req_we     (port_we),
     .req_addr   (port_addr),
-    .req_wdata  (port_wdata)
+    .req_wdata  (port_wdata),
+    .*
   );
 
   // The request fields reach the core with unequal wire delays, within the
@@ -226,7 +217,6 @@ module crossing_tb;
   // edge is found by counting core_clk edges from the rise of the request.
   real       offsets [0:TRIALS-1];
   real       serve_time;
-  real       reset_time;
   real       request_time;
   real       serve_seen;
   integer    serve_edges;
@@ -237,6 +227,7 @@ module crossing_tb;
   integer    trial;
   integer    index;
   integer    edges;
+  integer    edges_seen;
   integer    performed_count;
   integer    dropped_count;
 
@@ -257,7 +248,6 @@ module crossing_tb;
             repeat (serve_edges - 1) @(posedge core_clk);
             serve_time = $realtime + CORE_PERIOD;
             #(CORE_PERIOD - offset);
-            reset_time = $realtime;
             cfg_rst_n = 1'b0;
             #(RESET_NS);
             cfg_rst_n = 1'b1;
@@ -265,6 +255,7 @@ module crossing_tb;
         end
       join
       serve_seen = ack_rise_time;
+      edges_seen = edges;
       repeat (4) @(posedge cfg_clk);
       read_registers();
     end
@@ -305,7 +296,7 @@ module crossing_tb;
       bench_faults = bench_faults + 1;
     end
     trial_write(-1.0);
-    serve_edges = edges;
+    serve_edges = edges_seen;
     if (!write_completed || contents[HOP_LEN] != HOP_LEN_WRITTEN || serve_seen == 0.0) begin
       $display("write without a cfg reset: reg_ack %0d, HOP_LEN %0d", write_completed, contents[HOP_LEN]);
       bench_faults = bench_faults + 1;
