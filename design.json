@@ -3,6 +3,7 @@
   "files": [
     "rtl/sync_2ff.v",
     "rtl/reset_sync.v",
+    "rtl/reset_combine.v",
     "rtl/clock_gate.v",
     "rtl/sram_2p_256x32.v",
     "rtl/nco_quarter_table.v",

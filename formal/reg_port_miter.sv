@@ -42,6 +42,7 @@ module reg_port_miter (
   reg_port gold (
     .cfg_clk    (cfg_clk),
     .cfg_rst_n  (cfg_rst_sync_n),
+    .core_rst_n (core_rst_n),
     .reg_req    (reg_req),
     .reg_we     (reg_we),
     .reg_addr   (reg_addr),
@@ -60,6 +61,7 @@ module reg_port_miter (
   reg_port_mutant mutant (
     .cfg_clk    (cfg_clk),
     .cfg_rst_n  (cfg_rst_sync_n),
+    .core_rst_n (core_rst_n),
     .reg_req    (reg_req),
     .reg_we     (reg_we),
     .reg_addr   (reg_addr),

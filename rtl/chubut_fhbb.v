@@ -457,6 +457,7 @@ module chubut_fhbb #(
   reg_port u_reg_port (
     .cfg_clk    (cfg_clk),
     .cfg_rst_n  (cfg_rst_sync_n),
+    .core_rst_n (core_rst_n),
     .reg_req    (reg_req),
     .reg_we     (reg_we),
     .reg_addr   (reg_addr),

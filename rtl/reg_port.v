@@ -1,6 +1,7 @@
 module reg_port (
   input  wire        cfg_clk,
   input  wire        cfg_rst_n,
+  input  wire        core_rst_n,
   input  wire        reg_req,
   input  wire        reg_we,
   input  wire [7:0]  reg_addr,
@@ -33,6 +34,7 @@ module reg_port (
 
   wire ack_sync;
   wire ready_sync;
+  wire ready_rst_n;
   wire start;
   wire core_lost;
 
@@ -46,11 +48,20 @@ module reg_port (
     .q     (ack_sync)
   );
 
+  // The core reset port clears the cfg copy of the ready flag at once, so a
+  // confirm state sees a core reset within a flop's recovery time. Release
+  // is safe because the flag stays low until the core has left reset.
+  reset_combine u_ready_reset (
+    .rst_a_n   (cfg_rst_n),
+    .rst_b_n   (core_rst_n),
+    .rst_n_out (ready_rst_n)
+  );
+
   sync_2ff #(
     .WIDTH (1)
   ) u_ready_sync (
     .clk   (cfg_clk),
-    .rst_n (cfg_rst_n),
+    .rst_n (ready_rst_n),
     .d     (core_ready),
     .q     (ready_sync)
   );
@@ -62,7 +73,8 @@ module reg_port (
   // A core reset clears core_ack and core_rdata together, while the
   // synchronized ack can still show high for two more cycles. The read data is
   // therefore captured in the first cycle of the ack and used only if the ack
-  // is still high two cycles later. Otherwise the request is issued again.
+  // and the ready flag are still high two cycles later. Otherwise the request
+  // is issued again.
   always @(posedge cfg_clk or negedge cfg_rst_n) begin
     if (!cfg_rst_n) begin
       state_q <= IDLE;
