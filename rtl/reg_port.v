@@ -79,10 +79,6 @@ module reg_port (
     if (!cfg_rst_n) begin
       state_q <= IDLE;
       req_q <= 1'b0;
-      req_we_q <= 1'b0;
-      req_addr_q <= 8'd0;
-      req_wdata_q <= 16'd0;
-      read_data_q <= 16'd0;
       reg_ack_q <= 1'b0;
       reg_rdata_q <= 16'd0;
     end else begin
@@ -91,9 +87,6 @@ module reg_port (
           if (start) begin
             state_q <= REQUEST;
             req_q <= 1'b1;
-            req_we_q <= reg_we;
-            req_addr_q <= reg_addr;
-            req_wdata_q <= reg_wdata;
           end
         end
 
@@ -103,7 +96,6 @@ module reg_port (
             req_q <= 1'b0;
           end else if (ack_sync) begin
             state_q <= CONFIRM;
-            read_data_q <= core_rdata;
           end
         end
 
@@ -137,6 +129,21 @@ module reg_port (
           end
         end
       endcase
+    end
+  end
+
+  // held request and read data
+  // These take no reset, because a cfg reset must not change them while the
+  // core may still serve the request. They are loaded only where a request
+  // starts or its ack arrives, and read only while it is in progress.
+  always @(posedge cfg_clk) begin
+    if (state_q == IDLE && start) begin
+      req_we_q <= reg_we;
+      req_addr_q <= reg_addr;
+      req_wdata_q <= reg_wdata;
+    end
+    if (state_q == REQUEST && ready_sync && ack_sync) begin
+      read_data_q <= core_rdata;
     end
   end
 
