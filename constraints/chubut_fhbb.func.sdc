@@ -97,9 +97,10 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 set core_reset [get_ports core_rst_n]
 set cfg_reset [get_ports cfg_rst_n]
 
-# the reset ports are asynchronous and reach only their reset_sync, which
-# takes care of release, so the port path is bounded to one period of its
-# domain with no hold check.
+# the reset ports are asynchronous and reach their reset_sync, which takes
+# care of release. core_rst_n also clears the cfg copy of the core-ready flag,
+# whose input stays low until the core has left reset. Each port path is
+# bounded to one period of its domain with no hold check.
 set_max_delay $core_period -ignore_clock_latency -from $core_reset
 set_false_path -hold -from $core_reset
 set_max_delay $cfg_period -ignore_clock_latency -from $cfg_reset
@@ -124,9 +125,12 @@ set_false_path -hold -from $core_acknowledge -to $cfg_acknowledge_sync
 set_max_delay $core_period -ignore_clock_latency -from $core_ready -to $cfg_ready_sync
 set_false_path -hold -from $core_ready -to $cfg_ready_sync
 
-# held address, write data and read data are stable for at least two
-# destination cycles before the synchronized handshake samples them, so one
-# core_clk period bounds them with no hold check.
+# the held request fields take no reset and load only when a request starts,
+# so they are stable from before the request rises until the acknowledge
+# falls. The read data is stable for two cfg_clk cycles before the
+# synchronized acknowledge loads it, unless a core reset clears it, and then
+# the cleared ready flag makes the cfg side drop the read. One core_clk period
+# bounds both with no hold check.
 set_max_delay $core_period -ignore_clock_latency -from $cfg_held -to [get_clocks core_clk]
 set_false_path -hold -from $cfg_held -to [get_clocks core_clk]
 set_max_delay $core_period -ignore_clock_latency -from $core_held -to [get_clocks cfg_clk]

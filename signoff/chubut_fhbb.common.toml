@@ -83,15 +83,22 @@ reason = "four-phase request and acknowledge and the core-ready flag, each held 
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_port.req_addr_q", "u_reg_port.req_wdata_q", "u_reg_port.req_we_q"]
-reason = "held from before the request rises until the acknowledge falls, and used in core_clk only after the synchronized request"
+reason = "loaded only when a request starts and never reset, so held from before the request rises until the acknowledge falls, and used in core_clk only after the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_file.rdata_q"]
 to = ["u_reg_port.read_data_q"]
-reason = "read data is held in core_clk before the acknowledge rises, and loaded into reg_rdata only after the synchronized acknowledge"
+reason = "read data is held in core_clk before the acknowledge rises and taken into read_data_q, which has no reset, at the synchronized acknowledge. A core reset that clears it meanwhile clears the cfg ready flag too, and the read is then dropped and issued again"
 
 # resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_reg_port.u_ready_sync.stage1_q", "u_reg_port.u_ready_sync.stage2_q"]
+modes = ["func"]
+reason = "core_rst_n clears the cfg copy of the core-ready flag at once, so the cfg side sees a core reset within a flop's recovery time. The flag's input stays low until the core has left reset, so the release needs no synchronizer"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "cfg_rst_n"]
