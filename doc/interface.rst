@@ -180,13 +180,18 @@ All register port signals are sampled and driven at rising edges of
 ``cfg_clk``. The host holds ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable
 from the edge at which ``reg_req`` rises until ``reg_ack`` is seen high. An
 access takes about 5 ``cfg_clk`` cycles plus 4 ``core_clk`` cycles from
-``reg_req`` to ``reg_ack`` while the core runs. The cfg side takes the read
-data when the core's acknowledge arrives and uses it only if the acknowledge
-and the core-ready flag are still high two ``cfg_clk`` cycles later, because a
-core reset clears the held data and the acknowledge together while the
-synchronized acknowledge lags; otherwise it issues the request again. ``reg_ack`` falls at the edge
+``reg_req`` to ``reg_ack`` while the core runs. ``reg_ack`` falls at the edge
 after ``reg_req`` is seen low, and a new request is accepted once the core's
 acknowledge has fallen too.
+
+``reg_ack`` never rises while ``core_rst_n`` is low or the core's reset
+synchronizer has not yet released. A core reset that is asserted before the
+edge at which ``reg_ack`` would rise cuts the access, which is issued again
+after the reset, unless it comes within a flop's recovery time of that edge,
+where either outcome can occur. ``reg_rdata`` therefore never holds data that
+a core reset has partly cleared. A ``cfg_rst_n`` during an access leaves the
+request that the core may still serve unchanged, so a write is performed
+exactly as issued or not at all.
 
 Registers
 ---------

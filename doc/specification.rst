@@ -84,9 +84,9 @@ its synchronizer releases, no sample is accepted, ``m_axis_tvalid`` is low,
 ``hop_strobe`` is low and no register access is acknowledged. After release
 the core starts a clear sweep of every SRAM word (256 cycles), and the first
 sample accepted after release starts hop 0. The SRAM contents are not reset
-and are hidden by the clear sweep. The minimum assertion is 100 ns. This covers
-two ``cfg_clk`` periods, so that the cfg side of the register port always sees
-the core reset (see below), and the two-stage core synchronizer.
+and are hidden by the clear sweep. The minimum assertion is 100 ns, which
+covers the two-stage core synchronizer with margin. The cfg side of the
+register port sees the core reset at once (see below).
 
 ``cfg_rst_n`` resets the cfg side of the register port: ``reg_ack`` and
 ``reg_rdata`` go low and any transfer in progress is abandoned. The core keeps
@@ -507,23 +507,36 @@ stable, waits for ``reg_ack``, lowers ``reg_req``, and waits for ``reg_ack``
 to fall before its next request.
 
 The cfg side (``reg_port``) captures the access and raises its internal
-request to the core, which crosses through a ``sync_2ff``. The core side
-(``reg_file``) serves a request only after it has seen the request low since
-its own reset, performs the write or reads the register into a held data
-register, and raises its acknowledge, which crosses back through a
-``sync_2ff``. The cfg side then loads ``reg_rdata`` (on a read) and raises
-``reg_ack``. The cfg side owns ``reg_ack`` and ``reg_rdata``; only the fall of
+request to the core, which crosses through a ``sync_2ff``. The captured
+``reg_we``, ``reg_addr`` and ``reg_wdata`` have no reset. They are loaded only
+when a request starts and are read by the core only under the synchronized
+request, so a ``cfg_rst_n`` cannot change them while the core may serve it.
+The core side (``reg_file``) serves a request only after it has seen the
+request low since its own reset, performs the write or reads the register
+into a held data register, and raises its acknowledge, which crosses back
+through a ``sync_2ff``. The cfg side then loads ``reg_rdata`` (on a read) and
+raises ``reg_ack``. The cfg side owns ``reg_ack`` and ``reg_rdata``; only the fall of
 ``reg_req`` (for ``reg_ack``) or ``cfg_rst_n`` clears them.
 
 A core-ready flag, cleared asynchronously by the core reset and set in the
 first cycle after the core synchronizer releases, crosses to the cfg side
-through a ``sync_2ff``. The cfg side starts a request only with the core ready
-and the core's acknowledge low. When the core leaves the ready state during a
-request that has not been acknowledged, the cfg side lowers its request and
-issues it again once the core is ready and its acknowledge is low. So an
-access that meets a core reset completes once, after the reset, with the
-register values after the reset, and an access that starts during a core
-reset waits for its end.
+through a ``sync_2ff``. Both flops of that ``sync_2ff`` are also cleared by
+``core_rst_n`` itself (a ``reset_combine`` with ``cfg_rst_n``), so the cfg
+side sees a core reset within a flop's recovery time. Their release needs no
+synchronizer, because the flag stays low until the core has left reset.
+
+The cfg side starts a request only with the core ready and the core's
+acknowledge low. It takes the read data, which has no reset on the cfg side,
+in the cycle in which the synchronized acknowledge arrives, and raises
+``reg_ack`` two cycles later only if the acknowledge and the ready flag are
+still high. A core reset clears the core's read data and acknowledge at once,
+while the synchronized acknowledge lags, and this check drops a read that the
+reset may have torn. When the core leaves the ready state during a request
+that has not been acknowledged, the cfg side lowers its request and issues it
+again once the core is ready and its acknowledge is low. So no access is
+acknowledged while the core is in reset, an access that meets a core reset
+completes once, after the reset, with the register values after the reset,
+and an access that starts during a core reset waits for its end.
 
 Floorplan
 ---------
