@@ -1,6 +1,7 @@
 module reg_port (
   input  wire        cfg_clk,
   input  wire        cfg_rst_n,
+  input  wire        core_rst_n,
   input  wire        reg_req,
   input  wire        reg_we,
   input  wire [7:0]  reg_addr,
@@ -33,6 +34,7 @@ module reg_port (
 
   wire ack_sync;
   wire ready_sync;
+  wire ready_rst_n;
   wire start;
   wire core_lost;
 
@@ -46,11 +48,20 @@ module reg_port (
     .q     (ack_sync)
   );
 
+  // The core reset port clears the cfg copy of the ready flag at once, so a
+  // confirm state sees a core reset within a flop's recovery time. Release
+  // is safe because the flag stays low until the core has left reset.
+  reset_combine u_ready_reset (
+    .rst_a_n   (cfg_rst_n),
+    .rst_b_n   (core_rst_n),
+    .rst_n_out (ready_rst_n)
+  );
+
   sync_2ff #(
     .WIDTH (1)
   ) u_ready_sync (
     .clk   (cfg_clk),
-    .rst_n (cfg_rst_n),
+    .rst_n (ready_rst_n),
     .d     (core_ready),
     .q     (ready_sync)
   );
@@ -62,15 +73,12 @@ module reg_port (
   // A core reset clears core_ack and core_rdata together, while the
   // synchronized ack can still show high for two more cycles. The read data is
   // therefore captured in the first cycle of the ack and used only if the ack
-  // is still high two cycles later. Otherwise the request is issued again.
+  // and the ready flag are still high two cycles later. Otherwise the request
+  // is issued again.
   always @(posedge cfg_clk or negedge cfg_rst_n) begin
     if (!cfg_rst_n) begin
       state_q <= IDLE;
       req_q <= 1'b0;
-      req_we_q <= 1'b0;
-      req_addr_q <= 8'd0;
-      req_wdata_q <= 16'd0;
-      read_data_q <= 16'd0;
       reg_ack_q <= 1'b0;
       reg_rdata_q <= 16'd0;
     end else begin
@@ -79,9 +87,6 @@ module reg_port (
           if (start) begin
             state_q <= REQUEST;
             req_q <= 1'b1;
-            req_we_q <= reg_we;
-            req_addr_q <= reg_addr;
-            req_wdata_q <= reg_wdata;
           end
         end
 
@@ -91,7 +96,6 @@ module reg_port (
             req_q <= 1'b0;
           end else if (ack_sync) begin
             state_q <= CONFIRM;
-            read_data_q <= core_rdata;
           end
         end
 
@@ -125,6 +129,21 @@ module reg_port (
           end
         end
       endcase
+    end
+  end
+
+  // held request and read data
+  // These take no reset, because a cfg reset must not change them while the
+  // core may still serve the request. They are loaded only where a request
+  // starts or its ack arrives, and read only while it is in progress.
+  always @(posedge cfg_clk) begin
+    if (state_q == IDLE && start) begin
+      req_we_q <= reg_we;
+      req_addr_q <= reg_addr;
+      req_wdata_q <= reg_wdata;
+    end
+    if (state_q == REQUEST && ready_sync && ack_sync) begin
+      read_data_q <= core_rdata;
     end
   end
 
