@@ -75,10 +75,11 @@ set_input_delay {*}$core_edge -min 0.0 $test_inputs
 
 # Sign-off holds scan_en and scan_mode low in functional mode, which keeps
 # the clock gates and reset synchronizers out of test. The flow leaves scan_en
-# free, so that the shift paths between scan flops get hold repair. It takes
-# the setup of the enable from the scan_shift mode, and the hold of its paths
-# into the cfg_clk registers, whose delay is given against core_clk, from
-# there too. The flow leaves scan_mode free as well, because repair_design
+# free, so that the shift paths between scan flops get hold repair. Its setup
+# is false here because it is static in functional operation, and so is its
+# hold into the cfg_clk registers, whose delay is given against core_clk.
+# Sign-off times both in the scan_shift mode, where scan_en is free and has
+# its budget. The flow leaves scan_mode free as well, because repair_design
 # skips a constant net: held at 0, its 180 loads stayed on one buf_4 at
 # 5.3 ns of slew. Its paths are bounded to one core_clk period, as a static
 # input into both domains, which leaves the clock gates' test enables

@@ -12,10 +12,10 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# shift mode forces the clock gates on, bypasses the reset synchronizers and
-# selects the scan data input of every flop.
+# shift mode forces the clock gates on and bypasses the reset synchronizers.
+# scan_en stays free, so its paths to the scan-enable pins are timed against
+# its budget below, and both inputs of every scan mux are timed with it.
 set_case_analysis 1 [get_ports scan_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # boundary drive and load
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
