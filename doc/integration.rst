@@ -367,15 +367,16 @@ Resets
 Both resets are active low and asserted asynchronously. They may be asserted
 together or apart, in either order, and released in either order. Each is
 released by edges of its own clock, so that clock must run when the reset
-rises. The core reset's 100 ns covers two ``cfg_clk`` periods, so that the
-cfg side of the register port always sees it. After the core reset rises the
+rises. The core reset's 100 ns covers its two-stage synchronizer with margin,
+and it also clears the register port's cfg-side copy of the core-ready flag
+at once. After the core reset rises the
 block clears its SRAMs for 256 cycles, accepts a sample at the third rising
 edge at the earliest and acknowledges a register access only once the core
 is ready.
 
 The reset ports have no arc in the Liberty views. The constraints bound each
-from its port to its synchronizer to one period of its domain, with the clock
-latency left out. In ``scan_mode`` the synchronizers are bypassed and the
+from its port to its synchronizer, and the core reset also to that flag, to
+one period of its domain, with the clock latency left out. In ``scan_mode`` the synchronizers are bypassed and the
 reset ports reach every flip-flop.
 
 Scan

@@ -181,8 +181,8 @@ All register port signals are sampled and driven at rising edges of
 ``cfg_clk``. The host holds ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable
 from the edge at which ``reg_req`` rises until ``reg_ack`` is seen high. An
 access takes about 5 ``cfg_clk`` cycles plus 4 ``core_clk`` cycles from
-``reg_req`` to ``reg_ack`` while the core runs. ``reg_ack`` falls at the edge
-after ``reg_req`` is seen low, and a new request is accepted once the core's
+``reg_req`` to ``reg_ack`` while the core runs. ``reg_ack`` falls at the first
+``cfg_clk`` edge at which ``reg_req`` is sampled low, and a new request is accepted once the core's
 acknowledge has fallen too.
 
 ``reg_ack`` never rises while ``core_rst_n`` is low or the core's reset
@@ -476,6 +476,21 @@ edge.
      - The commit comes first. The decision and its move use the committed
        ``HOP_LEN`` and ``STAGGER_k`` and the search results found before.
      - ``clear_midstream``
+   * - ``HOP_LEN`` committed at a boundary inside an evaluation
+     - E stays as the ``HOP_LEN`` of the first evaluation hop set it, so the
+       decision always takes a finished search. Its move uses the committed
+       ``HOP_LEN``.
+     - ``clear_midstream`` (second case)
+   * - ``stop`` or ``acquire`` committed at the boundary after a hop whose
+       last window completes a byte or a Barker-13 match
+     - The window still counts as tracked: the byte is written, or the match
+       counted in ``SYNCS``, before the framer ends the packet.
+     - ``settings_midstream`` (second case)
+   * - ``HOP_LEN`` or ``CTRL.elg_enable`` committed while tracking
+     - The last window of the hop before the commit is judged by the hop
+       length and enable of that hop. The new values apply from the first
+       window that ends after the boundary sample.
+     - ``acquire_early``, ``backpressure_truncate`` (second cases)
    * - clear sweep and energy updates
      - The updates are discarded, and windows that started before the clear
        add nothing.
