@@ -23,14 +23,14 @@ The views described here, and every figure below, are those of release 2.0. It
 is a new implementation from the RTL, in which the saturation flag
 (``STATUS[7]``) that release 1.2 added to the routed database is part of the
 sources. The views and figures come from one run of ``make signoff`` from a
-clean checkout of commit 9c69f0d, whose final database has the SHA-256
-checksum ``a270575d49dcd16ebc50a17c5dfab936bf456d7e262a461bfa6bfae92c9dd2f7``.
+clean checkout of commit 31e8cc4, whose final database has the SHA-256
+checksum ``78da5491bd6a3ab50f6e5800897b76b197b4505ece86f5daf544bb1123e2ba8b``.
 The parasitics are those that sign-off extracted from it under the block's
 configuration (``signoff/chubut_fhbb.toml``, named ``chubut_fhbb``), and every
-timing figure below was read with them. Sign-off of that database failed on
-setup alone, where 2 endpoints miss by up to 0.054 ns at the slow corner, and
-the project's clock tree check failed on skew (see Clocks). These views are
-therefore not yet those of a signed-off release.
+timing figure below was read with them. That run signed off the database.
+It gave SIGNOFF PASS, and each of the project's own scripts passed on it,
+among them the clock tree check (see Clocks), the scan shift simulation and
+``make check-views``.
 
 .. list-table::
    :header-rows: 1
@@ -101,10 +101,10 @@ the signal pins lie inside theirs.
 The table is generated from the abstract LEF by ``scripts/views/pin_table.py``
 (``make pin-table``), and ``make check-views`` fails when it no longer matches
 the LEF. Positions are the centre of the pin along its edge, from the die's
-origin. The abstract of release 2.0 is byte for byte that of release 1.2,
-because the floorplan places every port and SRAM from a table written from
-release 1.2's final database (``flow/floorplan_table.tsv``) and builds the
-same supply grid. Each of the 106 signal pins of the LEF was also compared
+origin. The abstract of release 2.0 keeps the pins and straps of release
+1.2, because the floorplan places every port and SRAM from a table written
+from release 1.2's final database (``flow/floorplan_table.tsv``) and builds
+the same supply grid. Each of the 106 signal pins of the LEF was also compared
 with its shape in that table, and all are equal, so the table below is
 unchanged.
 
@@ -252,16 +252,16 @@ either is wider than 5 um.
      - Worst static drop
      - At
    * - ``VDD``
-     - 1.67 mV (0.14%)
-     - ``place19613``, (29.2, 1152.7) um
+     - 1.54 mV (0.13%)
+     - ``input22268``, (23.5, 896.4) um
    * - ``VSS``
      - 0.97 mV (0.08%)
-     - ``place19613``, (29.2, 1149.3) um
+     - ``_178534_``, (95.2, 884.3) um
 
 The figures are sign-off's ``ir`` check of the release 2.0 database, at the
-typical corner and 1.2 V, with the 79.9 mW that its ``power`` check found over
+typical corner and 1.2 V, with the 80.1 mW that its ``power`` check found over
 the bench's sustained workload, about 67 mA. The worst ``VDD`` drop is shared
-by 8 cells of one row near the west edge at y = 1152 um, and the table names
+by 8 cells of one row near the west edge at y = 896 um, and the table names
 one of them. The specification's limit of 3% per rail counts from the chip's
 supply to the cells, and the block's drop adds to the drop of the chip's grid
 at the feed points. The block's share is 0.3% of each rail, which covers its
@@ -293,8 +293,8 @@ registers, and the chip balances its clock against that mean. The mean is
 taken as sign-off takes it, midway between early and late arrival and
 averaged over the registers of the clock. The early and late arrivals are
 those of the register nearest the mean, which the budgets use as their
-reference. Latest and earliest sink are late arrivals over all 8,112 sinks of
-``core_clk`` (8,100 flip-flops and the 12 SRAM clock pins). Every figure
+reference. Latest and earliest sink are late arrivals over all 8,128 sinks of
+``core_clk`` (8,116 flip-flops and the 12 SRAM clock pins). Every figure
 counts from the clock edge at the port through the ``sg13g2_buf_4`` that
 drives it, with the 5% derates.
 
@@ -308,41 +308,41 @@ drives it, with the 5% derates.
      - ``core_clk`` skew
      - ``cfg_clk`` mean (early, late)
    * - slow
-     - 1.602 ns (1.522, 1.682)
-     - 2.238 ns
-     - 1.383 ns
-     - 0.855 ns
-     - 0.517 ns (0.491, 0.543)
+     - 1.706 ns (1.621, 1.791)
+     - 2.016 ns
+     - 1.558 ns
+     - 0.458 ns
+     - 0.504 ns (0.479, 0.530)
    * - typical
-     - 1.063 ns (1.010, 1.116)
-     - 1.567 ns
-     - 0.924 ns
-     - 0.644 ns
-     - 0.320 ns (0.304, 0.336)
+     - 1.124 ns (1.068, 1.180)
+     - 1.337 ns
+     - 1.012 ns
+     - 0.325 ns
+     - 0.313 ns (0.297, 0.328)
    * - fast
-     - 0.749 ns (0.712, 0.787)
-     - 1.152 ns
-     - 0.657 ns
-     - 0.495 ns
-     - 0.210 ns (0.199, 0.220)
+     - 0.787 ns (0.748, 0.826)
+     - 0.937 ns
+     - 0.699 ns
+     - 0.238 ns
+     - 0.206 ns (0.196, 0.217)
 
 The means come from the flat timing that ``make views`` runs at each corner
 (``scripts/views/boundary.tcl``) and equal sign-off's ``clock_latency_ns`` at
 the slow corner. The sinks come from ``scripts/clock_tree_check.tcl`` on the
 release 2.0 database with sign-off's parasitics and the libraries of each
 corner. The skew is computed from the unrounded arrivals. Against the
-specification's limits at the slow corner, the insertion of 2.238 ns is within
-2.7 ns but the skew of 0.855 ns is over 0.6 ns, so
-``scripts/clock_tree_check.tcl`` fails.
+specification's limits at the slow corner, the insertion of 2.016 ns is within
+2.7 ns and the skew of 0.458 ns is within 0.6 ns, so
+``scripts/clock_tree_check.tcl`` passes.
 
 The chip's clock must reach the block's ``core_clk`` pin earlier than the
 registers that exchange data with the block, by the mean insertion of the
-corner (1.602 ns at the slow corner). The Liberty views also carry the
+corner (1.706 ns at the slow corner). The Liberty views also carry the
 insertion as ``min_clock_tree_path`` and ``max_clock_tree_path``, without
-derates, from the earliest and latest register: 1.294 and 2.108 ns at the
-slow corner, 0.865 and 1.478 ns at the typical corner, 0.616 and 1.087 ns at
+derates, from the earliest and latest register: 1.460 and 1.896 ns at the
+slow corner, 0.949 and 1.258 ns at the typical corner, 0.656 and 0.882 ns at
 the fast corner. A tree builder that balances against the latest of these
-runs the block's registers about 0.51 ns early against the budgets at the
+runs the block's registers about 0.19 ns early against the budgets at the
 slow corner.
 
 Resets
@@ -369,15 +369,17 @@ together or apart, in either order, and released in either order. Each is
 released by edges of its own clock, so that clock must run when the reset
 rises. The core reset's 100 ns covers its two-stage synchronizer with margin,
 and it also clears the register port's cfg-side copy of the core-ready flag
-at once. After the core reset rises the
-block clears its SRAMs for 256 cycles, accepts a sample at the third rising
-edge at the earliest and acknowledges a register access only once the core
-is ready.
+at once. After the core reset rises the block clears its SRAMs for 256
+cycles, accepts a sample at the third rising edge at the earliest and
+acknowledges a register access only once the core is ready.
 
 The reset ports have no arc in the Liberty views. The constraints bound each
 from its port to its synchronizer, and the core reset also to that flag, to
-one period of its domain, with the clock latency left out. In ``scan_mode`` the synchronizers are bypassed and the
-reset ports reach every flip-flop.
+one period of its domain, with the clock latency left out. In ``scan_mode``
+the synchronizers are bypassed and the reset ports reach every flip-flop but
+the 41 that take no reset. These are the register port's held request fields
+and read data, which a cfg reset must not change while the core may still
+serve the request.
 
 Scan
 ----
@@ -395,11 +397,11 @@ after placement, and none mixes clocks.
    * - 0 to 6
      - ``scan_in[k]``, ``scan_out[k]``
      - ``core_clk``
-     - 1,013 each
+     - 1,015 each
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
      - ``core_clk``
-     - 1,009
+     - 1,011
    * - 8
      - ``scan_in[8]``, ``scan_out[8]``
      - ``cfg_clk``
@@ -410,10 +412,14 @@ To shift, ``scan_mode`` and ``scan_en`` are held high and both clocks run at
 ports straight to the flip-flops, so both resets must stay high while
 shifting. ``scripts/scan_shift.sh`` shifted all nine chains of the release
 2.0 database with both clocks in phase and found every chain's length and
-data (8,170 scan flip-flops). Scan ports have a budget of 25% of the
+data (8,186 scan flip-flops). Scan ports have a budget of 25% of the
 40 ns period, in and out, against the mean arrival of the chain's clock, and
 the ``scan_shift`` constraints carry the insertion at each corner as the
-functional ones do. In functional operation ``scan_en`` and ``scan_mode``
+functional ones do. ``scan_en`` has the same budget in the ``scan_shift``
+constraints, against the mean arrival of ``core_clk``, and is timed to the
+scan-enable pin of every flip-flop in both domains. Sign-off gives it
+23.261 ns of setup slack at the slow corner and 0.455 ns of hold slack at the
+fast corner. In functional operation ``scan_en`` and ``scan_mode``
 are held low. ``scan_out[k]`` then shows the last flip-flop of its chain and
 toggles with it.
 
@@ -426,7 +432,7 @@ from the clock edge at the block's pin, an input budget grows by the
 insertion and an output budget shrinks by it. The integration constraints
 write them so, with the late insertion in setup and the early one in hold.
 At the slow corner the ADC samples must therefore arrive at the pins within
-2.8 + 1.682 = 4.482 ns of the ``core_clk`` edge at the block's pin.
+2.8 + 1.791 = 4.591 ns of the ``core_clk`` edge at the block's pin.
 
 The slacks below are flat timing of the release 2.0 database as sign-off
 times it (the functional constraints on sign-off's parasitics, one corner a
@@ -446,43 +452,43 @@ for every interface.
    * - ADC samples in (``adc_*``)
      - ``core_clk``
      - 2.8 ns
-     - 2.083 ns (``adc_valid``)
-     - 0.151 ns (``adc_q[5]``)
+     - 2.275 ns (``adc_valid``)
+     - 0.085 ns (``adc_q[2]``)
    * - hop command out (``hop_*``)
      - ``core_clk``
      - 3.1 ns
-     - 1.295 ns (``hop_channel[0]``)
-     - 0.183 ns (``hop_strobe``)
+     - 1.990 ns (``hop_channel[2]``)
+     - 0.242 ns (``hop_channel[5]``)
    * - MAC stream in (``m_axis_tready``)
      - ``core_clk``
      - 3.5 ns
-     - 0.256 ns
-     - 0.177 ns
+     - 0.179 ns
+     - 0.189 ns
    * - MAC stream out
      - ``core_clk``
      - 3.5 ns
-     - 1.506 ns (``m_axis_tdata[3]``)
-     - 0.261 ns (``m_axis_tdata[5]``)
+     - 1.695 ns (``m_axis_tdata[4]``)
+     - 0.226 ns (``m_axis_tdata[3]``)
    * - register port in
      - ``cfg_clk``
      - 10 ns
-     - 11.700 ns (``reg_req``)
-     - 0.135 ns (``reg_we``)
+     - 12.508 ns (``reg_req``)
+     - 0.139 ns (``reg_we``)
    * - register port out
      - ``cfg_clk``
      - 10 ns
-     - 13.410 ns (``reg_rdata[3]``)
-     - 0.242 ns (``reg_ack``)
+     - 13.705 ns (``reg_rdata[3]``)
+     - 0.201 ns (``reg_rdata[6]``)
    * - scan in, functional mode
      - chain's clock
      - 25% of the period
-     - 3.636 ns (``scan_in[7]``)
-     - 0.039 ns (``scan_in[2]``)
+     - 3.571 ns (``scan_in[4]``)
+     - 0.038 ns (``scan_in[1]``)
    * - scan out, functional mode
      - chain's clock
      - 25% of the period
-     - 3.380 ns (``scan_out[7]``)
-     - 0.211 ns (``scan_out[2]``)
+     - 3.327 ns (``scan_out[3]``)
+     - 0.262 ns (``scan_out[2]``)
 
 Timing views
 ------------
@@ -501,10 +507,10 @@ clock uncertainty. The clock-to-output tables stay without derates, indexed by
 the load from 1 fF to 1.2 pF, and take the chip's derate like any other cell.
 The reset inputs carry no arc, and ``scan_en`` and ``scan_mode`` none, as they
 are held low in this mode. An input's capacitance includes the block's own
-wire from the pin to its first cell, up to 51 fF on ``m_axis_tready``. The
+wire from the pin to its first cell, up to 47 fF on ``adc_q[3]``. The
 area is the die's, and the leakage is that of the whole block at the corner:
-72.4 uW slow, 15.8 uW typical and 35.1 uW fast. The views carry no internal
-power, and the block's power over the sustained workload is 79.9 mW at the
+71.0 uW slow, 15.5 uW typical and 34.5 uW fast. The views carry no internal
+power, and the block's power over the sustained workload is 80.1 mW at the
 typical corner. ``VDD`` and ``VSS`` are supply pins.
 
 The integration constraints are the block's own for each mode with the budgets
@@ -538,14 +544,14 @@ single-threaded sessions at a time.
      - Largest difference, views against flat
      - Views optimistic by at most
    * - slow
-     - 0.049 ns (hold of ``scan_in[8]``, pessimistic)
-     - 0.043 ns (setup of ``reg_wdata[11]``)
+     - 0.041 ns (hold of ``reg_addr[6]``, pessimistic)
+     - 0.036 ns (setup of ``reg_addr[6]``)
    * - typical
-     - 0.029 ns
-     - 0.025 ns
+     - 0.024 ns
+     - 0.021 ns
    * - fast
-     - 0.017 ns
      - 0.015 ns
+     - 0.013 ns
 
 The table is from ``scripts/check_views.py`` on the release 2.0 views, as
 ``make check-views`` ran it in the run above. The check passed, and the
@@ -564,8 +570,7 @@ Not covered
 The views have not been through a chip flow, a chip-level DRC or LVS. There is
 no Liberty view of the ``scan_shift`` mode, whose timing needs the netlist,
 the parasitics and the ``scan_shift`` constraints. The drop and power figures
-are at the typical corner only. The run that made these views did not sign
-off, so every figure here must be taken again from the run that does.
+are at the typical corner only.
 
 What the integrator must not do
 -------------------------------
