@@ -30,7 +30,7 @@ searches=0
 updates=0
 overlaps=0
 while read -r args; do
-  name=$(echo "$args" | sed 's#tests/cases/##' | tr -d '+' | tr ' ' ',')
+  name=$(echo "$args" | sed 's#tests/cases/##g' | tr -d '+' | tr ' ' ',')
   log=$build/$name.log
   timeout 300 "$build/obj/bench" +verilator+seed+1 $args +period_ns=6.944 >"$log" 2>&1 || true
   lines=$(grep -c '^search_update_check: .* searches' "$log" || true)
