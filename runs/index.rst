@@ -469,3 +469,23 @@ use ideal clocks and placement parasitics, before timing repair.
      - not run
      - 
      - ``power_recovery.rst``
+   * - release candidate before the RTL mends
+     - 14a8e9f, clean checkout
+     - sign-off (PASS), own scripts (PASS), views; no release run
+     - +0.004
+     - 0.00
+     - +0.023
+     - 0
+     - 0
+     - 1,128,277 (72,581 cells)
+     - ``rtl_repairs.rst``
+   * - release 2.0 release run, repaired RTL
+     - 31e8cc4, clean checkout
+     - sign-off (PASS), own scripts (PASS), views, release run
+     - +0.042
+     - 0.00
+     - +0.024
+     - 0
+     - 0
+     - 1,118,097 (72,033 cells)
+     - ``rtl_repairs.rst``

@@ -395,6 +395,13 @@ sinks then lay from 1.515 to 2.045 ns (0.530 ns) with the new net
 unannotated. The earliest sink is then lane 4's SRAM ``A_CLK``, which the
 launch rule leaves.
 
+A clean run of the same flow, ``make signoff NUM_CORES=8
+SIGNOFF_FLAGS=--record`` of 14a8e9f, repeated trial I's figures exactly
+(setup +0.004447 ns, fast hold +0.0234 ns, 80.372 mW, skew 0.534 ns) and
+gave SIGNOFF PASS with every own script passing. Its RTL was then
+superseded by the mends of ``rtl_repairs.rst``, whose clean run is the
+release.
+
 Electrical
 ----------
 

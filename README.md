@@ -12,44 +12,16 @@ block from its own 40 MHz clock.
 
 ![routed design](runs/images/6_final.jpg)
 
-Release 2.0 is a new implementation of the design with the saturation flag
-`STATUS[7]` of release 1.2 rolled into the sources, built for lower power.
-It is **not signed off**. Its release run, `make signoff NUM_CORES=8
-SIGNOFF_FLAGS=--record` on a clean clone of commit 9c69f0d with an empty
-`build/`, met both power goals (79.9 mW over the workload, 14.0 mW of it in
-the clock network, against 93.7 and 24.0 mW for release 1.2), but sign-off
-failed on setup (-0.054 ns on 2 endpoints) and the clock-tree script read
-0.855 ns of skew against the 0.6 ns limit. Every other check of sign-off
-passed, and so did the scan shift, TopMetal2, loop slack and unloaded-cell
-scripts and the views' check. Both misses stood in `signoff/pending` after
-that run (they stand under Open items below). An
-earlier run of cca271c, without the repair stage's useful skew, missed setup
-by 0.191 ns on 6 endpoints.
-
-Since that run the clock tree stage and the repair stage changed (commits
-25439b4 to 686e29f, `runs/power_recovery.rst`, section "Skew and setup after
-the 9c69f0d run"): a gate's registers in the other logic band hang on a
-buffer in the nearest channel, the balance target is 0.33 ns, and the repair
-stage holds skew over every sink to 0.55 ns on the extracted parasitics,
-bounds useful skew by that window, lets scan inputs take hold repair, and
-advances a failing path's launch where its capture can take no more delay.
-Chained trials of those stages from the cca271c placement read 0.534 ns of
-skew after routing and repair, and setup went from -0.06 ns to met as the
-steps were added. The clean run of 166bccc stopped in round 2 of its repair
-stage, where OpenSTA stopped (signal 6) in the launch step, so it has no
-sign-off; commit 686e29f changes the order that stopped it, and its repair
-stage on that run's routed database met setup in five rounds in the flow's
-report, with hold +0.023 ns at the fast corner and the clock-tree script
-passing at 0.534 ns of skew and 2.039 ns of insertion (trial I). Sign-off's
-slack, power, clocks and electrical checks alone (`--only`, no sign-off) on
-that database passed: setup +0.004 ns, fast hold +0.023 ns, 80.4 mW with
-14.5 mW in the clock network, worst transition 1.389 ns of 1.39 ns; the
-loop-slack (worst lane 4, +0.241 ns), scan-shift, unloaded-cell and
-TopMetal2 scripts passed on it, and a full `signoff run` on it failed only
-`record` (one endpoint count against the 9c69f0d record), with 28 checks
-passed, DRC and LVS among them. No clean run of
-the current flow has reached sign-off, so none of its figures is in the
-table below, and the 9c69f0d run's misses stand in `signoff/pending`.
+Release 2.0 is a new implementation of the design, built for lower power,
+with the saturation flag `STATUS[7]` of release 1.2 rolled into the sources
+and four RTL faults and one constraint fault of release 1.2 mended. It is
+**signed off**: `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` on a
+clean clone of commit 31e8cc4 with an empty `build/` gave SIGNOFF PASS, every
+project script passed, and `signoff run --release` passed on its database.
+The make run took 153 min on 8 threads and the release run 18 min. Its
+record is `runs/rtl_repairs.rst`, and the figures below come from that run.
+Later commits change only documents, run records and the log names of the
+search-update check.
 
 Releases 1.2 and 1.1 are signed off. `make signoff NUM_CORES=8` on a clean
 checkout of commit e4b0129 rebuilds both exactly (release 1.1 to GDS, then
@@ -58,101 +30,104 @@ records are kept below as history.
 
 ## Targets and results
 
-Figures come from the 9c69f0d run (`runs/power_recovery.rst`), with
-sign-off's parasitics, unless the row says otherwise. Release 1.2's figures
-are those of the e4b0129 run.
+Figures come from the 31e8cc4 run (`runs/rtl_repairs.rst`), with sign-off's
+parasitics, unless the row says otherwise. Release 1.2's figures are those
+of the e4b0129 run.
 
 | Target (the specification's) | Limit | Release 2.0 | Release 1.2 | Run |
 |---|---|---|---|---|
-| power over the workload, typical corner | at most 90.0 mW | **79.9 mW** | 93.7 mW | signoff, `power`, `goals` |
-| clock network power | at most 20.0 mW | **14.0 mW** | 24.0 mW | signoff, `power`, `goals` |
-| setup, slow corner | slack >= 0 | **-0.054 ns** on 2 endpoints (lane 2 `mult_yq_q[1]` to `prod_yq_low_q[14]`) | +0.010 ns | signoff, `slack` |
-| hold, every corner | slack >= 0 | +0.120 / +0.087 / +0.022 ns (slow, typical, fast) | +0.139 / +0.051 / +0.008 ns | signoff, `slack` |
-| accumulate loop, every lane | setup met, no exception | met, worst +0.263 ns (lane 4) | +0.057 ns (lane 4) | `scripts/loop_slack.tcl` |
-| core_clk insertion / skew | 2.7 ns / 0.6 ns | 2.238 ns / **0.855 ns** over 8,112 sinks | 1.898 / 0.513 ns | `scripts/clock_tree_check.tcl` |
-| clock-pin slew, typical corner | 150 ps | 80.1 ps | 86.2 ps | signoff, `clocks` |
-| transition | 1.39 ns, both modes | met, worst 1.343 ns | 2.428 ns (Liberty limit then) | signoff, `electrical`, `sdc`; `make electrical-worst` |
-| capacitance | Liberty limits, 10% repair margin | met, worst 70.3% of its limit | 99.7% | signoff, `electrical`; `make electrical-worst` |
+| power over the workload, typical corner | at most 90.0 mW | 80.1 mW | 93.7 mW | signoff, `power`, `goals` |
+| clock network power | at most 20.0 mW | 14.3 mW | 24.0 mW | signoff, `power`, `goals` |
+| setup, slow corner | slack >= 0 | +0.042 ns (lane 5 `end_stage_q[9]` to `mag_q[13]`) | +0.010 ns | signoff, `slack` |
+| hold, every corner | slack >= 0 | +0.130 / +0.081 / +0.024 ns (slow, typical, fast) | +0.139 / +0.051 / +0.008 ns | signoff, `slack` |
+| accumulate loop, every lane | setup met, no exception | met, worst +0.185 ns (lane 4) | +0.057 ns (lane 4) | `scripts/loop_slack.tcl` |
+| core_clk insertion / skew | 2.7 ns / 0.6 ns | 2.016 / 0.458 ns over 8,128 sinks | 1.898 / 0.513 ns | `scripts/clock_tree_check.tcl` |
+| clock-pin slew, typical corner | 150 ps | 85.2 ps | 86.2 ps | signoff, `clocks` |
+| transition | 1.39 ns, both modes | met, worst 1.386 ns | 2.428 ns (Liberty limit then) | signoff, `electrical`, `sdc`; `make electrical-worst` |
+| capacitance | Liberty limits, 10% repair margin | met, worst 73.1% of its limit | 99.7% | signoff, `electrical`; `make electrical-worst` |
 | antenna | ratio 200 | 0 nets over | 0 | signoff, `antenna` |
-| static IR drop per rail | 3% | 0.14% | 0.21% | signoff, `ir` |
-| port budgets | 2.8 / 3.1 / 3.5 / 10 ns | met; port skew 0.275 ns | 0.284 ns | signoff, `clocks` |
-| cell count | about 32,000 (ceiling 64,000) | 59,422 logic cells; 72,656 placed | 59,505; 72,985 | signoff, `size` |
+| static IR drop per rail | 3% | 0.13% | 0.21% | signoff, `ir` |
+| port budgets | 2.8 / 3.1 / 3.5 / 10 ns | met; port skew 0.222 ns | 0.284 ns | signoff, `clocks` |
+| scan port budgets in `scan_shift` | 25% of 40 ns | met; `scan_en` setup +23.261 ns, hold +0.455 ns | `scan_en` not timed | signoff, `slack` |
+| cell count | about 32,000 (ceiling 64,000) | 59,570 logic cells; 72,033 placed | 59,505; 72,985 | signoff, `size` |
 | outline | 3,147,000 to 3,148,500 um2, 3:2 | 2172.96 x 1448.64 um, ports and SRAMs as release 1.2 | same | signoff, `goals`; `make check-floorplan` |
-| starting utilization | 52% | 52.53% | 52.59% | `make check-floorplan` |
-| cells without a load | none but ties, fill, decaps, diodes | none of 70,792 | 648 | `make check-unloaded` |
+| starting utilization | 52% | 52.59% | 52.59% | `make check-floorplan` |
+| cells without a load | none but ties, fill, decaps, diodes | none of 70,065 | 648 | `make check-unloaded` |
 | sustained throughput | 100% of samples | 100% | 100% | signoff, `bench` |
 | bit-exact against the model | every run | 16 of 16 items, on RTL and netlists | same | signoff, `bench`, `gatesim` |
-| coverage | 90% lines and branches | 100% lines, 99.64% branches | 100 / 99.64% | signoff, `coverage` |
+| coverage | 90% lines and branches | 100% lines, 99.65% branches | 100 / 99.64% | signoff, `coverage` |
 | mutants | 85% all, 70% control | 86.7% (26 of 30), 85% (17 of 20) | 90%, 90% | signoff, `mutants` |
 | equivalence, LVS, gate-level simulation, DRC | clean | pass, 0 DRC markers | pass | signoff |
-| scan chains | 9 chains shift | 9 of 9, 8,170 scan flops | 9 of 9 | `scripts/scan_shift.sh` |
+| scan chains | 9 chains shift | 9 of 9, 8,186 scan flops | 9 of 9 | `scripts/scan_shift.sh` |
 | TopMetal2 free | no shape | none | none | `scripts/check_topmetal2.py` |
 
 Power by part (sign-off's per-instance power, `make power-parts`):
 
 | Part | Release 2.0 | Release 1.2 |
 |---|---|---|
-| leaf buffers | 7.45 mW (615, `sg13g2_buf_4`) | 12.41 mW (678, `sg13g2_buf_8`) |
-| inner tree buffers | 2.79 mW | 4.30 mW |
-| balance buffers | 0.15 mW (61) | 3.09 mW (694) |
+| leaf buffers | 7.49 mW (614, `sg13g2_buf_4`) | 12.41 mW (678, `sg13g2_buf_8`) |
+| inner tree buffers | 2.73 mW | 4.30 mW |
+| balance buffers | 0.54 mW (139) | 3.09 mW (694) |
 | dummy loads of the tree builder | none | 0.96 mW (287) |
-| root, spines, taps, feeders, splits, cfg_clk tree, useful-skew buffers | 1.18 mW | 1.33 mW |
-| clock gates and gated subtrees | 2.48 mW (120 gates) | 1.94 mW (111 gates) |
-| registers, clock pins | 24.86 mW | 28.88 mW |
-| registers, the rest | 7.76 mW | 7.75 mW |
+| root, spines, taps, feeders, splits, cfg_clk tree | 1.11 mW | 1.33 mW |
+| clock gates and gated subtrees | 2.42 mW (120 gates) | 1.94 mW (111 gates) |
+| registers, clock pins | 24.96 mW | 28.88 mW |
+| registers, the rest | 7.74 mW | 7.75 mW |
 | SRAMs | 22.49 mW | 22.49 mW |
-| combinational logic and delay cells | 10.76 mW | 10.56 mW |
-| total | 79.92 mW | 93.71 mW |
+| combinational logic and delay cells | 10.58 mW | 10.56 mW |
+| total | 80.05 mW | 93.71 mW |
 
 ## Release 2.0
 
-Release 2.0 changes the implementation, not the function: the bench of
-release 1.2 is locked and passes unchanged, and every changed RTL module is
-proved equivalent to its release 1.2 source in `make proofs`.
+Release 2.0 changes the implementation of release 1.2 and mends five of its
+faults. The bench keeps every run and check of release 1.2 and adds the
+tests of the mends. Every module changed for power is proved equivalent to
+its release 1.2 source in `make proofs`, where `peak_select`'s proof first
+applies the mend of the evaluation length to that source
+(`formal/peak_select_release.patch`).
 
 - The release 1.2 patch is applied to the RTL, model, case generator, case
   and bench, and `eco/` and the ECO configuration are gone.
 - Clock tree (`flow/clock_tree.tcl`): tree buffers sized to their load,
   balance delay ahead of the highest subtree that can take it, no dummy
   loads, gates hung on their nearest tap through feeder buffers, gated trees
-  in compact groups, and SRAM clocks one stage ahead of the lane registers,
-  which took the loop's worst lane from +0.057 to +0.263 ns.
+  in compact groups split by logic band, a balance target of 0.33 ns, and
+  SRAM clocks one stage ahead of the lane registers.
+- Repair stage (`flow/eco.tcl`): skew held to 0.55 ns on the extracted
+  parasitics, useful skew bounded by that window, and a failing path's
+  launch advanced where its capture can take no more delay
+  (`runs/power_recovery.rst`).
 - Clock gates on idle registers: the lane's slot registers, the output ring,
   the peak merge registers and the stagger shadows (663 flops), from the
   baseline's register loads (`runs/power_baseline.rst`).
 - Cells without a load go: three never-read bits of the peak compare, and
   the dead logic that synthesis leaves at kept nets (`make check-unloaded`).
-- Constraints: a design-wide transition limit of 1.39 ns in both modes; the
-  routed repair leaves every driver at 90% of its capacitance limit or less,
-  and delays the clock leaf of a failing setup endpoint where its own paths
-  have slack.
+- Constraints: a design-wide transition limit of 1.39 ns in both modes;
+  the routed repair leaves every driver at 90% of its capacitance limit or
+  less. `scan_en` is timed in the `scan_shift` mode against its budget.
+- RTL mends (`runs/rtl_repairs.rst`): the number of evaluation hops is fixed
+  when `EVAL` is entered, so a decision always takes a finished search; the
+  tracked lane's last window of a hop is judged by the state and settings of
+  that hop, whatever the sample spacing; the core reset clears the register
+  port's copy of the core-ready flag at once, so no `reg_ack` rises during a
+  core reset; and the held request fields take no reset, so a cfg reset
+  cannot tear a request.
 - Floorplan: ports and SRAMs are placed from `flow/floorplan_table.tsv`,
   written from release 1.2's database, and `make check-floorplan` compares
   them with it.
-- Records: `runs/power_baseline.rst`, `runs/power_recovery.rst`; review rows
-  P1 to P5 in `doc/design_review.rst`.
+- Records: `runs/power_baseline.rst`, `runs/power_recovery.rst`,
+  `runs/rtl_repairs.rst`; review rows P1 to P5 in `doc/design_review.rst`.
 
 ## Open items
 
-- In the 9c69f0d run setup misses by 0.054 ns on two product registers of
-  lane 2, and skew over every sink is 0.855 ns against 0.6 ns (gated trees
-  whose registers lie in both logic bands cross the SRAM rows through the
-  channels, at up to 2.5 times the wire that the tree stage estimates).
-  The current flow's stages answer both in trials only
-  (`runs/power_recovery.rst`); a clean run of it has not yet reached
-  sign-off.
-- `signoff run --release` was not run, because sign-off failed.
-- Next step: `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` on a clean
-  clone of the current flow, with `signoff/pending` emptied at its commit,
-  and `signoff run --release` on its database (about 3 h 40 min in all).
-- In trial I the worst transition is 1.389 ns against the 1.39 ns limit, a
-  repair-tree input with no margin left, and the setup margin is +0.004 ns.
+- Thin margins of the signed-off run: the worst transition is 1.386 ns of
+  1.39 ns (a repair-tree input) and setup +0.042 ns.
 - A clock net that the router detours at a channel mouth is compensated in
   the repair stage (its driver sized up), not avoided at the tree stage.
-- Mutants: two new survivors in `corr_lane` (`window_slot_q[4]` stuck at 0,
-  `window_track_q`'s load condition inverted) also survive on release 1.2's
-  RTL; the locked bench cannot change in this release, so they stand as
-  weaknesses (`doc/verification.rst`).
+- Mutants: survivors in `corr_lane` (`window_slot_q[4]` stuck at 0,
+  `window_track_q`'s load condition inverted) stand as bench weaknesses
+  (`doc/verification.rst`). The `reg_port` survivor (`~ack_sync` stuck at
+  0 in `core_lost`) is proved to change no output in `make proofs`.
 - The search and peak registers of `accum_threshold` (546 flops, about
   3.7 mW) and the framer's counters are not gated yet.
 - The rebuild of the rolled-in RTL at release 1.2's settings drew 114.1 mW
@@ -234,13 +209,14 @@ kit in `$PDK_ROOT`. The model and its generator need only Python 3.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks: model self-test, cases current, signoff lock, design, bench, mutants and coverage, the four-state simulation, the proofs, the flow through global placement, the floorplan check and `signoff --early` |
+| `make ci` | the landing checks: model self-test, cases current, signoff lock, design, bench, mutants and coverage, the four-state simulation, the register-port crossing test, the proofs, the flow through global placement, the floorplan check and `signoff --early` |
 | `make place` | synthesis, scan replacement, floorplan, power grid, placement and scan stitching into `build/flow/` |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make model-check` | the model's self-checks and a check that `tests/cases/` matches the generator |
 | `make fourstate` | four-state Icarus simulation: no control output unknown after reset |
+| `make crossing` | Icarus simulation of the register port with unequal delays on the request fields and a cfg reset just before the core serves a write |
 | `make proofs` | equivalence proofs of the surviving mutants (SBY), the bench check of their one assumption, and the equivalence of each module changed in release 2.0 with its release 1.2 source |
-| `make signoff` | everything above, then the clock tree, routing, the routed-database repair, GDS, the signoff command, the project's own scripts and the hand-off views (about two and three quarter hours on 8 threads); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | everything above, then the clock tree, routing, the routed-database repair, GDS, the signoff command, the project's own scripts and the hand-off views (about two and a half hours on 8 threads); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make views`, `make check-views` | the hand-off views of `doc/integration.rst` from the final database, and their check |
 | `make check-unloaded` | no cell without a load in the final database |
 | `make power-parts`, `make electrical-worst` | sign-off's power summed by part, and the ten worst transitions and loads at the slow corner |
