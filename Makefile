@@ -82,7 +82,7 @@ $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/clock_tree.sum
 	$(call run,clock_tree)
 
 # routing
-$(FLOW_DIR)/route.sum: flow/route.tcl flow/layer_rc.tcl $(FLOW_DIR)/4_cts.odb flow/load.tcl flow/config.mk $(SDC_FILE) FORCE
+$(FLOW_DIR)/route.sum: flow/route.tcl flow/antenna.tcl flow/layer_rc.tcl $(FLOW_DIR)/4_cts.odb flow/load.tcl flow/config.mk $(SDC_FILE) FORCE
 	@$(STAMP)
 
 $(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/route.sum
@@ -104,7 +104,7 @@ $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/eco.sum
 	CORNERS="$(ECO_CORNERS)" $(call run,eco)
 
 # final database, netlist and GDS
-$(FLOW_DIR)/finish.sum: flow/finish.tcl $(FLOW_DIR)/5_3_eco.odb flow/load.tcl flow/config.mk $(SDC_FILE) FORCE
+$(FLOW_DIR)/finish.sum: flow/finish.tcl flow/antenna.tcl $(FLOW_DIR)/5_3_eco.odb flow/load.tcl flow/config.mk $(SDC_FILE) FORCE
 	@$(STAMP)
 
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/finish.sum

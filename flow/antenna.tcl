@@ -39,6 +39,140 @@ proc antenna_pass {report tag} {
   detailed_route -output_drc $::env(FLOW_DIR)/reports/${tag}_drc.rpt -droute_end_iter 64 -verbose 1
 }
 
+# The SRAM's abstract shows neither its own wire nor the gates inside it, and
+# a driver inside it protects a gate only through its own metal, so nets
+# across its edge can break the rule in the GDS while check_antennas passes.
+# Each SRAM input, and each gate that an SRAM output drives, therefore gets a
+# diode of its own in the free sites beside it. A pin that already has one
+# within MACRO_DIODE_REACH keeps it, so the step can run again after repair.
+proc macro_diodes {} {
+  set block [ord::get_db_block]
+  set reach [expr {$::env(MACRO_DIODE_REACH) * [$block getDbUnitsPerMicron]}]
+  set sites [occupied_sites]
+  set claimed [dict create]
+  set added 0
+  set kept 0
+  set missed {}
+  foreach target [macro_diode_pins] {
+    set net [$target getNet]
+    lassign [$target getAvgXY] found pin_x pin_y
+    set diode [diode_beside $net $pin_x $pin_y $reach $claimed]
+    if {$diode eq ""} {
+      set diode [add_diode $net $pin_x $pin_y sites]
+      if {$diode eq ""} {
+        lappend missed [pin_name $target]
+        continue
+      }
+      incr added
+    } else {
+      incr kept
+    }
+    dict set claimed $diode 1
+  }
+  puts "antennas: $added diodes added beside SRAM pins and the gates behind SRAM outputs, $kept kept"
+  if {[llength $missed]} {
+    error "antennas: no free site for a diode beside [llength $missed] pins, [lrange $missed 0 9]"
+  }
+}
+
+# every such pin has a diode of its own within reach
+proc check_macro_diodes {} {
+  set block [ord::get_db_block]
+  set reach [expr {$::env(MACRO_DIODE_REACH) * [$block getDbUnitsPerMicron]}]
+  set claimed [dict create]
+  set missed {}
+  set pins [macro_diode_pins]
+  foreach target $pins {
+    lassign [$target getAvgXY] found pin_x pin_y
+    set diode [diode_beside [$target getNet] $pin_x $pin_y $reach $claimed]
+    if {$diode eq ""} {
+      lappend missed [pin_name $target]
+    } else {
+      dict set claimed $diode 1
+    }
+  }
+  puts "antennas: [expr {[llength $pins] - [llength $missed]}] of [llength $pins] SRAM pins and gates behind SRAM outputs have a diode beside them"
+  if {[llength $missed]} {
+    error "antennas: [llength $missed] pins without a diode beside them, [lrange $missed 0 9]"
+  }
+}
+
+# SRAM inputs, and the gates on SRAM outputs
+proc macro_diode_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      set type [[$iterm getMTerm] getIoType]
+      if {$type eq "INPUT"} {
+        lappend pins $iterm
+      } elseif {$type eq "OUTPUT"} {
+        foreach load [$net getITerms] {
+          set master [[$load getInst] getMaster]
+          if {[$load isInputSignal] && ![$master isBlock] && [$master getName] ne $::env(ANTENNA_DIODE)} {
+            lappend pins $load
+          }
+        }
+      }
+    }
+  }
+  foreach pin $pins {
+    if {![lindex [$pin getAvgXY] 0]} {
+      error "antennas: pin [pin_name $pin] has no shape"
+    }
+  }
+  return $pins
+}
+
+proc pin_name {iterm} {
+  return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+# an unclaimed diode of the net within reach of a pin
+proc diode_beside {net pin_x pin_y reach claimed} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] ne $::env(ANTENNA_DIODE) || [dict exists $claimed [$inst getName]]} continue
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x - $pin_x) + abs($y - $pin_y) <= $reach} {
+      return [$inst getName]
+    }
+  }
+  return ""
+}
+
+proc add_diode {net pin_x pin_y sites_name} {
+  upvar 1 $sites_name sites
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(ANTENNA_DIODE)]
+  set site {}
+  foreach {rows reach} [list 2 20 6 $::env(MACRO_DIODE_REACH)] {
+    set site [free_site $sites $pin_x $pin_y [$master getWidth] $rows [expr {$reach * [$block getDbUnitsPerMicron]}]]
+    if {$site ne {}} break
+  }
+  if {$site eq {}} {
+    return ""
+  }
+  lassign $site cost x y orient index
+  global macro_diode_count
+  if {![info exists macro_diode_count]} {
+    set macro_diode_count 0
+  }
+  while {[$block findInst macro_diode_$macro_diode_count] ne "NULL"} {
+    incr macro_diode_count
+  }
+  set name macro_diode_$macro_diode_count
+  set diode [odb::dbInst_create $block $master $name]
+  $diode setOrient $orient
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect $net
+  dict lappend sites $index [list $x [expr {$x + [$master getWidth]}]]
+  return $name
+}
+
 # failing pins by net, each with the first layer on which it fails
 proc antenna_violations {report} {
   set violations {}
@@ -157,7 +291,12 @@ proc free_site {sites pin_x pin_y width rows reach} {
     set step [[$row getSite] getWidth]
     set first [expr {max([$box xMin], $pin_x - $reach)}]
     set first [expr {[$box xMin] + (($first - [$box xMin] + $step - 1) / $step) * $step}]
-    for {set x $first} {$x + $width <= min([$box xMax], $pin_x + $reach)} {incr x $step} {
+    set last [expr {min([$box xMax], $pin_x + $reach)}]
+    set taken [lmap span $taken {
+      if {[lindex $span 1] <= $first || [lindex $span 0] >= $last} continue
+      set span
+    }]
+    for {set x $first} {$x + $width <= $last} {incr x $step} {
       set free 1
       foreach span $taken {
         if {[lindex $span 0] < $x + $width && [lindex $span 1] > $x} {

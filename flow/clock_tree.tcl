@@ -394,7 +394,8 @@ puts "clock tree: [llength $gate_pins] clock gates on the taps, $feeder_count fe
 # cells inside the loop pay for at almost three times their delay at the
 # slow corner. On a leaf beside the registers, lane 4's SRAM clock came
 # 0.19 ns after the loop's launch at the fast corner, and the loop missed
-# setup by 0.69 ns after the tree.
+# setup by 0.69 ns after the tree. Each pin takes two of the net's loads,
+# because the routing stage gives it an antenna diode of its own.
 set leaves {}
 foreach inst [$block getInsts] {
   if {![string match clkbuf_leaf_*clock_tap_* [$inst getName]]} continue
@@ -408,7 +409,7 @@ foreach pin $sram_pins {
   set best ""
   set distance 1e18
   foreach net $leaves {
-    if {[load_count $net] >= $::env(CTS_CLUSTER_SIZE)} continue
+    if {[load_count $net] + 2 > $::env(CTS_CLUSTER_SIZE)} continue
     lassign [[[$net getFirstOutput] getInst] getLocation] leaf_x leaf_y
     set gap [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
     if {$gap < $distance} {

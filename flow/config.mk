@@ -100,6 +100,8 @@ export HOLD_SLACK_MARGIN = 0.05
 export MIN_CLOCK_ROUTING_LAYER = Metal4
 export ROUTING_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 export ANTENNA_DIODE = sg13g2_antennanp
+# farthest diode that counts as beside an SRAM pin or a gate behind an output
+export MACRO_DIODE_REACH = 60
 export ANTENNA_PASSES = 5
 # repair at global route leaves room for the detours of detailed routing
 export ROUTE_SLEW_MARGIN = 20

@@ -783,6 +783,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
       -skip_buffering -skip_gate_cloning -skip_buffer_removal
   }
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  macro_diodes
 
   # only new and resized cells are legalized
   foreach inst [$block getInsts] {

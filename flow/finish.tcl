@@ -1,8 +1,10 @@
 source flow/load.tcl
+source flow/antenna.tcl
 
 load_database 5_3_eco.odb
 set ::clock_tree_built 1
 read_constraints
+check_macro_diodes
 
 # Database, DEF and netlist are written before extraction, which drops the
 # detailed router's patches from the database.

@@ -64,6 +64,14 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
 check_placement -verbose
 
+# diodes beside the SRAM pins and the gates behind SRAM outputs
+global_route -start_incremental
+macro_diodes
+global_connect
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_macro_diodes.rpt
+check_placement -verbose
+
 # Antennas get diodes only. With jumpers as well, the Metal5 trunk and spines
 # came out of detailed routing open.
 repair_antennas $::env(ANTENNA_DIODE) -iterations 5 -ratio_margin 30 -diode_only
