@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# usage: scripts/antenna_gds.sh [--kit] GDS TOP_CELL OUTPUT_FOLDER
+# usage: scripts/antenna_gds.sh GDS TOP_CELL OUTPUT_FOLDER
 # exit 0 without markers, 1 with markers, 2 when the check could not run
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -9,12 +9,7 @@ fail() {
   exit 2
 }
 
-deck_kind=strict
-if [ "${1:-}" = --kit ]; then
-  deck_kind=kit
-  shift
-fi
-[ $# -eq 3 ] || fail "usage: scripts/antenna_gds.sh [--kit] GDS TOP_CELL OUTPUT_FOLDER"
+[ $# -eq 3 ] || fail "usage: scripts/antenna_gds.sh GDS TOP_CELL OUTPUT_FOLDER"
 [ -s "$1" ] || fail "no GDS at $1"
 gds=$(realpath "$1")
 top=$2
@@ -38,24 +33,21 @@ time_limit=${ANTENNA_TIMEOUT:-10800}
 # layer joins it, and has_diode is held at 0, so every step is judged against
 # the Ant.b and Ant.d limits. The copy is made here because no kit file may
 # be kept in the repository.
-deck=$rule_decks/antenna.drc
-if [ $deck_kind = strict ]; then
-  deck=$out/strict.drc
-  D=$rule_decks
-  sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
-    -e "s|^ *script_dir = .*|script_dir = '$D'|" "$D/antenna.drc" >"$deck" || fail "cannot write $deck"
-  for edit in "{ \"d\" => diode, var =>" "area(d) > 0.16 ? 0 : area(#{var}) / area" \
-      "put('has_diode', 0)" "script_dir = '$D'"; do
-    grep -qF "$edit" "$deck" || fail "the kit's antenna.drc has changed, '$edit' is missing from the strict copy"
-  done
-fi
+deck=$out/strict.drc
+D=$rule_decks
+sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+  -e "s|^ *script_dir = .*|script_dir = '$D'|" "$D/antenna.drc" >"$deck" || fail "cannot write $deck"
+for edit in "{ \"d\" => diode, var =>" "area(d) > 0.16 ? 0 : area(#{var}) / area" \
+    "put('has_diode', 0)" "script_dir = '$D'"; do
+  grep -qF "$edit" "$deck" || fail "the kit's antenna.drc has changed, '$edit' is missing from the strict copy"
+done
 
 # deck run
 # The deck resolves a relative report path against the GDS folder, so every
 # path given to it is absolute.
 report=$out/antenna.lyrdb
 rm -f "$report"
-echo "antenna-gds: $deck_kind deck on $gds ($top), $threads threads"
+echo "antenna-gds: strict deck on $gds ($top), $threads threads"
 start=$SECONDS
 timeout "$time_limit" "$klayout" -b -r "$deck" -rd input="$gds" -rd topcell="$top" \
   -rd report="$report" -rd log="$out/antenna.log" -rd threads="$threads" -rd run_mode=deep \

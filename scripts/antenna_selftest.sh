@@ -42,8 +42,6 @@ expect diode_metal2 0 '^antenna-gds: 0 markers$' \
   scripts/antenna_gds.sh "$cases/diode_metal2.gds" diode_metal2 "$build/diode_metal2"
 expect diode_metal3_jog 1 '^Ant\.b +Metal2 +sum_m1_m2' \
   scripts/antenna_gds.sh "$cases/diode_metal3_jog.gds" diode_metal3_jog "$build/diode_metal3_jog"
-expect diode_metal3_jog_kit_deck 0 '^antenna-gds: 0 markers$' \
-  scripts/antenna_gds.sh --kit "$cases/diode_metal3_jog.gds" diode_metal3_jog "$build/diode_metal3_jog_kit_deck"
 expect block_open_gate 1 'in block .*, 2 placements$' \
   scripts/antenna_gds.sh "$cases/block_open_gate.gds" block_open_gate "$build/block_open_gate"
 
