@@ -131,6 +131,7 @@ signoff: final
 	SPEF=$$(ls $(SIGNOFF_OUT)/parasitics/slow*.spef 2>/dev/null | head -1) $(MAKE) clock-tree-check || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) topmetal2 || status=1; \
+	$(MAKE) antenna-gds || status=1; \
 	$(MAKE) loop-slack || status=1; \
 	$(MAKE) check-unloaded || status=1; \
 	$(MAKE) views PARASITICS_FROM=$(SIGNOFF_OUT)/parasitics || status=1; \

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# landing checks: model, bench and mutants, flow through global placement, early sign-off
+# landing checks: model, bench and mutants, antenna check cases, flow through global placement, early sign-off
 set -u
 cd "$(dirname "$0")/.."
 
@@ -45,6 +45,7 @@ step signoff_function signoff_verdict "$out/signoff_function.txt" \
 
 step fourstate scripts/fourstate.sh
 step crossing scripts/crossing.sh
+step antenna_selftest make antenna-selftest
 step proofs make proofs
 
 # flow through global placement
