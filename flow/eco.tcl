@@ -47,9 +47,15 @@ proc dont_use {cell} {
   return 0
 }
 
-# names in timing reports carry no escapes
+# Names in timing reports carry no escapes. The instance name takes them
+# back, and the pin name, which is a bus bit on an SRAM, stays as it is.
 proc find_iterm {name} {
-  return [[ord::get_db_block] findITerm [string map {[ \\[ ] \\]} $name]]
+  set split [string last / $name]
+  set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} [string range $name 0 [expr {$split - 1}]]]]
+  if {$inst eq "NULL"} {
+    return NULL
+  }
+  return [$inst findITerm [string range $name [expr {$split + 1}] end]]
 }
 
 # A driver without parasitics is expected only where its output has no load:
@@ -235,14 +241,25 @@ proc electrical_pins {} {
 
 # Drivers whose load is over 90% of their capacitance limit at any corner,
 # so that repair leaves a 10% margin for the wires that later rounds move.
-# Every Liberty limit of the kit is 0.3 pF or more, so only nets over
-# 0.27 pF are read pin by pin.
+# Every standard cell limit of the kit is 0.3 pF or more, so only nets over
+# 0.27 pF and the SRAM outputs, whose limit is 64 fF at the slow corner, are
+# read pin by pin.
 proc margin_pins {} {
+  set outputs [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        dict set outputs [[$iterm getNet] getName] 1
+      }
+    }
+  }
   set pins {}
   foreach corner $::env(CORNERS) {
     set scene [sta::find_scene $corner]
     foreach net [get_nets *] {
-      if {[$net capacitance $scene max] <= 0.27e-12} continue
+      if {[$net capacitance $scene max] <= 0.27e-12
+          && ![dict exists $outputs [[sta::sta_to_db_net $net] getName]]} continue
       utl::redirectStringBegin
       report_check_types -max_capacitance -net $net -verbose -digits 4 -corner $corner
       set log [utl::redirectStringEnd]
@@ -350,6 +367,9 @@ proc repair_electrical {pins} {
       incr sized
     } else {
       lassign [$inst getLocation] x y
+      if {[[$inst getMaster] isBlock]} {
+        lassign [$driver getAvgXY] found x y
+      }
       set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -net $net_name -buffer_name electrical_buffer \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]]
       puts "eco: $net_name, driver [$inst getName] $master, [get_full_name $buffer] (sg13g2_buf_4) at the driver"
