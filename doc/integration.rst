@@ -19,7 +19,17 @@ flow's final database, ``build/flow/6_final.odb``, or from another run's with
 sign-off extracted from that database). ``build/views/sources.txt`` holds the
 database's checksum, the commit of the scripts and the checksum of each view.
 
-The views described here, and every figure below, are those of release 2.0. It
+The hand-off is release 2.1, whose views come from one run of ``make
+signoff`` from a clean checkout of commit 333b70d. Its final database has
+the SHA-256 checksum
+``89b9a65f60a4560279cb2e178ea82ad29d6a7d0c8437dcec9c1e57e2bc38ecbd``. It
+adds to release 2.0 an antenna diode beside every SRAM input and every gate
+behind an SRAM output, and two buffers at SRAM outputs, with the ports,
+pins, supply grid and constraints unchanged. That run gave SIGNOFF PASS, and
+each of the project's own scripts passed on it, ``make check-views`` among
+them. The figures below were not read again from the release 2.1 views.
+
+The figures below are those of release 2.0. It
 is a new implementation from the RTL, in which the saturation flag
 (``STATUS[7]``) that release 1.2 added to the routed database is part of the
 sources. The views and figures come from one run of ``make signoff`` from a

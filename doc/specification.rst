@@ -638,6 +638,18 @@ builder adds no dummy loads, and each buffer that it places below a tap is
 ``sg13g2_buf_4`` unless a clock pin that it drives would then exceed the slew
 aim of 0.15 ns at the slow corner, in which case it stays ``sg13g2_buf_8``.
 
+Antenna diodes. The SRAM's LEF abstract holds neither its own wire nor the
+gates inside it, and its output drivers join their pins only through its own
+metal. A net across an SRAM edge can therefore break the kit's cumulative
+antenna ratio of 200 in the GDS while the router's antenna check passes it.
+Every SRAM input, and every gate that an SRAM output drives, has an
+``sg13g2_antennanp`` of its own in the nearest free sites, within 60 um,
+placed ahead of the last global route (2,232 diodes) and again after each
+repair round. An SRAM clock pin takes two of its tree net's eight loads
+for this reason. The final GDS is checked with a strict copy of the kit's
+antenna deck (``scripts/antenna_gds.sh``), in which a driver or diode counts
+for a layer only where metal at or below that layer joins it.
+
 Sizes and margins
 -----------------
 
@@ -722,7 +734,8 @@ because its nets are the same wires.
 Capacitance margin. The routed repair sizes or buffers every driver whose
 load is over 90% of its Liberty capacitance limit at any corner, so that
 the wires that later repair rounds and the antenna pass move cannot take a
-net over its limit. Release 1.2 ended with a flop output at 299 of 300 fF.
+net over its limit. An SRAM output, whose limit is 64 fF at the slow corner,
+gets a buffer at its pin. Release 1.2 ended with a flop output at 299 of 300 fF.
 
 Power. At the typical corner about 30 mW of SRAM reads and 20 to 30 mW of logic
 and clock, about 50 mA at 1.2 V. The refresh does not write, which saves about

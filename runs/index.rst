@@ -489,3 +489,33 @@ use ideal clocks and placement parasitics, before timing repair.
      - 0
      - 1,118,097 (72,033 cells)
      - ``rtl_repairs.rst``
+   * - release 2.0 database rebuilt, strict GDS antenna check
+     - 3bd358d, clean checkout, ``make final``
+     - GDS (same database checksum as 31e8cc4's); antenna check FAIL, one net at 232.6
+     - 
+     - 
+     - 
+     - 0
+     - not run
+     - 
+     - ``macro_antennas.rst``
+   * - diodes at every SRAM pin
+     - d3d586c, clean checkout
+     - sign-off (FAIL, capacitance of one SRAM output), own scripts (PASS), views
+     - +0.044
+     - 0.00
+     - +0.024
+     - 0
+     - 0
+     - 1,130,007 (74,234 cells)
+     - ``macro_antennas.rst``
+   * - release 2.1 release run
+     - 333b70d, clean checkout
+     - sign-off (PASS), own scripts (PASS), views, release run
+     - +0.044
+     - 0.00
+     - +0.024
+     - 0
+     - 0
+     - 1,130,046 (74,238 cells)
+     - ``macro_antennas.rst``

@@ -12,16 +12,21 @@ block from its own 40 MHz clock.
 
 ![routed design](runs/images/6_final.jpg)
 
-Release 2.0 is a new implementation of the design, built for lower power,
-with the saturation flag `STATUS[7]` of release 1.2 rolled into the sources
-and four RTL faults and one constraint fault of release 1.2 mended. It is
-**signed off**: `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` on a
-clean clone of commit 31e8cc4 with an empty `build/` gave SIGNOFF PASS, every
-project script passed, and `signoff run --release` passed on its database.
-The make run took 153 min on 8 threads and the release run 18 min. Its
-record is `runs/rtl_repairs.rst`, and the figures below come from that run.
-Later commits change only documents, run records and the log names of the
-search-update check.
+Release 2.1 is release 2.0 with an antenna diode beside every SRAM input
+and every gate that an SRAM output drives, after the release 2.0 layout was
+found to break the kit's antenna ratio on one SRAM address net in the GDS
+(ratio 232.6 against 200), where sign-off does not look. It is **signed
+off**: `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` on a clean clone of
+commit 333b70d with an empty `build/` gave SIGNOFF PASS, every project
+script passed, the GDS antenna check among them, and `signoff run
+--release` passed on its database. The make run took 103 min on 8
+threads. Its record is `runs/macro_antennas.rst`, and the figures below
+come from that run. Later commits change only documents and run records.
+
+Release 2.0, a new implementation built for lower power with four RTL
+faults and one constraint fault of release 1.2 mended, was signed off on
+commit 31e8cc4 (`runs/rtl_repairs.rst`). Its layout is superseded by
+release 2.1's.
 
 Releases 1.2 and 1.1 are signed off. `make signoff NUM_CORES=8` on a clean
 checkout of commit e4b0129 rebuilds both exactly (release 1.1 to GDS, then
@@ -30,38 +35,40 @@ records are kept below as history.
 
 ## Targets and results
 
-Figures come from the 31e8cc4 run (`runs/rtl_repairs.rst`), with sign-off's
-parasitics, unless the row says otherwise. Release 1.2's figures are those
-of the e4b0129 run.
+Figures come from the 333b70d run (`runs/macro_antennas.rst`), with
+sign-off's parasitics, unless the row says otherwise. Release 2.0's figures
+are those of the 31e8cc4 run (`runs/rtl_repairs.rst`).
 
-| Target (the specification's) | Limit | Release 2.0 | Release 1.2 | Run |
+| Target (the specification's) | Limit | Release 2.1 | Release 2.0 | Run |
 |---|---|---|---|---|
-| power over the workload, typical corner | at most 90.0 mW | 80.1 mW | 93.7 mW | signoff, `power`, `goals` |
-| clock network power | at most 20.0 mW | 14.3 mW | 24.0 mW | signoff, `power`, `goals` |
-| setup, slow corner | slack >= 0 | +0.042 ns (lane 5 `end_stage_q[9]` to `mag_q[13]`) | +0.010 ns | signoff, `slack` |
-| hold, every corner | slack >= 0 | +0.130 / +0.081 / +0.024 ns (slow, typical, fast) | +0.139 / +0.051 / +0.008 ns | signoff, `slack` |
-| accumulate loop, every lane | setup met, no exception | met, worst +0.185 ns (lane 4) | +0.057 ns (lane 4) | `scripts/loop_slack.tcl` |
-| core_clk insertion / skew | 2.7 ns / 0.6 ns | 2.016 / 0.458 ns over 8,128 sinks | 1.898 / 0.513 ns | `scripts/clock_tree_check.tcl` |
-| clock-pin slew, typical corner | 150 ps | 85.2 ps | 86.2 ps | signoff, `clocks` |
-| transition | 1.39 ns, both modes | met, worst 1.386 ns | 2.428 ns (Liberty limit then) | signoff, `electrical`, `sdc`; `make electrical-worst` |
-| capacitance | Liberty limits, 10% repair margin | met, worst 73.1% of its limit | 99.7% | signoff, `electrical`; `make electrical-worst` |
-| antenna | ratio 200 | 0 nets over | 0 | signoff, `antenna` |
-| static IR drop per rail | 3% | 0.13% | 0.21% | signoff, `ir` |
-| port budgets | 2.8 / 3.1 / 3.5 / 10 ns | met; port skew 0.222 ns | 0.284 ns | signoff, `clocks` |
-| scan port budgets in `scan_shift` | 25% of 40 ns | met; `scan_en` setup +23.261 ns, hold +0.455 ns | `scan_en` not timed | signoff, `slack` |
-| cell count | about 32,000 (ceiling 64,000) | 59,570 logic cells; 72,033 placed | 59,505; 72,985 | signoff, `size` |
+| power over the workload, typical corner | at most 90.0 mW | 80.06 mW | 80.05 mW | signoff, `power`, `goals` |
+| clock network power | at most 20.0 mW | 14.29 mW | 14.28 mW | signoff, `power`, `goals` |
+| setup, slow corner | slack >= 0 | +0.044 ns (lane 4 `end_stage_q[8]` to `mag_q[13]`) | +0.042 ns | signoff, `slack` |
+| hold, every corner | slack >= 0 | +0.137 / +0.087 / +0.024 ns (slow, typical, fast) | +0.130 / +0.081 / +0.024 ns | signoff, `slack` |
+| accumulate loop, every lane | setup met, no exception | met, worst +0.114 ns (lane 4) | +0.185 ns (lane 4) | `scripts/loop_slack.tcl` |
+| core_clk insertion / skew | 2.7 ns / 0.6 ns | 2.020 / 0.488 ns over 8,128 sinks | 2.016 / 0.458 ns | `scripts/clock_tree_check.tcl` |
+| clock-pin slew, typical corner | 150 ps | 83.8 ps | 85.2 ps | signoff, `clocks` |
+| transition | 1.39 ns, both modes | met, worst 1.376 ns | 1.386 ns | signoff, `electrical`, `sdc`; `make electrical-worst` |
+| capacitance | Liberty limits, 10% repair margin | met; SRAM outputs at most 47.6 of 64 fF (74%), cells at most 73.4% | cells at most 73.1% | signoff, `electrical`; `make electrical-worst` |
+| antenna, routed database | ratio 200 | 0 nets over | 0 | signoff, `antenna` |
+| antenna, GDS with the SRAMs' own wire and gates | ratio 200 | 0 markers | 1 net at 232.6 (lane 4 `B_ADDR[1]`) | `scripts/antenna_gds.sh` (release 2.0: `runs/macro_antennas.rst`) |
+| static IR drop per rail | 3% | 0.13% | 0.13% | signoff, `ir` |
+| port budgets | 2.8 / 3.1 / 3.5 / 10 ns | met; port skew 0.235 ns | 0.222 ns | signoff, `clocks` |
+| scan port budgets in `scan_shift` | 25% of 40 ns | met; `scan_en` setup +22.963 ns, hold +0.482 ns | +23.261 / +0.455 ns | signoff, `slack` |
+| cell count | about 32,000 (ceiling 64,000) | 59,570 logic cells; 74,238 placed | 59,570; 72,033 | signoff, `size` |
 | outline | 3,147,000 to 3,148,500 um2, 3:2 | 2172.96 x 1448.64 um, ports and SRAMs as release 1.2 | same | signoff, `goals`; `make check-floorplan` |
 | starting utilization | 52% | 52.59% | 52.59% | `make check-floorplan` |
-| cells without a load | none but ties, fill, decaps, diodes | none of 70,065 | 648 | `make check-unloaded` |
+| cells without a load | none but ties, fill, decaps, diodes | none of 70,065 | none of 70,065 | `make check-unloaded` |
 | sustained throughput | 100% of samples | 100% | 100% | signoff, `bench` |
 | bit-exact against the model | every run | 16 of 16 items, on RTL and netlists | same | signoff, `bench`, `gatesim` |
-| coverage | 90% lines and branches | 100% lines, 99.65% branches | 100 / 99.64% | signoff, `coverage` |
-| mutants | 85% all, 70% control | 86.7% (26 of 30), 85% (17 of 20) | 90%, 90% | signoff, `mutants` |
-| equivalence, LVS, gate-level simulation, DRC | clean | pass, 0 DRC markers | pass | signoff |
-| scan chains | 9 chains shift | 9 of 9, 8,186 scan flops | 9 of 9 | `scripts/scan_shift.sh` |
-| TopMetal2 free | no shape | none | none | `scripts/check_topmetal2.py` |
+| coverage | 90% lines and branches | 100% lines, 99.65% branches | same | signoff, `coverage` |
+| mutants | 85% all, 70% control | 86.7% (26 of 30), 85% (17 of 20) | same | signoff, `mutants` |
+| equivalence, LVS, gate-level simulation, DRC | clean | pass, 0 DRC markers | same | signoff |
+| scan chains | 9 chains shift | 9 of 9, 8,186 scan flops | same | `scripts/scan_shift.sh` |
+| TopMetal2 free | no shape | none | same | `scripts/check_topmetal2.py` |
 
-Power by part (sign-off's per-instance power, `make power-parts`):
+Power by part (sign-off's per-instance power, `make power-parts`, from the
+31e8cc4 run; not taken again for release 2.1, whose total is 0.01 mW higher):
 
 | Part | Release 2.0 | Release 1.2 |
 |---|---|---|
@@ -76,6 +83,27 @@ Power by part (sign-off's per-instance power, `make power-parts`):
 | SRAMs | 22.49 mW | 22.49 mW |
 | combinational logic and delay cells | 10.58 mW | 10.56 mW |
 | total | 80.05 mW | 93.71 mW |
+
+## Release 2.1
+
+Release 2.1 changes only the layout flow and adds a check of the GDS.
+
+- Every SRAM input and every gate that an SRAM output drives has an
+  `sg13g2_antennanp` of its own within 60 um, placed by the routing stage
+  ahead of its last global route and again after each repair round; the
+  finish stage stops if one is missing (`flow/antenna.tcl`). The SRAM's
+  abstract hides its own wire and gates, so sign-off's antenna check cannot
+  see these nets.
+- `make antenna-gds` (`scripts/antenna_gds.sh`) runs a copy of the kit's
+  antenna deck, made at run time, in which a driver or diode counts for a
+  layer only where metal at or below that layer joins it, on the final GDS.
+  It is one of `make signoff`'s project scripts and took 731 s on 8
+  threads; its self-test is in CI.
+- The repair stage keeps SRAM outputs within 90% of their 64 fF limit and
+  buffers them at the pin. With the diodes, lane 0's `B_DOUT[1]` reached
+  66.5 fF in the first clean run (d3d586c), which failed sign-off on it.
+- The tree stage hangs an SRAM clock pin only on a net with room for the
+  pin and its diode under the fanout limit of 8.
 
 ## Release 2.0
 
@@ -120,8 +148,19 @@ applies the mend of the evaluation length to that source
 
 ## Open items
 
-- Thin margins of the signed-off run: the worst transition is 1.386 ns of
-  1.39 ns (a repair-tree input) and setup +0.042 ns.
+- Thin margins of the signed-off run: the worst transition is 1.376 ns of
+  1.39 ns and setup +0.044 ns.
+- The GDS antenna check holds the kit's diode flag at 0, so it never
+  applies the kit's larger limits for a net with a diode, its self-test
+  does not exercise the via steps, and it counts one marker for each
+  failing step and gate polygon. The kit's antenna deck as shipped was not
+  run on the release GDS.
+- The integration notes (`doc/integration.rst`) name the release 2.1
+  database and its views, but their timing figures are still those of the
+  release 2.0 views and were not read again from release 2.1's.
+- `make electrical-worst` lists loads only of drivers over 0.15 pF, so it
+  leaves out the SRAM outputs (64 fF limit), whose worst figure above comes
+  from sign-off's report.
 - A clock net that the router detours at a channel mouth is compensated in
   the repair stage (its driver sized up), not avoided at the tree stage.
 - Mutants: survivors in `corr_lane` (`window_slot_q[4]` stuck at 0,
@@ -144,13 +183,13 @@ Release 1.2 added `STATUS[7]` (`saturated`) to release 1.1 as a functional
 ECO on release 1.1's routed database. `make signoff NUM_CORES=8` on a clean
 checkout of e4b0129 gave SIGNOFF PASS for both `chubut_fhbb` and
 `chubut_fhbb-eco1` and every project script passed; `signoff run --release`
-passed on the ECO database. Its record is `runs/eco_1.rst`; its figures are
-the release 1.2 column above.
+passed on the ECO database. Its record is `runs/eco_1.rst`, which gives its
+figures.
 
 ## Release 1.1
 
 Release 1.1 is signed off, and its record is `runs/release_1_1.rst`. Its
-figures were release 1.2's in the table above, but for setup +0.023 ns
+figures were release 1.2's (`runs/eco_1.rst`), but for setup +0.023 ns
 (`u_reg_file.thresh_active_q[3]` to lane 2 `s2_margin_q[23]`), hold +0.143,
 +0.077 and +0.022 ns, loop slack +0.101 ns (lane 4), 59,497 logic cells,
 72,948 placed cells, 93.6 mW and 8,106 clock sinks.
@@ -209,14 +248,15 @@ kit in `$PDK_ROOT`. The model and its generator need only Python 3.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks: model self-test, cases current, signoff lock, design, bench, mutants and coverage, the four-state simulation, the register-port crossing test, the proofs, the flow through global placement, the floorplan check and `signoff --early` |
+| `make ci` | the landing checks: model self-test, cases current, signoff lock, design, bench, mutants and coverage, the four-state simulation, the register-port crossing test, the antenna check's self-test, the proofs, the flow through global placement, the floorplan check and `signoff --early` |
 | `make place` | synthesis, scan replacement, floorplan, power grid, placement and scan stitching into `build/flow/` |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make model-check` | the model's self-checks and a check that `tests/cases/` matches the generator |
 | `make fourstate` | four-state Icarus simulation: no control output unknown after reset |
+| `make antenna-gds`, `make antenna-selftest` | the strict antenna check of `build/flow/6_final.gds`, SRAMs included, and its self-test on generated layouts and broken inputs |
 | `make crossing` | Icarus simulation of the register port with unequal delays on the request fields and a cfg reset just before the core serves a write |
 | `make proofs` | equivalence proofs of the surviving mutants (SBY), the bench check of their one assumption, and the equivalence of each module changed in release 2.0 with its release 1.2 source |
-| `make signoff` | everything above, then the clock tree, routing, the routed-database repair, GDS, the signoff command, the project's own scripts and the hand-off views (about two and a half hours on 8 threads); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | everything above, then the clock tree, routing, the routed-database repair, GDS, the signoff command, the project's own scripts and the hand-off views (103 min on 8 threads for the 333b70d run); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make views`, `make check-views` | the hand-off views of `doc/integration.rst` from the final database, and their check |
 | `make check-unloaded` | no cell without a load in the final database |
 | `make power-parts`, `make electrical-worst` | sign-off's power summed by part, and the ten worst transitions and loads at the slow corner |
